@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 76000
+
+[timing]
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.678
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[goal]]
+figure = "bench_tile_latency"
+max = 14
