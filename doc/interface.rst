@@ -1,0 +1,366 @@
+=====================================
+Boatbill-RIR interface specification
+=====================================
+
+This document gives everything that is seen at the ports and registers of rir_top and rir_tile,
+fully enough to verify the design from. Formats and arithmetic are those of the specification.
+All signals are active high unless the name ends in _n. A transfer on a valid/ready link happens
+on a rising clk edge where both valid and ready are high.
+
+rir_top ports
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 14 46
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - clk
+     - in
+     - 1
+     -
+     - core clock, 678 ps
+   * - rst_n
+     - in
+     - 1
+     - async
+     - core reset, active low
+   * - poly_valid
+     - in
+     - 1
+     - clk
+     - a trapezoid or control word is offered
+   * - poly_ready
+     - out
+     - 1
+     - clk
+     - the renderer takes the word
+   * - poly_data
+     - in
+     - 64
+     - clk
+     - trapezoid or control word
+   * - pix_valid
+     - out
+     - 1
+     - clk
+     - an output word is offered
+   * - pix_ready
+     - in
+     - 1
+     - clk
+     - the comparator takes the word
+   * - pix_data
+     - out
+     - 64
+     - clk
+     - four 16-bit intensities
+   * - pix_last
+     - out
+     - 1
+     - clk
+     - the word is the last (1024th) of its tile
+   * - pclk
+     - in
+     - 1
+     -
+     - APB clock, 10 ns, asynchronous to clk
+   * - presetn
+     - in
+     - 1
+     - async
+     - APB reset, active low
+   * - apb_psel, apb_penable, apb_pwrite
+     - in
+     - 1 each
+     - pclk
+     - APB control
+   * - apb_paddr
+     - in
+     - 12
+     - pclk
+     - byte address
+   * - apb_pwdata
+     - in
+     - 32
+     - pclk
+     - write data
+   * - apb_prdata
+     - out
+     - 32
+     - pclk
+     - read data
+   * - apb_pready
+     - out
+     - 1
+     - pclk
+     - transfer complete
+   * - apb_pslverr
+     - out
+     - 1
+     - pclk
+     - transfer failed, with no effect
+   * - scan_en
+     - in
+     - 1
+     -
+     - scan shift enable, 0 in func
+   * - test_mode
+     - in
+     - 1
+     -
+     - test mode, 0 in func
+   * - scan_in, scan_out
+     - in, out
+     - 9 each
+     - clk, pclk
+     - chains 0 to 7 in the clk domain (chain k through tile k), chain 8 in the pclk domain
+
+Every output comes from a register, and every input goes straight into a register except
+pix_ready, which drives the output register's load enable. The budgets at the ports, counted from
+the mean clock arrival at the registers, are 270 ps for poly_*, 305 ps for pix_* and 5 ns for
+apb_*, input and output, in func mode.
+
+Polygon link
+------------
+
+The renderer accepts one word per cycle while it has room. poly_ready can fall for several cycles
+when a trapezoid spans several bins (one cycle per extra bin) and when both bin buffers are in use.
+Words of one tile are followed by the end-of-tile word. A tile may be empty. A word never needs the
+next word to be processed, and a tile's output starts without further input once its end-of-tile
+word is accepted and the buffers ahead of it are free.
+
+Output link
+-----------
+
+Words leave in raster order, row y = 0 first, x increasing, four pixels a word. pix_data holds
+pixel x = 4m + k of the row in bits [16k+15:16k] for word m of the row, and pix_last marks word
+1023 of each tile. A word stays on pix_data with pix_valid high until it is taken. The comparator
+may hold pix_ready low for any time, and the renderer then stops the feeder once its eight credits
+are used, without losing or repeating a word.
+
+APB registers
+=============
+
+APB3 transfers with a setup and an access phase. Reads and writes of the plain registers complete
+in the first access cycle. A high-half kernel write waits on apb_pready until the core has written
+the SRAM word, which takes about four to eight pclk cycles. paddr[1:0] are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 10 58
+
+   * - address
+     - register
+     - access
+     - contents
+   * - 0x000
+     - ID
+     - RO
+     - 0x5249_5201
+   * - 0x004
+     - CONTROL
+     - WO
+     - bit 0 LOAD: 1 requests a kernel load. Bit 1 CLEAR: 1 clears POOL_OVERFLOW, BAD_WORD and
+       OVERFLOW_TILE. Reads 0.
+   * - 0x008
+     - STATUS
+     - RO
+     - bit 0 LOAD_PENDING, bit 1 POOL_OVERFLOW, bit 2 BAD_WORD, bit 3 CORE_READY
+   * - 0x00C
+     - OVERFLOW_TILE
+     - RO
+     - bits [15:0]: number of the tile of the first pool overflow since CLEAR or the core reset
+   * - 0x010
+     - CONFIG
+     - RO
+     - bits [3:0] LANES (2), bits [7:4] tiles (8), bits [15:8] tile latency (14)
+   * - 0x800 to 0xFFF
+     - KERNEL
+     - WO
+     - kernel SRAM word paddr[10:3] (kernel paddr[10:8], word paddr[7:3]), low half at
+       paddr[2] = 0 and high half at paddr[2] = 1. Reads 0.
+
+Unused register bits read 0. A write of 1 to both LOAD and CLEAR does both.
+
+.. list-table:: Transfers that complete with pslverr and have no effect
+   :header-rows: 1
+   :widths: 50 50
+
+   * - transfer
+     - reason
+   * - any address outside the map, read or write
+     - unmapped
+   * - a write to ID, STATUS, OVERFLOW_TILE or CONFIG
+     - read-only
+   * - a KERNEL write (either half) or a LOAD while LOAD_PENDING is 1
+     - the set being loaded must not change
+   * - a high-half KERNEL write, LOAD or CLEAR while CORE_READY is 0
+     - the core is in reset
+
+LOAD_PENDING rises with the LOAD write and falls once the load has finished and its handshake has
+closed, at least about 300 clk cycles later. It also reads 1 for the first two pclk cycles after
+presetn and while a load that started before presetn is still running. CORE_READY is 0 while the
+core is in reset and for 32 clk cycles after, as seen through a two-flop synchronizer.
+
+Where requests meet
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - APB kernel write and load engine at the kernel SRAM
+     - cannot meet: writes are refused while LOAD_PENDING is 1, and LOAD_PENDING covers the whole
+       load. If they met, the load engine would win and the write would wait.
+   * - LOAD while the feeder is in the middle of a tile
+     - the load waits for the end of that tile's segments, then holds the feeder. The tile's
+       output words are not changed.
+   * - LOAD while the feeder is idle
+     - the load starts at once and holds the feeder until it is done
+   * - bin buffer swap
+     - the sorter hands a buffer to the rasterizer at end-of-tile, and takes the other buffer if it
+       is empty, otherwise poly_ready stays low until the rasterizer returns one
+   * - raster buffer swap
+     - the rasterizer starts writing a tile only into a free buffer. The feeder changes buffers in
+       the cycle after a tile's last segment if the next buffer is full, otherwise it waits.
+   * - several bins of one trapezoid on a full pool
+     - each bin's entry is kept or dropped on its own by the page rule
+   * - CLEAR and a pool overflow in the same cycle
+     - the overflow wins, so the status bit stays set
+   * - LOAD and CLEAR written together
+     - both happen
+
+Resets
+======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - event
+     - outcome
+   * - rst_n falls
+     - poly_ready and pix_valid are 0 from the fourth rising clk edge after rst_n falls at the
+       latest, and stay 0 while rst_n is low
+   * - rst_n rises
+     - the core leaves reset within four clk edges. poly_ready rises when the input port is ready.
+       A word offered in the first cycle that poly_ready is high is accepted and starts tile 0.
+   * - rst_n during a kernel write or CLEAR
+     - the transfer keeps waiting, and the write or CLEAR is performed once the core is out of
+       reset, then the transfer completes
+   * - rst_n during a load
+     - the load starts again from its first word once the core is out of reset, and LOAD_PENDING
+       stays 1 until it is done
+   * - presetn low
+     - apb_pready and apb_pslverr are 0. The core keeps running.
+   * - presetn during a kernel write
+     - the word may or may not reach the SRAM
+   * - presetn during a load
+     - the load completes. Kernel writes and LOAD complete with pslverr until the slave has seen
+       the core idle, so no word of the running load's set changes.
+   * - first APB access after presetn rises
+     - completes normally, reads and writes alike, apart from the LOAD_PENDING rule above
+
+rir_tile ports
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 10 62
+
+   * - port
+     - dir
+     - width
+     - function
+   * - clk
+     - in
+     - 1
+     - core clock
+   * - rst_n
+     - in
+     - 1
+     - synchronous reset, active low, registered in the top
+   * - seg_valid
+     - in
+     - 1
+     - a segment is on seg_data
+   * - seg_row
+     - in
+     - 4
+     - kernel row of the segment in the next cycle
+   * - seg_last
+     - in
+     - 1
+     - the segment is row 8, the last of its lane group
+   * - seg_data
+     - in
+     - 80
+     - ten pixels, pixel m in bits [8m+7:8m]
+   * - coef_load
+     - in
+     - 1
+     - write coef_data into coefficient word coef_addr
+   * - coef_addr
+     - in
+     - 5
+     - coefficient word, 0 to 27 used
+   * - coef_data
+     - in
+     - 64
+     - coefficient word
+   * - mag_valid
+     - out
+     - 1
+     - one-cycle pulse with a lane group's results
+   * - mag_data
+     - out
+     - 88
+     - lane l's weighted magnitude in bits [44l+43:44l]
+   * - scan_en, test_mode
+     - in
+     - 1 each
+     - as at the top
+   * - scan_in, scan_out
+     - in, out
+     - 4 each
+     - the tile's four chains
+
+The widths are those of LANES = 2: seg_data is 8(LANES+8) bits and mag_data 44 LANES bits.
+
+Segments
+--------
+
+A lane group is nine segments with seg_row 0 to 8 in order, seg_last with row 8. seg_row is sent
+one cycle early: its value in cycle t is the row of the segment with seg_valid in cycle t+1. Lane
+groups may follow back to back or with gaps. Lane l of the group gives
+
+  A_l = sum over i, j of pixel_i[l+j] * c[i][j]
+
+and mag_valid rises 15 cycles after the cycle with seg_valid and seg_last, with
+mag_data = w * |round8(A_l)|^2 per lane. mag_data is defined only while mag_valid is 1. The
+latency figure of the specification (14) is this port count minus one.
+
+Coefficients
+------------
+
+coef_load writes coef_data into word coef_addr. Words 0 to 26 hold three coefficients each:
+word k holds row k / 3, and slot s (0 to 2) holds column 3 (k mod 3) + s in bits [20s+19:20s],
+with the real part in [20s+9:20s] and the imaginary part in [20s+19:20s+10]. Bits [63:60] are
+ignored. Word 27 holds the weight in bits [11:0]. Words 28 to 31 are ignored. A write applies to
+lane groups whose first segment arrives at least two cycles after it. Results of a lane group that
+is in the tile during a write are undefined, and the top never does this. Coefficients are not
+reset.
+
+Tile reset
+----------
+
+rst_n is synchronous. One cycle with rst_n low clears every lane group in flight, so no mag_valid
+follows from segments sent before it, and mag_valid is 0 from the cycle after the reset edge.
+Segments may start in the first cycle after rst_n rises.

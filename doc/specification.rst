@@ -1,0 +1,443 @@
+==========================
+Boatbill-RIR specification
+==========================
+
+Boatbill-RIR renders the reference image for die-to-database mask inspection. It takes
+fractured trapezoids from the pattern-database decompressor, bins and rasterizes them into
+8-bit area coverage, convolves the raster with eight coherent 9x9 complex kernels, and streams
+the weighted sum of the squared magnitudes to the die-to-database comparator as 16-bit
+intensity. The inspection ASIC carries four renderers, and this block is one whole renderer.
+
+It is built in ASAP7 as a top level (rir_top) with thirteen 256x64 SRAMs and eight copies of
+one hardened convolution tile (rir_tile). The core clock runs at 1.475 GHz (678 ps) at the slow
+corner (SS, 0.63 V, 100 C). The ports, registers and protocols are given in the interface
+specification; this document covers how the block works and why it is sized as it is.
+
+Data flow
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 52 20
+
+   * - unit
+     - level
+     - job
+     - memories
+   * - input port
+     - top
+     - skid buffer on the polygon link at the west edge
+     -
+   * - bin sorter
+     - top
+     - clips each trapezoid to the raster window and writes it into every bin that it
+       touches, taking pages from the buffer's shared pool
+     - 4 (two buffers of two)
+   * - rasterizer
+     - top
+     - turns one bin buffer into a 72x72 raster of 8-bit coverage, one raster row at a time
+     - 8 (two buffers of four banks)
+   * - feeder
+     - top
+     - reads one row segment per cycle and broadcasts it to all tiles
+     -
+   * - kernel store and load engine
+     - top
+     - holds the coefficients and weights written over APB and copies them into the tiles
+     - 1
+   * - tile (x8)
+     - rir_tile
+     - one coherent kernel, one kernel row per cycle across two output lanes
+     -
+   * - sum and output
+     - top
+     - adds the eight tile results, rounds to 16 bits, packs four pixels a word, output FIFO
+     -
+   * - APB slave
+     - top
+     - registers, kernel writes, status and the pclk side of every crossing
+     -
+
+The pipeline is double-buffered twice. While the bin sorter fills one bin buffer, the
+rasterizer reads the other, and while the rasterizer writes one raster buffer, the feeder reads
+the other. A buffer changes hands when its producer has finished a tile and its consumer has
+finished the previous one. The feeder runs back to back across output tiles and alone sets the
+throughput.
+
+Formats and arithmetic
+======================
+
+The raster window is 72 x 72 pixels, a 64 x 64 output tile plus a four-pixel halo on every side.
+Coordinates are signed 16-bit numbers in 1/16 pixel relative to the window's lower-left corner,
+so the window spans 0 to 1152 in both axes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - item
+     - format
+   * - trapezoid word
+     - x_left in bits [15:0], x_right in [31:16], y_bottom in [47:32], y_top in [63:48], each
+       signed. The word covers x_left <= x < x_right and y_bottom <= y < y_top. Its sides are
+       vertical and its bottom and top edges horizontal.
+   * - control word
+     - a word with y_top <= y_bottom (signed). All ones (0xFFFF_FFFF_FFFF_FFFF) ends the tile.
+       Every other control word is rejected.
+   * - coverage
+     - per pixel, the sum over trapezoids of overlap_x * overlap_y in 1/256 pixel, clamped at
+       255, so a fully covered pixel (256) reads 255
+   * - raster
+     - 72 rows of nine 64-bit words, pixel 8w+k of a row in bits [8k+7:8k] of word w
+   * - coefficient
+     - signed 10-bit real and imaginary parts, 81 per kernel, plus an unsigned 12-bit weight
+   * - amplitude
+     - the exact complex sum of 81 products, 25-bit signed parts, rounded with a shift of 8 and
+       saturated to 16-bit signed
+   * - magnitude
+     - re^2 + im^2, exact, 32-bit unsigned
+   * - weighted magnitude
+     - magnitude times weight, exact, 44-bit unsigned, one per lane at the tile output
+   * - intensity
+     - the exact 47-bit sum over the eight tiles, rounded with a shift of 24 and saturated to
+       16-bit unsigned
+   * - output word
+     - four intensities, pixel x mod 4 = k in bits [16k+15:16k], raster order, 1024 words a
+       tile, pix_last set on the last word of each tile
+
+Both roundings are round half up. We add half of the dropped LSB and then shift right
+arithmetically, so an amplitude of -1.5 LSB becomes -1 and +1.5 becomes +2. Saturation clamps
+the amplitude to [-32768, 32767] and the intensity to at most 65535. These are the only two
+places where a value is rounded or limited, apart from the coverage clamp, which belongs to the
+coverage format itself.
+
+The widths follow from the ranges. A product of an 8-bit pixel and a 10-bit coefficient lies in
+[-130560, 130305], and 81 of them in [-10575360, 10554705], which fits 25 bits. The shift of 8
+leaves amplitudes of up to 41310 in magnitude, so strong kernels over fully covered regions do
+saturate, and both saturation limits can be reached and tested. The largest magnitude is
+2 x 32768^2 = 2^31, the largest weighted magnitude is below 2^43, and eight of them stay below
+2^46. The shift of 24 puts a typical kernel set (amplitudes near 2^13, weights near 2^10) in the
+middle of the 16-bit output range.
+
+The output pixel at (x, y), with x and y from 0 to 63, is
+
+  I(x, y) = round24( sum over k of w_k * | round8( sum over i, j of raster[y+i][x+j] * c_k[i][j] ) |^2 )
+
+with i and j from 0 to 8. This is a correlation over the raster, not a flipped convolution, so
+coefficient c_k[0][0] meets the raster pixel at the lower left of the window of each output pixel.
+
+Input and binning
+=================
+
+Words arrive over the polygon link, one per transfer. A trapezoid is clipped to the window
+(xl = max(x_left, 0), xr = min(x_right, 1152), likewise for y). If nothing is left
+(xl >= xr or yb >= yt) the word is dropped silently, because trapezoids outside the window are
+normal in a fractured database. The end-of-tile word closes the tile. A rejected control word is
+dropped and sets the sticky status bit BAD_WORD.
+
+The raster rows are split into eight bins of nine rows, bin b holding rows 9b to 9b+8. A
+trapezoid touches rows r0 = yb >> 4 to r1 = (yt - 1) >> 4 and is written, as its clipped word,
+into bins r0 / 9 to r1 / 9 in increasing order, one bin per cycle.
+
+Page pool
+---------
+
+A bin buffer is two SRAMs, 512 entries in 64 pages of eight. Entry e lies in SRAM e[8] at
+address e[7:0], and page p holds entries 8p to 8p+7. Pages are handed out in increasing order
+from a counter that restarts when the buffer comes back empty. Each bin keeps its pages as a
+list in flops (a next-page table and a head, tail and fill count per bin).
+
+An entry is dropped when its bin needs a new page, because it has none or its last page is full,
+and all 64 pages are taken. The sticky bit POOL_OVERFLOW is then set and, on the first drop
+since it was cleared, OVERFLOW_TILE latches the number of the tile being sorted. Tiles are
+numbered by the end-of-tile words accepted since the core reset, starting from 0. Entries of the
+same trapezoid for other bins are still written if those bins have room.
+
+The pool therefore holds every tile for which the sum over bins of ceil(entries / 8) is at most
+64. The guaranteed capacity is 463 entries. The worst case is seven bins holding one entry each,
+each in a page of its own, which leaves 57 pages (456 entries) for the eighth bin. A trapezoid that
+spans several bins counts once in each.
+
+Rasterizer
+==========
+
+The rasterizer builds the raster one row at a time. For row r it reads every entry of bin r / 9,
+one entry per cycle, adds the entry's coverage of the row's 72 pixels into a row accumulator that
+saturates at 255, and then writes the row's nine words. For one entry and one pixel the coverage
+is overlap_x * overlap_y, where overlap_x = max(0, min(xr, 16(px+1)) - max(xl, 16 px)) and
+overlap_y is the same in y for row r. Only the two pixels at the ends of the span can have a
+partial overlap_x, which keeps the per-pixel logic small. Because every contribution is
+non-negative, saturating each addition gives the same result as clamping the sum, so the order of
+entries in a bin is free.
+
+A bin buffer is read nine times, once for each row of its bins. The worst case is 512 entries x
+9 rows = 4,608 reads plus 648 row writes and a few cycles of pipeline per row, well inside the
+18,432 cycles that the feeder takes for a tile, so the rasterizer keeps up with any input that fits
+the pool.
+
+Raster buffers
+--------------
+
+A raster buffer is four SRAM banks. Row r, word w lies in bank {r[0], w[0]} at address
+(r >> 1) * 5 + (w >> 1), which is at most 179. Every segment that the feeder needs spans two
+adjacent words of one row, and those always lie in two different banks, so one cycle reads both.
+
+Feeder and broadcast
+====================
+
+For each output tile the feeder walks output rows y = 0 to 63, lane groups g = 0 to 31 and kernel
+rows i = 0 to 8, with i innermost. Each cycle it sends one segment, raster row y+i, pixels 2g to
+2g+9, with seg_row = i and seg_last on row 8. A tile takes 64 x 32 x 9 = 18,432 cycles. The buffer
+swap is decided a cycle ahead from the feeder's last address, so consecutive tiles follow with no
+idle cycle.
+
+The feeder's critical path is the SRAM read (218 ps at the typical corner, derated by 10% because
+the macro has only a typical view), the two-bank select and the byte rotation by 2g mod 8 into the
+segment register. Nothing else sits on it, and the eight raster SRAMs are placed around the feeder
+with their pin edges facing it.
+
+The segment and coefficient buses reach every tile through the same number of register stages
+(equal broadcast, not skewed by column), and the tiles' results come back through equal stages. All
+eight results of a lane group therefore arrive in the same cycle, and the sum needs no alignment.
+The feeder sends seg_row one cycle ahead of its segment, so the tile can select the coefficient row
+from a register and never from a pin.
+
+The feeder holds eight credits for the eight-word output FIFO. It takes one when it issues the
+first segment of an output word (g even, i = 0) and gets it back when a word leaves the FIFO. A lane
+group is issued only when its word has a place, whatever the delays between feeder and FIFO, so the
+tiles never stall.
+
+Tile
+====
+
+Each tile holds one kernel in flops and processes one segment per cycle across two lanes. Lane l
+of a segment computes sum over j of pixel[l+j] * c[i][j], with nine real-by-complex products, and
+accumulates nine rows. The pipeline has fourteen stages after the input register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - stage
+     - work
+   * - 0
+     - segment, row flags and the coefficient row registered at the tile edge. The row register
+       that selects the coefficient row is loaded from seg_row a cycle earlier.
+   * - 1 to 3
+     - 36 radix-4 Booth multipliers (8-bit unsigned pixel by 10-bit signed coefficient) kept in
+       carry-save form into the nine-input complex adder trees
+   * - 4 to 5
+     - carry-propagate addition, then the accumulator over nine rows (cleared by row 0)
+   * - 6
+     - round and saturate the amplitude
+   * - 7 to 10
+     - square both parts and add them
+   * - 11 to 14
+     - multiply by the weight, output register
+
+The tile latency L is 14 cycles from the stage-0 register of the row-8 segment to the output
+register, the same in every tile because all eight are one hardened master. Counted at the tile's
+ports the same path reads 15 cycles, since both ends are registers at the edge, so a tile bench
+reports its port count minus one. The top's feeder schedule and output FIFO are sized to L, so L
+cannot grow.
+
+A coefficient word is written with coef_load, coef_addr and coef_data. Word k from 0 to 26 holds
+kernel row k / 3, columns 3 (k mod 3) to 3 (k mod 3) + 2, and word 27 holds the weight. The tile
+gates each pipeline stage's clock by its valid bit and each coefficient word's clock by its write
+strobe.
+
+Sum and output
+==============
+
+The sum adds the eight 44-bit weighted magnitudes of each lane exactly in a pipelined carry-save
+tree, rounds with the shift of 24 and saturates to 65535. Two lane groups fill one output word. A
+word counter marks word 1023 of each tile with pix_last, so the comparator can find tile boundaries
+after any reset.
+
+The output register loads from the FIFO when it is empty or when pix_ready is high. pix_ready
+drives that load enable directly, the one input that does not go straight into a register, because
+a registered ready would either send a word twice when ready rises or drop one when it falls. Its
+budget is 678 - 305 - 20 = 353 ps.
+
+Kernel store and load
+=====================
+
+All eight kernels live in one SRAM, 32 words per kernel. Word 32k + n holds tile word n of
+kernel k for n from 0 to 27, and words 28 to 31 are unused. Software writes the words over APB as
+two 32-bit halves. The low half is held in a pclk register and the whole word is written when the
+high half is written, because the SRAM has no write mask.
+
+A LOAD copies the whole set into the tiles. The load engine waits for a tile boundary, which is
+either the last segment of the feeder's current tile or an idle feeder, and holds the feeder there.
+It then waits until every segment already sent has left the tiles, copies the 224 words (kernel k
+to tile k), and releases the feeder. A load costs about 260 cycles between two tiles. Kernel writes
+and a second LOAD while a load is pending complete with pslverr and change nothing, so a load
+copies exactly the set that was written before it and every tile gets the same set.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - name
+     - kind
+     - value
+   * - clk
+     - core clock
+     - 678 ps in func, 5 ns in shift
+   * - pclk
+     - APB clock, asynchronous to clk
+     - 10 ns in func, 5 ns in shift
+   * - rst_n
+     - core reset, active low
+     - synchronized in the top, then distributed as a registered synchronous reset, with a
+       registered copy to each tile
+   * - presetn
+     - APB reset, active low
+     - synchronized in the pclk domain
+   * - func
+     - mode
+     - scan_en = 0, test_mode = 0
+   * - shift
+     - mode
+     - scan_en = 1, test_mode = 1, both clocks at 200 MHz
+
+Every register is a scan flop, and no flop has an asynchronous reset, because ASAP7's scan flops
+have none. Resets act on control state only. Coefficients, pipeline data and SRAM contents keep
+their values through a reset, so a kernel set survives a core reset in the kernel SRAM but the
+tiles must be loaded again before their results are used.
+
+Each clock domain has its own scan chains. The tile has four chains, and the top has nine, one per
+tile in the clk domain (each taking in its tile's four chains and a share of the top's flops) and
+one in the pclk domain. No chain crosses a domain, so no lockup latch is needed. Clock gates are
+ICGs behind rir_clock_gate with their test enable driven by scan_en or test_mode, and
+synchronizers sit behind rir_sync.
+
+Resets of one domain
+--------------------
+
+A core reset alone (rst_n) clears the input port, both pipelines of buffers, the feeder, the
+tiles' valid bits, the sum and the output FIFO. poly_ready and pix_valid are low while the core is
+in reset, and the interface specification gives in cycles how soon they fall. The first polygon word
+after the reset starts a new tile, numbered 0. The comparator finds the next tile boundary by
+pix_last. A kernel write or CLEAR that was waiting for the core is performed once the reset ends,
+and a LOAD that the reset interrupted starts again from its first word. APB accesses that need the
+core while it is in reset complete with pslverr.
+
+An APB reset alone (presetn) clears the APB slave and the pclk side of the crossings. The core keeps
+running, and a load in progress completes. The clk side's load activity is synchronized back to
+pclk through a synchronizer that resets to busy, so after presetn the slave refuses kernel writes
+and LOAD until it has seen the core idle. Without this, a write issued right after presetn could
+reach the kernel SRAM during a running load and give the tiles a mixed set.
+
+Crossings
+---------
+
+Every crossing is a level signal through a two-flop synchronizer, or data held stable in the
+source domain and qualified by such a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - signal
+     - direction
+     - scheme
+   * - kernel write and CLEAR request
+     - pclk to clk
+     - four-phase request and acknowledge. Address, data and kind are held in pclk registers while
+       the request is up, and qualified in clk by the synchronized request.
+   * - LOAD request and done
+     - both
+     - four-phase, load_req from pclk and load_done from clk
+   * - load activity
+     - clk to pclk
+     - synchronizer, reset value busy
+   * - POOL_OVERFLOW, BAD_WORD, CORE_READY
+     - clk to pclk
+     - synchronizers
+   * - OVERFLOW_TILE
+     - clk to pclk
+     - held in clk once latched, captured in pclk when the synchronized POOL_OVERFLOW is high
+   * - rst_n, presetn
+     - outside to clk, pclk
+     - reset synchronizers
+
+Floorplan
+=========
+
+The outline is 2:1 and wide, and is fixed at RTL freeze from the placed tile size. The tiles stand
+in two rows of four around a horizontal spine, and the top's logic and SRAMs fill the spine and two
+end strips. For tiles of side T with channels of 10 um, strips of total width S and a spine of height
+P, the outline is (4T + 30 + S) by (2T + P), so the 2:1 shape needs P = 15 + S/2.
+
+* The four northern tiles stand in R0 and the four southern ones mirrored (MX), so every tile's pin
+  edge faces the spine. The tile is an even number of rows high, so mirrored copies keep the rail
+  order. Channels between neighbouring tiles are at most 10 um. The spine is placement area.
+* The west strip holds the input port and the eight raster SRAMs in two columns of four, pin edges
+  facing the feeder between them at the head of the spine. The APB slave and the pclk logic sit at its
+  north end, under the APB pins.
+* The spine holds, from west to east, the bin sorter with its four SRAMs, the rasterizer, the kernel
+  SRAM and load engine, the broadcast and coefficient buses with their pipeline registers, and the
+  running sum of the tile results.
+* The east strip holds the final rounding, packing and the output FIFO, next to the pix pins.
+* Every SRAM is placed in R0, MX, MY or R180. ASAP7 is a FinFET process whose fins and gates run in
+  one direction across the die, so a macro turned by 90 degrees could not be built once a real SRAM
+  replaces the abstract. The spine height and strip width are sized with the unrotated macro
+  (16.72 x 42.0 um).
+* The tile's signals stay on M2 to M6. The top routes to M7, which runs vertically, so east-west
+  traffic stays in the spine and M7 over the tiles carries mostly power. A third of the M7 tracks is
+  reserved for the chip across the whole outline, drawn as evenly spread M7 routing blockages that
+  the top's LEF leaves free.
+
+The first sizes come from the trial synthesis and placement and are recorded with their runs. The
+outline is derived here at RTL freeze.
+
+Power
+=====
+
+The tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7
+straps over the whole outline, which land on the tiles' M6 pins and are the top's own supply pins.
+The 3% static drop budget is split, 1.5% inside the tile and 1.5% in the top, because the drops add.
+
+Each level is fed where its supply really arrives. The tile's run is fed at the points where the
+top's M7 straps land on its M6 straps, and the top's run at the points where the chip's grid feeds
+its M7 straps, at the pitch that the integration notes state. Both are set as power sources in the
+level's sign-off configuration. Each SRAM is analyzed at 3 mW. In the top's run each tile draws
+the power of its own level's sustained workload (the sign-off default for a hardened block), so the
+top's straps carry the tiles' current and not only the SRAMs'. The tile bench's workload run
+therefore drives segments at the full rate of one per cycle.
+
+Vt mix
+======
+
+RVT is the primary flavour, so flops, clock gates and clock buffers are RVT. Synthesis and repair
+may use LVT and SLVT. A final stage on the routed database swaps cells back towards RVT wherever
+setup at SS and hold at FF stay met. The project's own report counts each level's cells by flavour,
+with fill, decap and taps aside. The targets are SLVT at most 32% and RVT at least 35% at every
+level, with all slack met. The pipeline depth is chosen so that most of the datapath meets 678 ps
+without SLVT.
+
+Throughput and the sizing parameter
+===================================
+
+LANES is 2. The schedule needs LANES to divide 64, so only 1 and 2 keep the tile time exact. Three
+lanes would leave an idle lane in the last group of each row (12,672 cycles, 3% over the goal) and
+a segment of eleven pixels could span three raster words, which the two-bank read cannot serve.
+With two lanes a tile takes 18,432 cycles, 9 cycles per pixel per lane. The workload run of the top
+bench measures tile_cycles as the steady interval between the first output words of consecutive
+tiles and must read exactly 18,432.
+
+Verification
+============
+
+The reference model (model/) computes the output words and status from the input words and the
+kernel SRAM image, and one tile's weighted magnitudes from its segments and coefficients, bit for
+bit. It writes the benches' input and expected files into tests/cases/.
+
+The top bench and the tile bench are self-checking and written from this specification and the
+interface specification. The top bench's workload run renders at least three tiles back to back,
+reports tile_cycles and lanes, and gives the activity for power. The tile bench reports
+tile_latency. The design review table lists the run that covers each finding.
