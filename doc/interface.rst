@@ -146,9 +146,11 @@ are used, without losing or repeating a word.
 APB registers
 =============
 
-APB3 transfers with a setup and an access phase. Reads and writes of the plain registers complete
-in the first access cycle. A high-half kernel write waits on apb_pready until the core has written
-the SRAM word, which takes about four to eight pclk cycles. paddr[1:0] are ignored.
+APB3 transfers with a setup and an access phase. The bus inputs are registered at the edge like
+every other input, so reads and writes of the plain registers complete after one wait state, in
+the second access cycle. A high-half kernel write or a CLEAR waits on apb_pready until the core has
+acknowledged it, about four more pclk cycles. paddr[1:0] are ignored, since every register is 32
+bits wide.
 
 .. list-table::
    :header-rows: 1

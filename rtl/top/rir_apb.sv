@@ -1,6 +1,7 @@
 // APB slave and the pclk side of every crossing
-// Registers answer from the setup phase, so a plain transfer completes in its
-// first access cycle. A high-half kernel write or a CLEAR is sent to the core
+// The bus inputs are registered at the edge and a transfer is decoded from the
+// registered setup phase, so a plain transfer completes after one wait state.
+// A high-half kernel write or a CLEAR is sent to the core
 // over a four-phase request/acknowledge channel and the transfer waits on
 // pready for the acknowledge. LOAD raises a level request that drops when the
 // core returns load_done.
@@ -12,7 +13,9 @@ module rir_apb (
   input  logic        apb_psel,
   input  logic        apb_penable,
   input  logic        apb_pwrite,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [11:0] apb_paddr,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] apb_pwdata,
   output logic [31:0] apb_prdata,
   output logic        apb_pready,
@@ -105,12 +108,35 @@ module rir_apb (
     end
   end
 
+  // bus inputs
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [11:2] paddr;
+  logic [31:0] pwdata;
+
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      psel <= 1'b0;
+    end else begin
+      psel <= apb_psel;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    penable <= apb_penable;
+    pwrite <= apb_pwrite;
+    paddr <= apb_paddr[11:2];
+    pwdata <= apb_pwdata;
+  end
+
   // decode
   logic load_pending;
   logic channel_wait;
+  logic busy;
+  logic completed;
   logic start;
   logic kernel_space;
-  logic aligned;
   logic select_id;
   logic select_control;
   logic select_status;
@@ -131,45 +157,55 @@ module rir_apb (
 
   assign load_pending = load_request || load_active_sync;
 
-  // A transfer is decoded in its setup phase, or in its access phase when the
-  // setup fell into reset or warm-up. The completing cycle starts nothing.
-  assign start = apb_psel && !(apb_penable && apb_pready) && !channel_wait && warm_up[1];
+  // A transfer is decoded from its registered setup phase, or from its access
+  // phase when the setup fell into reset or warm-up. The registered copy of
+  // the completing cycle, seen one cycle after pready, starts nothing.
+  assign start = psel && !busy && !(penable && completed) && warm_up[1];
 
-  assign aligned = apb_paddr[1:0] == 2'b00;
-  assign kernel_space = apb_paddr[11];
-  assign select_id = !kernel_space && apb_paddr[10:2] == 9'h000;
-  assign select_control = !kernel_space && apb_paddr[10:2] == 9'h001;
-  assign select_status = !kernel_space && apb_paddr[10:2] == 9'h002;
-  assign select_overflow = !kernel_space && apb_paddr[10:2] == 9'h003;
-  assign select_config = !kernel_space && apb_paddr[10:2] == 9'h004;
-  assign mapped = aligned && (kernel_space || select_id || select_control || select_status
-                              || select_overflow || select_config);
+  always_ff @(posedge pclk) begin
+    if (reset) begin
+      busy <= 1'b0;
+      completed <= 1'b0;
+    end else begin
+      busy <= (busy || start) && !apb_pready;
+      completed <= apb_pready;
+    end
+  end
+
+  assign kernel_space = paddr[11];
+  assign select_id = !kernel_space && paddr[10:2] == 9'h000;
+  assign select_control = !kernel_space && paddr[10:2] == 9'h001;
+  assign select_status = !kernel_space && paddr[10:2] == 9'h002;
+  assign select_overflow = !kernel_space && paddr[10:2] == 9'h003;
+  assign select_config = !kernel_space && paddr[10:2] == 9'h004;
+  assign mapped = kernel_space || select_id || select_control || select_status
+                  || select_overflow || select_config;
   assign read_only = select_id || select_status || select_overflow || select_config;
 
-  assign control_load = apb_pwdata[0];
-  assign control_clear = apb_pwdata[1];
-  assign kernel_high = apb_paddr[2];
+  assign control_load = pwdata[0];
+  assign control_clear = pwdata[1];
+  assign kernel_high = paddr[2];
 
   always_comb begin
     error = !mapped;
-    if (apb_pwrite && read_only) begin
+    if (pwrite && read_only) begin
       error = 1'b1;
     end
-    if (apb_pwrite && select_control && control_load && (load_pending || !core_ready_sync)) begin
+    if (pwrite && select_control && control_load && (load_pending || !core_ready_sync)) begin
       error = 1'b1;
     end
-    if (apb_pwrite && select_control && control_clear && !core_ready_sync) begin
+    if (pwrite && select_control && control_clear && !core_ready_sync) begin
       error = 1'b1;
     end
-    if (apb_pwrite && kernel_space && load_pending) begin
+    if (pwrite && kernel_space && load_pending) begin
       error = 1'b1;
     end
-    if (apb_pwrite && kernel_space && kernel_high && !core_ready_sync) begin
+    if (pwrite && kernel_space && kernel_high && !core_ready_sync) begin
       error = 1'b1;
     end
   end
 
-  assign write_ok = start && apb_pwrite && !error;
+  assign write_ok = start && pwrite && !error;
   assign take_low_half = write_ok && kernel_space && !kernel_high;
   assign take_request = write_ok && ((kernel_space && kernel_high) || (select_control && control_clear));
   assign take_load = write_ok && select_control && control_load;
@@ -206,7 +242,7 @@ module rir_apb (
     end else begin
       apb_pready <= (start && !take_request) || finish_request;
       apb_pslverr <= start && error;
-      apb_prdata <= (start && !apb_pwrite && mapped) ? read_value : '0;
+      apb_prdata <= (start && !pwrite && mapped) ? read_value : '0;
     end
   end
 
@@ -240,8 +276,8 @@ module rir_apb (
 
   always_ff @(posedge request_clock) begin
     write_clear <= !kernel_space;
-    write_address <= apb_paddr[10:3];
-    high_half <= apb_pwdata;
+    write_address <= paddr[10:3];
+    high_half <= pwdata;
   end
 
   rir_clock_gate u_low_half_gate (
@@ -252,7 +288,7 @@ module rir_apb (
   );
 
   always_ff @(posedge low_half_clock) begin
-    low_half <= apb_pwdata;
+    low_half <= pwdata;
   end
 
   assign write_data = {high_half, low_half};
