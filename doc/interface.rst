@@ -121,7 +121,9 @@ rir_top ports
      - chains 0 to 7 in the clk domain (chain k through tile k), chain 8 in the pclk domain
 
 Every output comes from a register, and every input goes straight into a register except
-pix_ready, which drives the output register's load enable. The budgets at the ports, counted from
+pix_ready, which drives the output register's load enable. The resets go into synchronizers, and
+scan_en and test_mode are static controls that drive the scan flops and the clock gates' test
+enables directly. The budgets at the ports, counted from
 the mean clock arrival at the registers, are 270 ps for poly_*, 305 ps for pix_* and 5 ns for
 apb_*, input and output, in func mode.
 
