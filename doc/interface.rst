@@ -207,9 +207,11 @@ Unused register bits read 0. A write of 1 to both LOAD and CLEAR does both.
      - the core is in reset
 
 LOAD_PENDING rises with the LOAD write and falls once the load has finished and its handshake has
-closed, at least about 300 clk cycles later. It also reads 1 for the first two pclk cycles after
-presetn and while a load that started before presetn is still running. CORE_READY is 0 while the
-core is in reset and for 32 clk cycles after, as seen through a two-flop synchronizer.
+closed, at least about 300 clk cycles later. After presetn it reads 1 until the slave has seen the
+core's load engine idle through its synchronizer, so a load that started before presetn keeps it
+at 1 until that load is done. CORE_READY is 0 while the core is in reset and for 32 clk cycles
+after, as seen through a two-flop synchronizer. A core reset clears POOL_OVERFLOW, BAD_WORD and
+OVERFLOW_TILE.
 
 Where requests meet
 ===================
@@ -263,7 +265,8 @@ Resets
      - the load starts again from its first word once the core is out of reset, and LOAD_PENDING
        stays 1 until it is done
    * - presetn low
-     - apb_pready and apb_pslverr are 0. The core keeps running.
+     - apb_pready and apb_pslverr are 0 from the third rising pclk edge after presetn falls, and
+       while presetn is low. The core keeps running.
    * - presetn during a kernel write
      - the word may or may not reach the SRAM
    * - presetn during a load
