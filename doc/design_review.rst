@@ -1,0 +1,140 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice by engineers who had no part in it, with only the requirements and the
+plan in hand. They worked concrete cases through it and reported the faults that they could show.
+The table keeps each case, what was changed and what now covers it. Bench runs are named by their
+plusargs (top bench: rir_top_tb, tile bench: rir_tile_tb).
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Fixed bins of 64 entries overflow while the buffer is mostly empty. 65 small rectangles in
+       rows 9 to 17 drop the 65th with 447 entries free.
+     - serious
+     - bins take pages of eight entries from the buffer's shared pool of 512, and a drop sets
+       POOL_OVERFLOW and latches the tile number
+     - top +test=bins (156 entries in bin 1, the 463-entry case, overflow with OVERFLOW_TILE),
+       +test=registers (65 full-height lines)
+   * - R2
+     - A 64-bit kernel word written as two 32-bit transfers into an SRAM without a write mask loses
+       its first half.
+     - serious
+     - the low half is held in a pclk register and the word is written with the high half
+     - top +test=workload (all eight kernels written over APB, results against the model)
+   * - R3
+     - A registered pix_ready sends a word twice when ready rises and drops one when it falls.
+     - serious
+     - pix_ready drives the output register's load enable directly, with 353 ps of budget
+     - top +test=stalls (random pix_ready with single-cycle pulses, every word checked in order),
+       placed timing of the pix_ready path
+   * - R4
+     - The 2:1 outline forces a 68 um spine that held only buses, a plain channel far over 10 um.
+     - serious
+     - the top's logic and SRAMs fill the spine (P = 15 + S/2) and the raster SRAMs and feeder sit
+       in the west strip
+     - the placed top and its picture, the floorplan check of channel widths
+   * - R5
+     - The drop split cannot be judged when each level is fed over all its straps.
+     - serious
+     - each level's sign-off run is fed where its supply really arrives
+     - not run yet: the static drop at both levels after routing
+   * - R6
+     - Kernel writes are not ordered against a pending load, so some tiles get the new word and
+       some the old.
+     - serious
+     - LOAD sets LOAD_PENDING, and kernel writes while it is set complete with pslverr
+     - top +test=stalls (writes and a second LOAD during a pending load, both tiles' sets
+       checked), +test=apb_reset
+   * - R7
+     - A core reset in mid-traffic leaves the links out of step.
+     - serious
+     - pix_last marks each tile's last word, the reset latencies are specified, the first word
+       after reset starts tile 0, and the neighbours' links reset with rst_n
+     - top +test=core_reset and +test=apb_reset, each with an access right after the reset
+   * - R8
+     - The output FIFO's room check ignored the delay from FIFO to feeder.
+     - minor
+     - the feeder holds eight credits, taken on issue and returned on each pop
+     - top +test=stalls (stalls of up to 24,600 cycles, no word lost or repeated)
+   * - R9
+     - Both goals sit exactly on their limits, so a lost swap cycle or a port count read as latency
+       fails them.
+     - minor
+     - the swap is decided a cycle ahead, tile_cycles is the interval between first words, and
+       tile_latency is the port count minus one
+     - top +test=workload (tile_cycles 18432), the tile bench's tile_latency
+   * - R10
+     - Selecting the coefficient row from the seg_row pin puts a 9:1 mux of 180 bits behind the
+       spine wire.
+     - minor
+     - seg_row is sent a cycle early and registered, and the register selects the row
+     - tile placement timing at SS
+   * - R11
+     - A fully covered pixel sums to 256 and is clamped to 255, which looked like a third limit.
+     - minor
+     - none needed: the clamp is part of the coverage format
+     - model tests of full, half and abutting coverage, top +test=workload
+   * - R12
+     - The kit's SRAM model ORs writes, so reused buffers read stale data in our simulations.
+     - minor
+     - the project's own simulations use an overwrite model under the macro's name
+     - top +test=workload (three tiles through the same bin and raster buffers)
+   * - R13
+     - Three lanes miss the throughput goal by 3% and need three raster words a segment.
+     - minor
+     - LANES is 1 or 2, and 2 is used
+     - the first synthesis record
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The top's drop analysis loads only the thirteen SRAMs (39 mW), while the tiles' current
+       also flows through the top's M7 straps. A reported 1.4% could really be about 6%.
+     - serious
+     - the top's run counts each tile with the power of its own level's sustained workload
+       (the sign-off default for a hardened block), and the tile bench's workload runs at full
+       rate
+     - not run yet: the top's static drop after routing
+   * - S2
+     - The plan turned the four bin SRAMs by 90 degrees, which a FinFET process cannot build once
+       a real SRAM replaces the abstract.
+     - serious
+     - every SRAM stays in R0, MX, MY or R180, and the spine is sized with the unrotated macro
+     - the placed top, the floorplan check of macro orientation
+   * - S3
+     - With pages, one entry in each of seven bins and 457 in the eighth drops an entry at 464,
+       below the stated 512.
+     - serious
+     - the drop rule is stated per page, and the guaranteed capacity is 463 entries
+     - model test of the 7 + 456 and 7 + 457 cases, top +test=bins (the 463-entry tile renders
+       completely)
+   * - S4
+     - presetn during a load clears the pending bit while the core still copies, so a write can
+       reach the SRAM mid-load.
+     - serious
+     - the core's load activity is synchronized back to pclk through a synchronizer that resets to
+       busy, and writes are refused until the core is seen idle
+     - top +test=apb_reset (presetn during a load, about 270 writes refused, every accepted
+       write finds the load finished)
