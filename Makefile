@@ -1,0 +1,133 @@
+# Boatbill-RIR implementation flow
+#
+#   make synth | floorplan | place | views | picture | check | early      (DESIGN=rir_tile)
+#
+# Every stage keeps a hash of its inputs in $(BUILD)/stamps and reruns only when that
+# hash or an earlier stage changes, so a fresh checkout rebuilds with one command.
+
+DESIGN  ?= rir_tile
+THREADS ?= 8
+BUILD   ?= build/$(DESIGN)
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+
+include flow/common/asap7.mk
+include tools/tools.mk
+
+# Design sources
+DESIGN_JSON_rir_tile = designs/rir_tile.json
+DESIGN_JSON_rir_top  = design.json
+DESIGN_JSON = $(DESIGN_JSON_$(DESIGN))
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(error $(DESIGN_JSON) is missing))
+endif
+
+DESIGN_DIR = flow/$(DESIGN)
+SDC        = $(DESIGN_DIR)/$(DESIGN).sdc
+MODE_SDCS  = $(wildcard $(DESIGN_DIR)/func.sdc $(DESIGN_DIR)/shift.sdc)
+
+# Stock flow in our build folder
+WORK    = $(abspath $(BUILD))/flow
+RESULTS = $(WORK)/results/asap7/$(DESIGN)/base
+REPORTS = $(WORK)/reports/asap7/$(DESIGN)/base
+STAMPS  = $(BUILD)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_DIR)/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" PROJECT_ROOT=$(CURDIR) $(LAYOUT_FLOW_ARGS)
+
+.PHONY: all synth floorplan place views picture check early clean
+all: views picture
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+views:     $(STAMPS)/views.done
+picture:   $(BUILD)/$(DESIGN).png
+
+# Input hashes
+# A stage's hash file is rewritten only when its content changes, so make sees it as
+# new exactly when an input file or setting has changed.
+define stage_hash
+$(STAMPS)/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+.PHONY: FORCE
+
+FLOORPLAN_FILES = $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/floorplan.json $(DESIGN_DIR)/pins.tcl \
+                  $(DESIGN_DIR)/power_grid.tcl flow/common/floorplan_size.py flow/common/scan_insert.tcl \
+                  flow/common/export_def.tcl
+PLACE_FILES     = $(DESIGN_DIR)/config.mk flow/common/scan_stitch.tcl flow/common/report_stage.tcl
+
+# Level settings
+# A level with macros or a fixed outline adds its views, its sizing script and their
+# inputs in its own level.mk.
+FLOORPLAN_SIZE = python3 flow/common/floorplan_size.py --netlist $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEFS)
+-include $(DESIGN_DIR)/level.mk
+
+$(eval $(call stage_hash,synth,$(RTL_FILES) $(SDC) $(TOOL_FILES) flow/common/asap7.mk,$(DESIGN) $(RTL_FILES) $(THREADS)))
+$(eval $(call stage_hash,floorplan,$(FLOORPLAN_FILES) $(TOOL_FILES),$(DONT_USE)))
+$(eval $(call stage_hash,place,$(PLACE_FILES) $(TOOL_FILES),$(DONT_USE)))
+$(eval $(call stage_hash,views,flow/common/write_views.tcl $(TOOL_FILES),$(SLOW_LIBS) $(FAST_LIBS)))
+
+# Synthesis
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash
+	rm -rf $(BUILD)/synth $(RESULTS)/1_*
+	mkdir -p $(BUILD)/synth $(RESULTS)
+	$(call synthesize,$(DESIGN),$(RTL_FILES),$(SDC),$(BUILD)/synth) > $(BUILD)/synth/synth.log 2>&1
+	cp $(BUILD)/synth/$(DESIGN).v $(RESULTS)/1_2_yosys.v
+	cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth > $(BUILD)/synth/load.log 2>&1
+	cp $(RESULTS)/1_synth.odb $(BUILD)/synth/$(DESIGN).odb
+	python3 flow/common/cell_count.py $(BUILD)/synth/$(DESIGN).v $(CELL_LEFS) | tee $(BUILD)/synth/cells.txt
+	touch $@
+
+# Floorplan: size, pins, scan flops, taps, power grid
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/synth.done
+	mkdir -p $(WORK)
+	$(FLOORPLAN_SIZE) --settings $(DESIGN_DIR)/floorplan.json --output $(WORK)/floorplan.mk | tee $(BUILD)/floorplan.txt
+	$(ORFS) do-floorplan > $(BUILD)/floorplan.log 2>&1
+	cp $(RESULTS)/2_floorplan.odb $(BUILD)/floorplan.odb
+	RESULTS=$(RESULTS) STAGE=2_floorplan DEF=$(BUILD)/floorplan.def \
+	  $(call layout_script,flow/common/export_def.tcl) > $(BUILD)/floorplan_def.log 2>&1
+	touch $@
+
+# Placement, with scan chains stitched after a first global placement
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
+	$(ORFS) do-place > $(BUILD)/place.log 2>&1
+	cp $(RESULTS)/3_place.odb $(BUILD)/placed.odb
+	RESULTS=$(RESULTS) STAGE=3_place DEF=$(BUILD)/placed.def REPORT=$(BUILD)/placed_timing.rpt \
+	  SLOW_LIBS="$(SLOW_LIBS)" $(call layout_script,flow/common/report_stage.tcl) > $(BUILD)/placed_report.log 2>&1
+	grep -E '^(wns|tns|setup)' $(BUILD)/placed_timing.rpt || true
+	touch $@
+
+# Abstract views for the level above, one corner a session
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/place.done
+	mkdir -p $(BUILD)/views
+	grep -v '^set_driving_cell' $(RESULTS)/3_place.sdc > $(BUILD)/views/view.sdc
+	for corner in slow fast; do \
+	  RESULTS=$(RESULTS) DESIGN=$(DESIGN) VIEWS=$(BUILD)/views CORNER=$$corner SDC=$(BUILD)/views/view.sdc \
+	  LIBS="$$( [ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)' )" \
+	  $(call layout_script,flow/common/write_views.tcl) > $(BUILD)/views/$$corner.log 2>&1; \
+	done
+	touch $@
+
+# Layout picture, drawn by OpenROAD from the placed DEF
+$(BUILD)/$(DESIGN).png: $(STAMPS)/place.done flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/placed.def IMAGE=$@ \
+	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# Floorplan and scan targets of the placed level
+check: $(STAMPS)/place.done
+	python3 $(DESIGN_DIR)/check_floorplan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS) \
+	  --config $(DESIGN_DIR)/config.mk --chains $(WORK)/scan_chains.txt
+
+# Constraints and taps against the sign-off limits
+early: $(STAMPS)/place.done
+	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(BUILD)/early
+
+clean:
+	rm -rf $(BUILD)

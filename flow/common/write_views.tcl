@@ -1,0 +1,20 @@
+# Abstract views of a placed level for the level above, one corner a session
+#
+# With both corners loaded the fast view would take the slow clock-to-output and
+# hide hold at the top, so each Liberty view is written in a session of its own.
+
+read_db $::env(RESULTS)/3_place.odb
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+estimate_parasitics -placement
+
+set suffix [dict get {slow ss fast ff} $::env(CORNER)]
+set name $::env(DESIGN)_$suffix
+write_timing_model -library_name $name $::env(VIEWS)/$name.lib
+
+if {$::env(CORNER) eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $::env(VIEWS)/$::env(DESIGN).lef
+}

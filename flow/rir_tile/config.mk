@@ -1,0 +1,37 @@
+# rir_tile layout settings for the stock flow
+
+TILE_DIR   := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+COMMON_DIR := $(realpath $(TILE_DIR)/../common)
+include $(COMMON_DIR)/asap7.mk
+
+export DESIGN_NAME     = rir_tile
+export DESIGN_NICKNAME = rir_tile
+export PLATFORM        = asap7
+export SDC_FILE        = $(TILE_DIR)/rir_tile.sdc
+
+# Libraries
+export ASAP7_USE_VT   = RVT LVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(SLOW_LIBS)
+export FAST_LIB_FILES = $(FAST_LIBS)
+
+# Floorplan
+# floorplan.mk holds DIE_AREA and CORE_AREA, sized from the synthesized netlist by floorplan_size.py.
+-include $(WORK_HOME)/floorplan.mk
+export FOOTPRINT_TCL      = $(TILE_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_insert.tcl
+export PDN_TCL            = $(TILE_DIR)/power_grid.tcl
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M6
+
+# Scan
+export SCAN_ENABLE = scan_en
+export SCAN_INPUTS = scan_in
+export SCAN_OUTPUTS = scan_out
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1

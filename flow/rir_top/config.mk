@@ -1,0 +1,58 @@
+# rir_top layout settings for the stock flow
+
+TOP_DIR    := $(realpath $(dir $(lastword $(MAKEFILE_LIST))))
+export COMMON_DIR := $(realpath $(TOP_DIR)/../common)
+include $(COMMON_DIR)/asap7.mk
+
+export DESIGN_NAME     = rir_top
+export DESIGN_NICKNAME = rir_top
+export PLATFORM        = asap7
+export SDC_FILE        = $(TOP_DIR)/rir_top.sdc
+export TOP_SDC         = $(TOP_DIR)/rir_top.sdc
+
+# Macros
+# The tile is placed from its abstract and timed by its own SS and FF views. The SRAM
+# has a typical view only, which the constraints derate by 10%.
+TILE_VIEWS ?= $(PROJECT_ROOT)/build/rir_tile/views
+export TILE_LEF  = $(TILE_VIEWS)/rir_tile.lef
+export SRAM_LEF  = $(KIT_DIR)/lef/fakeram_256x64.lef
+SRAM_LIB         = $(KIT_LIBS)/fakeram_256x64.lib
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(TILE_VIEWS)/rir_tile_ff.lib
+
+# Libraries
+export ASAP7_USE_VT   = RVT LVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(SLOW_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/rir_tile_ss.lib
+export FAST_LIB_FILES = $(FAST_LIBS) $(SRAM_LIB) $(TILE_VIEWS)/rir_tile_ff.lib
+
+# Floorplan
+# floorplan.mk holds DIE_AREA and CORE_AREA and floorplan.tcl the places of the
+# macros, both written by floorplan.py from the tile's size.
+-include $(WORK_HOME)/floorplan.mk
+export FLOORPLAN_TCL       = $(WORK_HOME)/floorplan.tcl
+export FOOTPRINT_TCL       = $(TOP_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(TOP_DIR)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_DIR)/macros.tcl
+export PDN_TCL             = $(TOP_DIR)/power_grid.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Rows stop two sites and two rows short of a macro, so that the hold buffers of the
+# SRAM inputs can sit right at the pin edge.
+export MACRO_ROWS_HALO_X = 0.108
+export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_PLACE_HALO  = 1 1
+
+# Scan
+export SCAN_ENABLE     = scan_en
+export SCAN_INPUTS     = scan_in
+export SCAN_OUTPUTS    = scan_out
+export SCAN_CHAIN_FILE = $(WORK_HOME)/scan_chains.txt
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_DIR)/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.45
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL        = $(TOP_DIR)/place_repair.tcl
