@@ -392,8 +392,9 @@ P, the outline is (4T + 30 + S) by (2T + P), so the 2:1 shape needs P = 15 + S/2
   reserved for the chip across the whole outline, drawn as evenly spread M7 routing blockages that
   the top's LEF leaves free.
 
-The first sizes come from the trial synthesis and placement and are recorded with their runs. The
-outline is derived here at RTL freeze.
+The first placement (run top-001) derived the outline from a tile of 69.0 x 69.1 um, channels of
+9.6 um and strips of 57.5 um (west) and 12.4 um (east), so P = 49.1 um and the outline is
+374.8 x 187.4 um. The outline is fixed here at RTL freeze from the placed tile size.
 
 Power
 =====
@@ -429,6 +430,12 @@ a segment of eleven pixels could span three raster words, which the two-bank rea
 With two lanes a tile takes 18,432 cycles, 9 cycles per pixel per lane. The workload run of the top
 bench measures tile_cycles as the steady interval between the first output words of consecutive
 tiles and must read exactly 18,432.
+
+The plan estimated about 38,000 cells a tile and 30,000 for the top's own logic. The first synthesis
+(runs tile-001 and top-001) gave 16,513 cells a tile and 15,958 for the top, about 148,000 in all
+instead of 334,000. Two lanes is the value nearest the estimate, since one lane halves both the tile
+and the throughput. The planned sizes are therefore about 17,000 cells a tile and 16,000 for the top.
+The locked cell limits (76,000 and 60,000) stay far above them.
 
 Verification
 ============
