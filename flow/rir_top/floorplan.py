@@ -182,10 +182,11 @@ def main():
 
     # M7 reservation
     # Every strap period holds one supply strap and one reserved band of whole tracks,
-    # centred between that strap and the next.
+    # centred between that strap and the next. The band is rounded up, so the chip
+    # keeps at least its share of the tracks.
     period = settings["strap_period_um"]
     strap = settings["m7_strap_um"]
-    band = round(settings["m7_reserved_share"] * period / M7_PITCH) * M7_PITCH
+    band = math.ceil(settings["m7_reserved_share"] * period / M7_PITCH) * M7_PITCH
     strap_offset = 1.0
     band_start = strap_offset + strap + (period - strap - band) / 2
     reserved = []
