@@ -38,26 +38,29 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/tile_feeder",
       "tests/cases/tile_random",
-      "tests/cases/tile_sat_neg",
+      "tests/cases/tile_feeder",
       "tests/cases/tile_sat_pos",
-      "tests/cases/tile_tap_first",
-      "tests/cases/tile_tap_last",
+      "tests/cases/tile_sat_neg",
+      "tests/cases/tile_weight_zero",
       "tests/cases/tile_weight_max",
-      "tests/cases/tile_weight_zero"
+      "tests/cases/tile_tap_first",
+      "tests/cases/tile_tap_last"
     ],
-    "seconds": 20,
+    "timescale": "1ns/1ps",
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
-      "+test=vectors",
+      "+test=idle",
       "+test=saturate",
-      "+test=reload +seed=3",
-      "+test=reset +seed=4",
-      "+test=random +seed=5",
-      "+test=idle"
-    ],
-    "timescale": "1ns/1ps"
+      "+test=reload",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=vectors +case=random",
+      "+test=vectors +case=sat_pos,sat_neg,weight_zero,weight_max",
+      "+test=vectors +case=tap_first,tap_last,feeder"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/rir_model.py",
