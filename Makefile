@@ -1,6 +1,7 @@
 # Boatbill-RIR implementation flow
 #
-#   make synth | floorplan | place | views | picture | check | early      (DESIGN=rir_tile)
+#   make synth | floorplan | place | cts | grt | route | final | views | picture    (DESIGN=rir_tile)
+#   make check | early | check-route | ci-route
 #
 # Every stage keeps a hash of its inputs in $(BUILD)/stamps and reruns only when that
 # hash or an earlier stage changes, so a fresh checkout rebuilds with one command.
@@ -37,12 +38,17 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_DIR)/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" PROJECT_ROOT=$(CURDIR) $(LAYOUT_FLOW_ARGS)
 
-.PHONY: all synth floorplan place views picture check early clean
+.PHONY: all synth floorplan place cts grt route final views picture check early clean
+.PHONY: check-route ci-route
 all: views picture
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
 place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+grt:       $(STAMPS)/grt.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
 views:     $(STAMPS)/views.done
 picture:   $(BUILD)/$(DESIGN).png
 
@@ -61,6 +67,11 @@ FLOORPLAN_FILES = $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/floorplan.json $(DESIGN_
                   $(DESIGN_DIR)/power_grid.tcl flow/common/floorplan_size.py flow/common/scan_insert.tcl \
                   flow/common/export_def.tcl
 PLACE_FILES     = $(DESIGN_DIR)/config.mk flow/common/scan_stitch.tcl flow/common/report_stage.tcl
+STAGE_REPORTS   = flow/common/timing_report.tcl flow/common/wire_rc.tcl
+CTS_FILES       = $(DESIGN_DIR)/config.mk $(SDC) flow/common/post_cts.tcl $(STAGE_REPORTS)
+GRT_FILES       = $(DESIGN_DIR)/config.mk flow/common/post_global_route.tcl $(STAGE_REPORTS)
+ROUTE_FILES     = $(DESIGN_DIR)/config.mk flow/common/routed_report.tcl $(STAGE_REPORTS)
+FINAL_FILES     = $(DESIGN_DIR)/config.mk flow/common/gds_pins.py
 
 # Level settings
 # A level with macros or a fixed outline adds its views, its sizing script and their
@@ -71,7 +82,11 @@ FLOORPLAN_SIZE = python3 flow/common/floorplan_size.py --netlist $(BUILD)/synth/
 $(eval $(call stage_hash,synth,$(RTL_FILES) $(SDC) $(TOOL_FILES) flow/common/asap7.mk,$(DESIGN) $(RTL_FILES) $(THREADS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_FILES) $(TOOL_FILES),$(DONT_USE)))
 $(eval $(call stage_hash,place,$(PLACE_FILES) $(TOOL_FILES),$(DONT_USE)))
-$(eval $(call stage_hash,views,flow/common/write_views.tcl $(TOOL_FILES),$(SLOW_LIBS) $(FAST_LIBS)))
+$(eval $(call stage_hash,cts,$(CTS_FILES) $(TOOL_FILES),$(DONT_USE)))
+$(eval $(call stage_hash,grt,$(GRT_FILES) $(TOOL_FILES),$(DONT_USE)))
+$(eval $(call stage_hash,route,$(ROUTE_FILES) $(TOOL_FILES),$(DONT_USE)))
+$(eval $(call stage_hash,final,$(FINAL_FILES) $(TOOL_FILES),))
+$(eval $(call stage_hash,views,flow/common/write_views.tcl $(TOOL_FILES),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
 # Synthesis
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -104,21 +119,72 @@ $(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/floorplan.done
 	grep -E '^(wns|tns|setup)' $(BUILD)/placed_timing.rpt || true
 	touch $@
 
-# Abstract views for the level above, one corner a session
-$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/place.done
-	mkdir -p $(BUILD)/views
-	grep -v '^set_driving_cell' $(RESULTS)/3_place.sdc > $(BUILD)/views/view.sdc
-	for corner in slow fast; do \
-	  RESULTS=$(RESULTS) DESIGN=$(DESIGN) VIEWS=$(BUILD)/views CORNER=$$corner SDC=$(BUILD)/views/view.sdc \
-	  LIBS="$$( [ $$corner = slow ] && echo '$(SLOW_LIBS)' || echo '$(FAST_LIBS)' )" \
-	  $(call layout_script,flow/common/write_views.tcl) > $(BUILD)/views/$$corner.log 2>&1; \
-	done
+# Clock tree, then timing repair against the tree's own latencies
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) do-cts > $(BUILD)/cts.log 2>&1
+	cp $(RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	cp $(REPORTS)/cts_timing.rpt $(REPORTS)/cts_timing.rpt.paths $(BUILD)/
+	cat $(BUILD)/cts_timing.rpt
 	touch $@
 
-# Layout picture, drawn by OpenROAD from the placed DEF
-$(BUILD)/$(DESIGN).png: $(STAMPS)/place.done flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/placed.def IMAGE=$@ \
+# Global routing with repair on its wires
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
+	$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1
+	cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt.odb
+	cp $(REPORTS)/grt_timing.rpt $(REPORTS)/grt_timing.rpt.paths $(BUILD)/
+	grep -E 'GRT-0(096|101|102|111|115|116)|[Oo]verflow' $(WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log \
+	  | tail -4 > $(BUILD)/grt_congestion.rpt || true
+	cat $(BUILD)/grt_timing.rpt $(BUILD)/grt_congestion.rpt
+	touch $@
+
+# Detailed routing and filler cells, then timing on extracted wires
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1
+	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
+	cp $(REPORTS)/5_route_drc.rpt $(BUILD)/routed_drc.rpt
+	ODB=$(RESULTS)/5_route.odb SDC=$(RESULTS)/5_route.sdc REPORT=$(BUILD)/routed_timing.rpt \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(call layout_script,flow/common/routed_report.tcl) > $(BUILD)/routed_report.log 2>&1
+	cat $(BUILD)/routed_timing.rpt
+	touch $@
+
+# Final database, DEF, netlist, parasitics and GDS for sign-off and the level above
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) do-finish do-gds > $(BUILD)/final.log 2>&1
+	cp $(RESULTS)/6_final.odb $(BUILD)/$(DESIGN).odb
+	cp $(RESULTS)/6_final.def $(BUILD)/$(DESIGN).def
+	cp $(RESULTS)/6_final.v $(BUILD)/$(DESIGN).v
+	cp $(RESULTS)/6_final.spef $(BUILD)/$(DESIGN).spef
+	cp $(RESULTS)/6_final.sdc $(BUILD)/$(DESIGN).sdc
+	python3 flow/common/gds_pins.py $(RESULTS)/6_final.gds $(BUILD)/$(DESIGN).gds
+	touch $@
+
+# Abstract views for the level above, from the routed tile, one corner a session
+TYPICAL_LIBS = $(call kit_libs,TT,$(VT_FLAVOURS))
+corner_libs  = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
+
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
+	mkdir -p $(BUILD)/views
+	grep -v '^set_driving_cell' $(BUILD)/$(DESIGN).sdc > $(BUILD)/views/view.sdc
+	$(foreach corner,slow typical fast,\
+	  ODB=$(BUILD)/$(DESIGN).odb SPEF=$(BUILD)/$(DESIGN).spef DESIGN=$(DESIGN) VIEWS=$(BUILD)/views \
+	  CORNER=$(corner) SDC=$(BUILD)/views/view.sdc LIBS="$(call corner_libs,$(corner))" \
+	  $(call layout_script,flow/common/write_views.tcl) > $(BUILD)/views/$(corner).log 2>&1;)
+	touch $@
+
+# Layout picture, drawn by OpenROAD from the routed DEF
+$(BUILD)/$(DESIGN).png: $(STAMPS)/final.done flow/common/picture.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/$(DESIGN).def IMAGE=$@ \
 	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
+
+# Routing gate for CI: unrouted nets, router DRC markers and slack not on the pending list
+check-route: $(STAMPS)/route.done
+	python3 flow/common/check_route.py --build $(BUILD) --design $(DESIGN) --pending signoff/pending
+
+CI_BUILD ?= build/ci/$(DESIGN)
+ci-route:
+	rm -rf $(CI_BUILD)
+	$(MAKE) --no-print-directory check-route DESIGN=$(DESIGN) BUILD=$(CI_BUILD)
 
 # Floorplan and scan targets of the placed level
 check: $(STAMPS)/place.done

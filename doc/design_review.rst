@@ -74,7 +74,8 @@ First review
      - minor
      - the swap is decided a cycle ahead, tile_cycles is the interval between first words, and
        tile_latency is the port count minus one
-     - top +test=workload (tile_cycles 18432), the tile bench's tile_latency
+     - top +test=workload (tile_cycles 18432), every tile bench run (tile_latency 14, constant
+       over all lane groups)
    * - R10
      - Selecting the coefficient row from the seg_row pin puts a 9:1 mux of 180 bits behind the
        spine wire.

@@ -35,3 +35,26 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Estimates
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
+
+# Clock tree
+# RVT buffers of three sizes, bounded skew so that the port registers stay near the
+# mean arrival that the port budgets count from, and a sink slew that keeps the
+# typical corner under its 60 ps limit. Timing is repaired behind the tree, after the
+# constraints have been read again.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+                  -root_buf BUFx12f_ASAP7_75t_R -max_skew 20 -max_sink_slew 55
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC   = $(TILE_DIR)/rir_tile.sdc
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+
+# Repair margins (ps)
+# Hold is repaired at the fast corner on top of the 8 ps hold uncertainty, with a few
+# ps more, because the tile's hold reads worse in flat timing across the top.
+export HOLD_SLACK_MARGIN  = 6
+export SETUP_SLACK_MARGIN = 5
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_global_route.tcl

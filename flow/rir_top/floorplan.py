@@ -13,6 +13,8 @@ from cell_count import lef_sizes, netlist_cells  # noqa: E402
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 M7_PITCH = 0.064
+M7_OFFSET = 0.016
+M7_WIRE = 0.032
 
 # Tiles stand on a grid that is a whole number of sites and of M5 tracks, so their
 # pins land on the top's tracks in either orientation.
@@ -87,6 +89,8 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--tcl", required=True)
+    parser.add_argument("--landings", help="tile landings of the M7 straps (JSON)")
+    parser.add_argument("--sources", help="feed points of the M7 straps for the drop analysis (TOML)")
     args = parser.parse_args()
 
     with open(args.settings) as handle:
@@ -109,11 +113,17 @@ def main():
 
     # Tiles
     # Northern tiles in R0 and southern ones mirrored, so every pin edge faces the spine.
-    # Each column stands on the tile grid at most one channel from the last.
-    tile_x = [snap_up(west, TILE_GRID)]
-    for column in range(1, 4):
-        tile_x.append(snap_down(tile_x[-1] + tile_w + channel, TILE_GRID))
-    channels = [tile_x[c + 1] - tile_x[c] - tile_w for c in range(3)]
+    # The column pitch is a whole number of M7 strap pitches, so the top's straps cross
+    # every tile at the same places. The strap pitch is itself a whole number of tile
+    # grid steps.
+    strap_pitch = settings["m7_strap_pitch_um"]
+    if abs(strap_pitch / TILE_GRID - round(strap_pitch / TILE_GRID)) > 1e-6:
+        raise SystemExit(f"floorplan.py: M7 strap pitch {strap_pitch} um is off the {TILE_GRID} um tile grid")
+    column_pitch = snap_down(tile_w + channel, strap_pitch)
+    if column_pitch - tile_w < settings["tile_channel_min_um"]:
+        raise SystemExit(f"floorplan.py: a column pitch of {column_pitch:.3f} um leaves too narrow a channel")
+    tile_x = [snap_up(west, TILE_GRID) + column * column_pitch for column in range(4)]
+    channels = [column_pitch - tile_w] * 3
     west = tile_x[0]
 
     # Outline
@@ -180,21 +190,66 @@ def main():
     x = snap_up(x - bin_channel + settings["kernel_gap_um"], SITE_WIDTH)
     places.append((roles["kernel"][0], x, spine_y, "MY"))
 
-    # M7 reservation
-    # Every strap period holds one supply strap and one reserved band of whole tracks,
-    # centred between that strap and the next. The band is rounded up, so the chip
-    # keeps at least its share of the tracks.
-    period = settings["strap_period_um"]
+    # M7 supply straps
+    # Each M7 strap lies over a tile M5 strap of its own net, so current from the top
+    # goes straight down through the tile's M6 pin. VSS comes first in every period,
+    # as the grid draws it.
     strap = settings["m7_strap_um"]
-    band = math.ceil(settings["m7_reserved_share"] * period / M7_PITCH) * M7_PITCH
-    strap_offset = 1.0
-    band_start = strap_offset + strap + (period - strap - band) / 2
+    tile_straps = settings["tile_m5_straps_um"]
+    vss_offset = (tile_x[0] + tile_straps["VSS"]) % strap_pitch
+    vdd_offset = vss_offset + tile_straps["VDD"] - tile_straps["VSS"] + strap_pitch / 2
+    straps = []
+    for net, offset in (("VSS", vss_offset), ("VDD", vdd_offset)):
+        x = offset
+        while x + strap / 2 <= width:
+            if x - strap / 2 >= 0:
+                straps.append((x, net))
+            x += strap_pitch
+    straps.sort()
+
+    landings = {"VDD": [], "VSS": []}
+    for x, net in straps:
+        inside = x - tile_x[0]
+        if strap / 2 <= inside <= tile_w - strap / 2:
+            landings[net].append(round(inside, 3))
+    for column, origin in enumerate(tile_x):
+        seen = {net: [round(x - origin, 3) for x, n in straps
+                      if n == net and strap / 2 <= x - origin <= tile_w - strap / 2] for net in landings}
+        if seen != landings:
+            raise SystemExit(f"floorplan.py: tile column {column} sees other strap landings")
+
+    # M7 reservation
+    # A third of the M7 tracks, rounded up, is reserved in one band of whole tracks in
+    # every gap between straps, each gap taking its share by width. A band covers the
+    # wires of its tracks, so the top keeps the tracks next to it.
+    tracks = int((width - 2 * M7_OFFSET) / M7_PITCH + 1e-9) + 1
+    reserved_tracks = math.ceil(tracks / 3)
+    edges = [0.0] + [e for x, _ in straps for e in (x - strap / 2, x + strap / 2)] + [width]
+    gaps = [(edges[i], edges[i + 1]) for i in range(0, len(edges), 2)]
+    gap_total = sum(b - a for a, b in gaps)
     reserved = []
-    start = band_start
-    while start + band <= width:
-        reserved.append((start, start + band))
-        start += period
-    share = sum(b - a for a, b in reserved) / width
+    covered = 0.0
+    given = 0
+    for a, b in gaps:
+        covered += b - a
+        count = round(reserved_tracks * covered / gap_total) - given
+        if count <= 0:
+            continue
+        first = round(((a + b) / 2 - M7_OFFSET) / M7_PITCH - (count - 1) / 2)
+        last = first + count - 1
+        x1 = M7_OFFSET + first * M7_PITCH - M7_WIRE / 2
+        x2 = M7_OFFSET + last * M7_PITCH + M7_WIRE / 2
+        if x1 - M7_WIRE < a or x2 + M7_WIRE > b:
+            raise SystemExit(f"floorplan.py: {count} reserved tracks do not fit between {a:.3f} and {b:.3f} um")
+        reserved.append((x1, x2, count))
+        given += count
+
+    # Feed points
+    # The chip's M8 grid feeds every M7 strap at a fixed pitch along it, centred on the
+    # outline's height.
+    feed_pitch = settings["feed_pitch_um"]
+    feeds = round(height / feed_pitch)
+    feed_y = [(height - feed_pitch * (feeds - 1)) / 2 + k * feed_pitch for k in range(feeds)]
 
     # Utilization of the top's own placement area
     sizes = lef_sizes(args.lef)
@@ -227,11 +282,37 @@ def main():
             handle.write(f"  {{{name}}} {{{x:.3f} {y:.3f} {orient}}}\n")
         handle.write("}\n")
         handle.write(f"set pin_keepout {settings['pin_keepout_um']:.3f}\n")
-        handle.write(f"set m7_straps {{{strap_offset:.3f} {period:.3f} {strap:.3f}}}\n")
+        handle.write(f"set m7_straps {{{vss_offset:.3f} {strap_pitch:.3f} {strap:.3f} "
+                     f"{vdd_offset - vss_offset - strap:.3f}}}\n")
         handle.write("set m7_reserved {\n")
-        for a, b in reserved:
+        for a, b, _ in reserved:
             handle.write(f"  {{{a:.3f} {b:.3f}}}\n")
         handle.write("}\n")
+
+    if args.landings:
+        with open(args.landings, "w") as handle:
+            json.dump({
+                "generator": "flow/rir_top/floorplan.py, from the tile's LEF and flow/rir_top/floorplan.json",
+                "layer": "M7",
+                "width_um": strap,
+                "pitch_um": strap_pitch,
+                "column_pitch_um": round(column_pitch, 3),
+                "x_um": landings,
+            }, handle, indent=2)
+            handle.write("\n")
+
+    if args.sources:
+        with open(args.sources, "w") as handle:
+            handle.write("# Written by flow/rir_top/floorplan.py: the chip's M8 grid feeds every M7 strap\n")
+            handle.write(f"# every {feed_pitch:g} um along it\n")
+            handle.write("[power]\n")
+            for net in ("VDD", "VSS"):
+                handle.write(f"sources.{net} = [\n")
+                for x, n in straps:
+                    if n == net:
+                        points = ", ".join(f'["M7", {x:.3f}, {y:.3f}]' for y in feed_y)
+                        handle.write(f"  {points},\n")
+                handle.write("]\n")
 
     print(f"tile T                 {tile_w:.3f} x {tile_h:.3f} um")
     print(f"channels               {' '.join(f'{c:.3f}' for c in channels)} um")
@@ -239,7 +320,10 @@ def main():
     print(f"spine P                {spine:.3f} um")
     print(f"outline W x H          {width:.3f} x {height:.3f} um ({width / height:.3f}:1)")
     print(f"feeder channel         {feeder[0]:.3f} to {feeder[1]:.3f} um")
-    print(f"M7 reserved            {len(reserved)} bands of {band:.3f} um, {100 * share:.1f}% of the width")
+    print(f"column pitch           {column_pitch:.3f} um, {round(column_pitch / strap_pitch)} M7 strap pitches of {strap_pitch:.3f} um")
+    print(f"M7 straps              {len(straps)}, tile landings VDD {landings['VDD']} VSS {landings['VSS']}")
+    print(f"M7 reserved            {given} of {tracks} tracks ({100 * given / tracks:.1f}%) in {len(reserved)} bands")
+    print(f"feed points            {len(feed_y)} a strap, {feed_pitch:g} um apart")
     print(f"cell area with scan    {cell_area:10.1f} um2")
     print(f"free area              spine {spine_area:.0f}, west {west_area:.0f}, east {east_area:.0f}, "
           f"channels {channel_area:.0f} um2")
