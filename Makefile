@@ -16,6 +16,7 @@ SHELL := /bin/bash
 
 include flow/common/asap7.mk
 include tools/tools.mk
+include tools/checks.mk
 
 # Design sources
 DESIGN_JSON_rir_tile = designs/rir_tile.json
