@@ -253,8 +253,8 @@ Resets
    * - event
      - outcome
    * - rst_n falls
-     - poly_ready and pix_valid are 0 from the fourth rising clk edge after rst_n falls at the
-       latest, and stay 0 while rst_n is low
+     - poly_ready, pix_valid and pix_last are 0 from the fourth rising clk edge after rst_n falls
+       at the latest, and stay 0 while rst_n is low
    * - rst_n rises
      - the core leaves reset within four clk edges. poly_ready rises when the input port is ready.
        A word offered in the first cycle that poly_ready is high is accepted and starts tile 0.

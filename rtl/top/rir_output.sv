@@ -63,12 +63,13 @@ module rir_output #(
   );
 
   always_ff @(posedge output_clk) begin
-    {pix_last, pix_data} <= entry[read_pointer[POINTER_BITS-1:0]];
+    pix_data <= entry[read_pointer[POINTER_BITS-1:0]][63:0];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       pix_valid <= 1'b0;
+      pix_last <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       credit_return <= 1'b0;
@@ -81,6 +82,7 @@ module rir_output #(
       end
       if (pop) begin
         read_pointer <= read_pointer + 1'b1;
+        pix_last <= entry[read_pointer[POINTER_BITS-1:0]][64];
       end
       credit_return <= pop;
     end
