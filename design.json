@@ -89,7 +89,8 @@
       "+test=stalls +seed=3",
       "+test=core_reset +seed=4",
       "+test=apb_reset +seed=5",
-      "+test=registers +seed=6"
+      "+test=registers +seed=6",
+      "+test=idle_load +seed=7"
     ],
     "timescale": "1ns/1ps"
   },

@@ -229,7 +229,10 @@ Where requests meet
      - the load waits for the end of that tile's segments, then holds the feeder. The tile's
        output words are not changed.
    * - LOAD while the feeder is idle
-     - the load starts at once and holds the feeder until it is done
+     - the load starts at once and holds the feeder until it is done. Because it starts at
+       once, the first word of a tile that becomes ready during the load comes out the same
+       number of clk cycles after the LOAD write every time, to within two cycles of
+       synchronizer uncertainty.
    * - bin buffer swap
      - the sorter hands a buffer to the rasterizer at end-of-tile, and takes the other buffer if it
        is empty, otherwise poly_ready stays low until the rasterizer returns one

@@ -408,6 +408,11 @@ module rir_tile_tb;
       saturating_sweep(-512, 511, 12'd1);
       saturating_sweep(-512, 0, 12'd2048);
       saturating_sweep(0, 511, 12'd3000);
+
+      // unequal parts, magnitudes just above 2^30
+      saturating_sweep(511, -160, 12'd2731);
+      saturating_sweep(-512, 170, 12'd4095);
+
       single_tap(0, 0, 128, -128, 12'd4095);
       single_tap(8, 8, -128, 128, 12'd4095);
       single_tap(4, 5, -384, 256, 12'd1);

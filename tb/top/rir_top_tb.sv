@@ -1036,6 +1036,60 @@ module rir_top_tb;
     note("register map, BAD_WORD, POOL_OVERFLOW, OVERFLOW_TILE, CLEAR and LOAD with CLEAR checked");
   endtask
 
+  // A LOAD that finds the feeder idle starts at once. An empty tile that finishes
+  // rasterizing during the load therefore leaves a fixed time after the LOAD write,
+  // whatever the time since the core reset, apart from the synchronizer's cycle.
+  task automatic run_idle_load();
+    longint unsigned sent;
+    longint unsigned loaded;
+    int unsigned     alone;
+    int unsigned     delay;
+    int unsigned     shortest;
+    int unsigned     longest;
+
+    sink_mode = SINK_ALWAYS;
+    poly_gap_percent = 0;
+    read_case("top_blank");
+
+    // The time to the first word of an empty tile with no load. The tiles hold no kernel
+    // yet, so its words are not checked.
+    sent = cycle;
+    queue_tiles(0, 0, 1'b0);
+    wait_received(1, 4000, "empty tile");
+    alone = int'(tile_first_cycle[tile_first_cycle.size() - 1] - sent);
+    note($sformatf("first word of an empty tile %0d cycles after it was queued", alone));
+
+    // eight loads at different distances from a core reset, each with an empty tile that
+    // finishes rasterizing while the load runs
+    shortest = '1;
+    longest = 0;
+    for (int n = 0; n < 8; n++) begin
+      core_reset_assert();
+      core_reset_release();
+      wait_status(32'h9, 32'h8, 40, "idle before LOAD");
+      wait_clk(5 * n);
+
+      sent = cycle;
+      queue_tiles(0, 0, 1'b1);
+      wait_clk(alone - 200);
+      write_expect(ADDR_CONTROL, 32'h1, 1'b0, "LOAD with the feeder idle");
+      loaded = cycle;
+      wait_received(words_received + 1, 2000, "empty tile behind the load");
+      delay = int'(tile_first_cycle[tile_first_cycle.size() - 1] - loaded);
+      if (tile_first_cycle[tile_first_cycle.size() - 1] - sent < alone + 20) begin
+        fail($sformatf("bench error: the empty tile did not wait for the load (%0d cycles)", delay));
+      end
+      shortest = delay < shortest ? delay : shortest;
+      longest = delay > longest ? delay : longest;
+    end
+    note($sformatf("first word %0d to %0d cycles after the LOAD write", shortest, longest));
+    if (longest - shortest > 2) begin
+      fail($sformatf("first word %0d to %0d cycles after a LOAD that found the feeder idle", shortest, longest));
+    end
+    core_reset_assert();
+    core_reset_release();
+  endtask
+
   // ---------------------------------------------------------------- main
 
   initial begin
@@ -1061,6 +1115,7 @@ module rir_top_tb;
       "core_reset": run_core_reset();
       "apb_reset": run_apb_reset();
       "registers": run_registers();
+      "idle_load": run_idle_load();
       default: fail({"unknown test ", test_name});
     endcase
 
