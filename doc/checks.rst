@@ -281,3 +281,153 @@ To see the check fail, one AND2 gate of the synthesized tile (instance ``_19206_
 by an OR2 in a copy of the netlist. The check found the difference at ``mag_data[14]`` after 36 s,
 named that gate as the one change that mends every difference, and make stopped with an error.
 Log excerpts of these runs are kept with the tool settings in ``tools/``.
+
+Flat timing
+===========
+
+Sign-off times each level on its own, and the top sees the tile only through the tile's Liberty
+views. Its slack therefore leaves out the paths inside the eight tiles and the way the top's clock
+tree meets each tile's own tree at the tile's clock pin. ``make check-flat`` times the chip flat.
+It links the top's routed netlist with the tile's routed netlist, which stands for all eight
+instances (u_tile_0 to u_tile_7), reads the top's parasitics, and reads the tile's parasitics once
+for each instance under its instance name (``read_spef -path``). Each mode of the top
+(``flow/rir_top/func.sdc`` and ``shift.sdc``) is then timed in two sessions of its own, with
+propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 52 20
+
+   * - corner
+     - check
+     - libraries
+     - parasitics
+   * - slow
+     - setup
+     - SS cells of all three Vt flavours, fakeram_256x64
+     - max RC
+   * - fast
+     - hold
+     - FF cells of all three Vt flavours, fakeram_256x64
+     - min RC
+
+ASAP7 has one set of extraction rules, so max and min RC come from the same extraction. For each
+level the check takes the sign-off run's netlist and parasitics (``layout/final.v``,
+``parasitics/SS.spef`` and ``parasitics/FF.spef``) once that run has written them. Until then it
+takes the routed netlist and DEF of the build folder and extracts them with the router, using the
+platform's extraction rules and the kit's via resistances, because the technology LEF has none.
+The first two lines of the output say where each level came from.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - variable
+     - default
+     - meaning
+   * - ``FLAT_TOP_SIGNOFF``, ``FLAT_TILE_SIGNOFF``
+     - ``build/signoff/rir_top``, ``build/signoff/rir_tile``
+     - sign-off output of each level
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_TOP_DEF``
+     - ``build/rir_top/rir_top.v`` and ``.def``
+     - routed top, used without a sign-off output
+   * - ``FLAT_TILE_NETLIST``, ``FLAT_TILE_DEF``
+     - ``build/rir_tile/rir_tile.v`` and ``.def``
+     - routed tile, likewise
+   * - ``FLAT_TILE_LEF``
+     - ``build/rir_tile/views/rir_tile.lef``
+     - the tile's abstract, for extracting the top
+   * - ``FLAT_OUT``
+     - ``build/rir_top/flat``
+     - output folder
+   * - ``FLAT_THREADS``, ``FLAT_TIMEOUT``
+     - 4, 900
+     - threads, and seconds allowed for each session
+
+For each mode and corner the check prints the worst slack, the total negative slack, the number of
+failing endpoints and the worst path of four parts of the design: inside a tile, top to tile, tile
+to top and inside the top (its ports included). A tile's own paths are searched one copy at a time,
+from and to that copy's cells, and the worst of the eight is shown. The full paths, with the clock
+paths expanded, are written to ``MODE/CORNER/paths.rpt`` and the summary to ``summary.txt``. The
+check exits with 1 on any negative slack. It exits with 2 when it cannot run: a missing input, a
+session that stops with an error or runs past ``FLAT_TIMEOUT``, a result line that it cannot read,
+a count of tile instances other than eight, a loaded net without parasitics, or an error of the
+script itself.
+
+Only paths between registers are judged, and port paths are left to the top's own sign-off. The
+top's SDC counts its port delays from the mean clock arrival at the registers, and in a flat session
+the tiles' registers would count too. They sit behind the tiles' own trees, so the reference moves
+later and every budget with it. On the routed top we measured a mean clk arrival of 432 ps at SS
+flat against 374 ps with the tile as a Liberty view, and 242 ps against 209 ps at FF. The port
+budgets are defined against the top's own registers, which is what the top's sign-off times. The
+check still prints the worst slack with the port paths in, marked as not judged.
+
+The first run still judged the port paths and read -15.6 ps of setup (pix_ready into the output
+clock gate) and -10.1 ps of hold (pix_data outputs), all on clk ports and none between registers.
+Leaving the port paths to the top's sign-off is the decision that followed.
+
+.. list-table:: Flat timing of run top-007 (top parasitics extracted by the check) with run tile-003
+   (parasitics from its sign-off run), paths between registers, slack in ps
+   :header-rows: 1
+   :widths: 9 9 9 9 8 8 12 12 12 12
+
+   * - mode
+     - corner
+     - check
+     - worst
+     - TNS
+     - failing
+     - inside a tile
+     - top to tile
+     - tile to top
+     - inside the top
+   * - func
+     - slow
+     - setup
+     - 8.15
+     - 0
+     - 0
+     - 8.15
+     - 15.61
+     - 74.08
+     - 10.52
+   * - func
+     - fast
+     - hold
+     - 9.69
+     - 0
+     - 0
+     - 9.69
+     - 71.65
+     - 44.20
+     - 10.78
+   * - shift
+     - slow
+     - setup
+     - 407.96
+     - 0
+     - 0
+     - 4330.15
+     - 4337.61
+     - 4396.08
+     - 407.96
+   * - shift
+     - fast
+     - hold
+     - 9.69
+     - 0
+     - 0
+     - 9.69
+     - 71.65
+     - 44.20
+     - 10.78
+
+Inside the tile the worst setup path (8.15 ps, the squarer tree of stage 7) and hold path (9.69 ps)
+equal the tile's own sign-off, and the eight copies agree, because the clock path that a launch and
+a capture share is credited back. The worst path from the top into a tile is the broadcast's last
+stage into u_tile_3, the far end of the northern row (15.61 ps). Shift-mode hold equals func-mode
+hold, since a hold check does not depend on the period. The run took 78 s on four threads.
+
+To see the check fail, ``FLAT_FAULT=1.5`` scales every resistance and capacitance of a copy of the
+tile's parasitics by 1.5. Inside-tile setup then fell from 8.15 to -29.81 ps and the check exited
+with 1. With no tile DEF and no sign-off folder it printed ``CANNOT RUN`` and exited with 2.
