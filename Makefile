@@ -69,9 +69,10 @@ FLOORPLAN_FILES = $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/floorplan.json $(DESIGN_
                   flow/common/export_def.tcl
 PLACE_FILES     = $(DESIGN_DIR)/config.mk flow/common/scan_stitch.tcl flow/common/report_stage.tcl
 STAGE_REPORTS   = flow/common/timing_report.tcl flow/common/wire_rc.tcl
-CTS_FILES       = $(DESIGN_DIR)/config.mk $(SDC) flow/common/post_cts.tcl $(STAGE_REPORTS)
-GRT_FILES       = $(DESIGN_DIR)/config.mk flow/common/post_global_route.tcl $(STAGE_REPORTS)
-ROUTE_FILES     = $(DESIGN_DIR)/config.mk flow/common/routed_report.tcl $(STAGE_REPORTS)
+REPAIR_FILES    = tools/repair_settings.tcl tools/routed_repair.tcl
+CTS_FILES       = $(DESIGN_DIR)/config.mk $(SDC) flow/common/post_cts.tcl $(STAGE_REPORTS) $(REPAIR_FILES)
+GRT_FILES       = $(DESIGN_DIR)/config.mk flow/common/post_global_route.tcl $(STAGE_REPORTS) $(REPAIR_FILES)
+ROUTE_FILES     = $(DESIGN_DIR)/config.mk flow/common/routed_report.tcl $(STAGE_REPORTS) $(REPAIR_FILES)
 FINAL_FILES     = $(DESIGN_DIR)/config.mk flow/common/gds_pins.py
 
 # Level settings
@@ -133,8 +134,8 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 	$(ORFS) do-5_1_grt > $(BUILD)/grt.log 2>&1
 	cp $(RESULTS)/5_1_grt.odb $(BUILD)/grt.odb
 	cp $(REPORTS)/grt_timing.rpt $(REPORTS)/grt_timing.rpt.paths $(BUILD)/
-	grep -E 'GRT-0(096|101|102|111|115|116)|[Oo]verflow' $(WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log \
-	  | tail -4 > $(BUILD)/grt_congestion.rpt || true
+	sed -n '/Final congestion report/,/Total wirelength/p' $(WORK)/logs/asap7/$(DESIGN)/base/5_1_grt.log \
+	  > $(BUILD)/grt_congestion.rpt
 	cat $(BUILD)/grt_timing.rpt $(BUILD)/grt_congestion.rpt
 	touch $@
 
@@ -143,9 +144,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(BUILD)/route.log 2>&1
 	cp $(RESULTS)/5_route.odb $(BUILD)/routed.odb
 	cp $(REPORTS)/5_route_drc.rpt $(BUILD)/routed_drc.rpt
-	ODB=$(RESULTS)/5_route.odb SDC=$(RESULTS)/5_route.sdc REPORT=$(BUILD)/routed_timing.rpt \
-	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
-	  $(call layout_script,flow/common/routed_report.tcl) > $(BUILD)/routed_report.log 2>&1
+	RESULTS=$(RESULTS) STAGE=5_route DEF=$(BUILD)/routed.def \
+	  $(call layout_script,flow/common/export_def.tcl) > $(BUILD)/routed_def.log 2>&1
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/routed.def SDC=$(SDC) \
+	  REPORT=$(BUILD)/routed_timing.rpt SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  openroad -no_init -threads $(THREADS) -exit flow/common/routed_report.tcl > $(BUILD)/routed_report.log 2>&1
 	cat $(BUILD)/routed_timing.rpt
 	touch $@
 

@@ -1,3 +1,11 @@
 run,level,commit,stage reached,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,note
 tile-001,rir_tile,b732642,placement,-22.7,-174.2,,,,3169,"first full-size placement: 16,513 cells synthesized, core 66.9 x 67.0 um at 68%, ideal clocks"
 top-001,rir_top,b732642,placement,32.0,0.0,19.8,,,51345,"first full-size placement with the placed tile's views: 15,958 cells synthesized, outline 374.8 x 187.4 um, ideal clocks"
+top-002,rir_top,b732642,global route (failed),2.1,0.0,8.0,38035,,,"M7 straps 10.8 um a net over the tile's M5 pairs, column pitch 75.6 um; spine 44.8 um left 0.7 um between the spine SRAMs and the tile pin edges; figures after the clock tree, placed tile views"
+top-003,rir_top,b732642,global route,-13.8,-137.1,7.9,8544,,52451,"spine 54 um: overflow over the bin SRAMs and at the tile pin edges; raster SRAM clock pins on a shared leaf at 433 ps slew; placed tile views"
+top-004,rir_top,b732642,detailed route,39.5,0.0,-9.8,134,0,52301,"spine 64 um, outline 405.0 x 202.5 um, SRAM clocks behind their own buffers; hold misses on scan-in paths and SRAM inputs; placed tile views, tile cell empty in the GDS"
+top-005,rir_top,b732642,GDS,40.2,0.0,-7.4,134,0,,"repair on the routed wires: 9 hold misses left (APB inputs, SRAM inputs); placed tile views, tile cell empty in the GDS"
+top-006,rir_top,b732642,GDS,6.1,0.0,7.2,96,0,,"routed tile views and tile GDS merged; tiles clocked 300 ps ahead of the top's registers; one ICG enable at -17.6 ps at global route, closed by the routed repair"
+top-007,rir_top,b732642,GDS,17.0,0.0,9.1,117,0,52373,"as top-006 with the team's routed repair hook and repair settings; global route -24.8 ps on the same ICG enable; whole sign-off run on this database"
+tile-002,rir_tile,764b7b7,clock tree,-31.0,-1447.2,2.9,,,,"clock tree with the stock price of repair: skew-bounded RVT tree (318 buffers, 250-263 ps), repair stopped on its price of area; the stage-6 to 7 squarer path loses 40 ps to clock-gate branches and derates"
+tile-003,rir_tile,764b7b7,signoff,8.2,0.0,7.6,0,0,3422,"area per period 20 in repair: -12.9 ps after the tree, -7.1 at global route, +8.2 routed (sign-off 8.169 ps setup, 9.686 ps hold); 0 overflow, 0 router DRC; RVT/LVT only, no SLVT"

@@ -50,6 +50,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC   = $(TILE_DIR)/rir_tile.sdc
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 
+# Repair settings and the repair on extracted wires are the router's own (tools/)
+export REPAIR_SETTINGS_TCL   = $(PROJECT_ROOT)/tools/repair_settings.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
+
 # Repair margins (ps)
 # Hold is repaired at the fast corner on top of the 8 ps hold uncertainty, with a few
 # ps more, because the tile's hold reads worse in flat timing across the top.
