@@ -2,6 +2,7 @@
 #
 #   make synth | floorplan | place | cts | grt | route | final | views | picture    (DESIGN=rir_tile)
 #   make check | early | check-route | ci-route
+#   make ci | signoff                                                   (every level)
 #
 # Every stage keeps a hash of its inputs in $(BUILD)/stamps and reruns only when that
 # hash or an earlier stage changes, so a fresh checkout rebuilds with one command.
@@ -80,6 +81,10 @@ FINAL_FILES     = $(DESIGN_DIR)/config.mk flow/common/gds_pins.py
 # inputs in its own level.mk.
 FLOORPLAN_SIZE = python3 flow/common/floorplan_size.py --netlist $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEFS)
 -include $(DESIGN_DIR)/level.mk
+
+# Equivalence and flat timing need the level's build settings above.
+include tools/equivalence.mk
+include tools/flat_timing.mk
 
 $(eval $(call stage_hash,synth,$(RTL_FILES) $(SDC) $(TOOL_FILES) flow/common/asap7.mk,$(DESIGN) $(RTL_FILES) $(THREADS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_FILES) $(TOOL_FILES),$(DONT_USE)))
@@ -192,12 +197,20 @@ ci-route:
 
 # Floorplan and scan targets of the placed level
 check: $(STAMPS)/place.done
-	python3 $(DESIGN_DIR)/check_floorplan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS) \
+	python3 $(DESIGN_DIR)/check_floorplan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --config $(DESIGN_DIR)/config.mk --chains $(WORK)/scan_chains.txt
 
 # Constraints and taps against the sign-off limits
 early: $(STAMPS)/place.done
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.def --out $(BUILD)/early
+
+# Continuous integration, and every level rebuilt and signed off from a clean build
+.PHONY: ci signoff
+ci:
+	bash scripts/ci.sh
+
+signoff:
+	bash scripts/signoff.sh
 
 clean:
 	rm -rf $(BUILD)
