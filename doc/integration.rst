@@ -66,7 +66,13 @@ Routing and power
 =================
 
 The renderer uses M1 to M7. A third of the M7 tracks over the whole outline is left free for the
-chip's own image streams, as evenly spread blockages in the renderer's LEF. The chip's grid must
-feed the renderer's M7 supply straps from M8 at the points stated in the renderer's sign-off
-configuration, which are also the points at which its static drop of at most 1.5% was analyzed.
-Each tile's drop of at most 1.5% comes on top, so the renderer keeps the 3% limit as a whole.
+chip's own image streams, as evenly spread blockages of whole tracks in the renderer's LEF, one
+between each pair of neighbouring supply straps.
+
+The renderer's supply pins are its M7 straps, 0.544 um wide, which run over the whole height of
+the outline. VDD and VSS straps each repeat every 10.8 um, and each crosses the tiles over one of
+the tile's own M5 straps of the same net. The chip's M8 grid must feed every M7 strap at least
+every 20 um along its length. The renderer's sign-off configuration lists these feed points (ten
+a strap), and they are the points at which the renderer's static drop of at most 1.5% was
+analyzed, so a sparser feed does not hold that figure. Each tile's drop of at most 1.5% comes on
+top, so the renderer keeps the 3% limit as a whole.

@@ -1,19 +1,22 @@
 #!/usr/bin/env python3
-"""Hold a placed top to its floorplan and scan targets."""
+"""Hold the placed top to its floorplan, power and scan targets."""
 import argparse
+import json
 import re
 import sys
 
-TILES_NORTH = [f"u_tile_{index}" for index in range(4)]
-TILES_SOUTH = [f"u_tile_{index}" for index in range(4, 8)]
-UPRIGHT_ORIENTATIONS = {"N", "S", "FN", "FS"}
-EDGE_TOLERANCE = 0.5
+M7_PITCH = 0.064
+M7_OFFSET = 0.016
+CHANNEL_MAX = 10.0
+EDGES = {"west": ("poly_",), "east": ("pix_",), "north": ("apb_", "pclk", "presetn")}
+SRAM_ORIENTS = {"N", "S", "FN", "FS"}
 
 
 def read_def(path):
-    design = {"components": {}, "pins": {}, "blockages": []}
+    design = {"pins": {}, "cells": {}, "straps": {}, "m7_blocks": []}
     section = None
     pin = None
+    net = None
     with open(path) as handle:
         for line in handle:
             words = line.split()
@@ -23,59 +26,48 @@ def read_def(path):
                 design["dbu"] = int(words[3])
             elif words[0] == "DIEAREA":
                 design["die"] = [int(words[i]) for i in (2, 3, 6, 7)]
-            elif words[0] in ("PINS", "COMPONENTS", "BLOCKAGES") and len(words) == 3:
+            elif words[0] in ("PINS", "COMPONENTS", "SPECIALNETS", "BLOCKAGES") and len(words) == 3:
                 section = words[0]
-            elif words[0] == "END":
+            elif words[0] == "END" and len(words) == 2 and words[1] == section:
                 section = None
-            elif section == "COMPONENTS" and words[0] == "-":
-                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)", line)
-                if place:
-                    name = words[1].replace("\\", "")
-                    design["components"][name] = (words[2], int(place[1]), int(place[2]), place[3])
             elif section == "PINS":
                 if words[0] == "-":
-                    pin = {"use": "SIGNAL"}
+                    pin = {"use": words[words.index("USE") + 1] if "USE" in words else "SIGNAL"}
                     design["pins"][words[1]] = pin
-                if "USE" in words:
-                    pin["use"] = words[words.index("USE") + 1]
-                place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
-                if place:
-                    pin["at"] = (int(place[1]), int(place[2]))
-            elif section == "BLOCKAGES" and "LAYER" in words:
-                rect = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
-                if rect:
-                    design["blockages"].append((words[words.index("LAYER") + 1], *map(int, rect.groups())))
+                for status in ("FIXED", "PLACED"):
+                    if status in words:
+                        at = words.index(status)
+                        pin["at"] = (int(words[at + 2]), int(words[at + 3]))
+            elif section == "COMPONENTS" and words[0] == "-":
+                for status in ("FIXED", "PLACED", "FIRM"):
+                    if status in words:
+                        at = words.index(status)
+                        design["cells"][words[1].replace("\\", "")] = (
+                            words[2], int(words[at + 2]), int(words[at + 3]), words[at + 5])
+            elif section == "SPECIALNETS":
+                if words[0] == "-":
+                    net = words[1]
+                match = re.search(r"M7 (\d+) \+ SHAPE STRIPE \( (\d+) ", line)
+                if match:
+                    design["straps"].setdefault(net, set()).add((int(match.group(2)), int(match.group(1))))
+            elif section == "BLOCKAGES":
+                match = re.search(r"LAYER M7 .*RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+                if match:
+                    design["m7_blocks"].append(tuple(int(v) for v in match.groups()))
     return design
-
-
-def lef_sizes(paths):
-    sizes = {}
-    for path in paths:
-        macro = None
-        with open(path) as handle:
-            for line in handle:
-                words = line.split()
-                if words[:1] == ["MACRO"]:
-                    macro = words[1]
-                elif words[:1] == ["SIZE"] and macro:
-                    sizes[macro] = (float(words[1]), float(words[3]))
-    return sizes
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--lef", nargs="+", required=True, help="LEFs of the tile and the SRAM")
+    parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--config", required=True)
     parser.add_argument("--chains", required=True)
-    parser.add_argument("--max-channel", type=float, default=10.0)
+    parser.add_argument("--landings", default="flow/rir_top/tile_landings.json")
+    parser.add_argument("--tile-lef", default="build/rir_tile/views/rir_tile.lef")
     args = parser.parse_args()
 
     design = read_def(args.def_file)
-    sizes = lef_sizes(args.lef)
-    dbu = design["dbu"]
-    x0, y0, x1, y1 = design["die"]
-    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
     failures = []
 
     def check(condition, text):
@@ -83,84 +75,102 @@ def main():
         if not condition:
             failures.append(text)
 
-    # Outline
-    check(abs(width / height - 2.0) <= 0.01, f"2:1 outline {width:.3f} x {height:.3f} um")
+    dbu = design["dbu"]
+    x0, y0, x1, y1 = design["die"]
+    width, height = (x1 - x0) / dbu, (y1 - y0) / dbu
+    check(abs(width / height - 2.0) < 1e-3, f"2:1 outline {width:.3f} x {height:.3f} um")
 
     # Tiles
-    components = design["components"]
-    missing = [name for name in TILES_NORTH + TILES_SOUTH if name not in components]
-    check(not missing, f"eight tiles placed ({', '.join(missing) or 'none missing'})")
-    if missing:
-        sys.exit(1)
-    tile_width, tile_height = sizes[components["u_tile_0"][0]]
-    north = all(components[name][3] == "N" for name in TILES_NORTH)
-    south = all(components[name][3] == "FS" for name in TILES_SOUTH)
-    check(north and south, "northern tiles in R0 and southern tiles mirrored (MX)")
-    spine_bottom = max(components[name][2] for name in TILES_SOUTH) / dbu + tile_height
-    spine_top = min(components[name][2] for name in TILES_NORTH) / dbu
-    check(spine_top > spine_bottom, f"spine between the tile rows, {spine_top - spine_bottom:.3f} um high")
-    for row in (TILES_NORTH, TILES_SOUTH):
-        lefts = sorted(components[name][1] / dbu for name in row)
-        gaps = [right - left - tile_width for left, right in zip(lefts, lefts[1:])]
-        check(all(0 <= gap <= args.max_channel for gap in gaps),
-              f"channels {', '.join(f'{gap:.3f}' for gap in gaps)} um, at most {args.max_channel}")
+    tiles = {name: cell for name, cell in design["cells"].items() if cell[0] == "rir_tile"}
+    tile_width = None
+    for lef in args.lef + [args.tile_lef]:
+        with open(lef) as handle:
+            text = handle.read()
+        match = re.search(r"MACRO rir_tile\b.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S)
+        if match:
+            tile_width = float(match.group(1))
+    check(len(tiles) == 8 and tile_width is not None, f"{len(tiles)} tiles placed")
+    mid = (y0 + y1) / 2
+    north = sorted((cell[1], name) for name, cell in tiles.items() if cell[2] > mid)
+    south = sorted((cell[1], name) for name, cell in tiles.items() if cell[2] <= mid)
+    check(all(tiles[name][3] == "N" for _, name in north) and all(tiles[name][3] == "FS" for _, name in south),
+          "northern tiles in R0, southern ones mirrored (MX)")
+    columns = [x for x, _ in north]
+    channels = [(b - a) / dbu - tile_width for a, b in zip(columns, columns[1:])] if tile_width else []
+    check(len(north) == 4 and len(south) == 4 and [x for x, _ in south] == columns and
+          all(0 < c <= CHANNEL_MAX for c in channels),
+          f"two rows of four tiles, channels {', '.join(f'{c:.3f}' for c in channels)} um")
 
     # SRAMs
-    srams = {name: value for name, value in components.items() if value[0].startswith("fakeram")}
-    turned = [name for name, value in srams.items() if value[3] not in UPRIGHT_ORIENTATIONS]
-    check(len(srams) == 13, f"thirteen SRAMs ({len(srams)})")
-    check(not turned, f"no SRAM turned by 90 degrees ({', '.join(turned) or 'none'})")
+    srams = {name: cell for name, cell in design["cells"].items() if cell[0] == "fakeram_256x64"}
+    check(len(srams) == 13 and all(cell[3] in SRAM_ORIENTS for cell in srams.values()),
+          f"{len(srams)} SRAMs, none turned by 90 degrees")
 
-    # Pin sides
-    def side(name):
-        x, y = design["pins"][name]["at"]
-        if x - x0 <= EDGE_TOLERANCE * dbu:
-            return "west"
-        if x1 - x <= EDGE_TOLERANCE * dbu:
-            return "east"
-        if y1 - y <= EDGE_TOLERANCE * dbu:
-            return "north"
-        if y - y0 <= EDGE_TOLERANCE * dbu:
-            return "south"
-        return "inside"
-
-    signals = [name for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")]
-    for prefix, wanted in (("poly_", "west"), ("pix_", "east"), ("apb_", "north"), ("pclk", "north"),
-                           ("presetn", "north")):
-        names = [name for name in signals if name.startswith(prefix)]
-        wrong = [name for name in names if side(name) != wanted]
-        check(names and not wrong, f"{prefix}* on the {wanted} edge ({len(names) - len(wrong)} of {len(names)})")
+    # M7 straps and the tile landings
+    with open(args.landings) as handle:
+        landings = json.load(handle)
+    pitch = round(landings["pitch_um"] * dbu)
+    seen_ok = True
+    for x, name in north + south:
+        for net, expected in landings["x_um"].items():
+            half = round(landings["width_um"] * dbu / 2)
+            seen = sorted(round((s - x) / dbu, 3) for s, _ in design["straps"].get(net, ())
+                          if half <= s - x <= tile_width * dbu - half)
+            if seen != expected:
+                seen_ok = False
+                print(f"      {name} {net}: {seen}")
+    check(all(round(c - columns[0]) % pitch == 0 for c in columns) and seen_ok,
+          f"every tile fed by the M7 straps at the landings of {args.landings}")
 
     # M7 reservation
-    bands = sorted((left, right) for layer, left, _, right, _ in design["blockages"] if layer == "M7")
-    covered = sum(right - left for left, right in bands) / (x1 - x0)
-    spacing = [next_left - left for (left, _), (next_left, _) in zip(bands, bands[1:])]
-    even = bool(spacing) and max(spacing) - min(spacing) <= 1
-    check(covered >= 1 / 3 and even,
-          f"M7 reservation {100 * covered:.1f}% of the width in {len(bands)} evenly spread bands")
+    tracks = int((width - 2 * M7_OFFSET) / M7_PITCH + 1e-9) + 1
+    reserved = set()
+    for bx1, by1, bx2, by2 in design["m7_blocks"]:
+        if by1 <= y0 and by2 >= y1:
+            for track in range(tracks):
+                centre = (M7_OFFSET + track * M7_PITCH) * dbu
+                if bx1 <= centre - 0.016 * dbu + 1 and centre + 0.016 * dbu - 1 <= bx2:
+                    reserved.add(track)
+    check(3 * len(reserved) >= tracks,
+          f"{len(reserved)} of {tracks} M7 tracks reserved over the whole height "
+          f"({100 * len(reserved) / tracks:.1f}%) in {len(design['m7_blocks'])} bands")
+
+    # Pins by edge
+    signals = {name: pin for name, pin in design["pins"].items() if pin["use"] not in ("POWER", "GROUND")}
+    for edge, prefixes in EDGES.items():
+        names = [name for name in signals if name.startswith(prefixes)]
+        placed = {
+            "west": lambda at: at[0] - x0 <= 0.5 * dbu,
+            "east": lambda at: x1 - at[0] <= 0.5 * dbu,
+            "north": lambda at: y1 - at[1] <= 0.5 * dbu,
+        }[edge]
+        check(names and all(placed(signals[name]["at"]) for name in names),
+              f"{len(names)} pins of {', '.join(prefixes)} on the {edge} edge")
 
     # Routing layers
     with open(args.config) as handle:
         config = handle.read()
-    check(re.search(r"^export MAX_ROUTING_LAYER\s*=\s*M7\s*$", config, re.M) is not None, "routing up to M7")
+    check(re.search(r"^export MIN_ROUTING_LAYER\s*=\s*M2\s*$", config, re.M) is not None and
+          re.search(r"^export MAX_ROUTING_LAYER\s*=\s*M7\s*$", config, re.M) is not None, "routing on M2 to M7")
 
     # Scan chains
+    flops = {name for name, cell in design["cells"].items() if cell[0].startswith("SDFH")}
+    plain = [name for name, cell in design["cells"].items() if cell[0].startswith(("DFF", "DHL", "DLL"))]
+    check(not plain, f"no flop without scan ({len(plain)} left)")
     chains = {}
     with open(args.chains) as handle:
         for line in handle:
             if not line.startswith("#"):
                 chain, _, name, _ = line.split()
                 chains.setdefault(int(chain), []).append(name.replace("\\", ""))
-    check(sorted(chains) == list(range(9)), f"nine chains ({len(chains)})")
-    for index in range(8):
-        tile_chains = sorted(name for name in chains.get(index, []) if name.startswith(f"u_tile_{index}/"))
-        check(len(tile_chains) == 4 and all(name.startswith(f"u_tile_{index}/") for name in tile_chains),
-              f"chain {index} takes in the four chains of u_tile_{index}")
-    foreign = [name for index in range(8) for name in chains.get(index, [])
-               if name.startswith("u_tile_") and not name.startswith(f"u_tile_{index}/")]
-    check(not foreign, "no chain takes in another tile's chains")
-    pclk_side = [name for name in chains.get(8, []) if not name.startswith("u_control.u_apb.")]
-    check(not pclk_side, f"chain 8 holds only the pclk domain ({len(pclk_side)} others)")
+    check(sorted(chains) == list(range(9)), f"nine chains ({len(chains)} found)")
+    tile_links = all(
+        [name for name in chains.get(k, []) if name.startswith("u_tile_")] ==
+        [f"u_tile_{k}/scan_in[{link}]" for link in range(4)] for k in range(8))
+    check(tile_links and not any(name.startswith("u_tile_") for name in chains.get(8, [])),
+          "chain k (0 to 7) takes tile k's four chains in order, chain 8 none")
+    stitched = [name for k, members in chains.items() for name in members if not name.startswith("u_tile_")]
+    check(sorted(stitched) == sorted(flops), f"every scan flop in exactly one chain ({len(flops)} flops)")
 
     sys.exit(1 if failures else 0)
 

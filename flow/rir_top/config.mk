@@ -9,6 +9,7 @@ export DESIGN_NICKNAME = rir_top
 export PLATFORM        = asap7
 export SDC_FILE        = $(TOP_DIR)/rir_top.sdc
 export TOP_SDC         = $(TOP_DIR)/rir_top.sdc
+export LAYOUT_SDC      = $(TOP_DIR)/rir_top.sdc
 
 # Macros
 # The tile is placed from its abstract and timed by its own SS and FF views. The SRAM
@@ -56,3 +57,49 @@ export PLACE_DENSITY_LB_ADDON = 0.45
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(TOP_DIR)/place_repair.tcl
+
+# Estimates
+export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
+
+# Clock tree
+# RVT buffers, and skew bounded so that the port registers stay near the mean arrival
+# that the port budgets count from. The tiles' clock pins are balanced by the latency
+# from pin to registers that their views give. The SRAMs' clock pins are taken off
+# before the tree is built and hung on its register leaves after, because the tree
+# builder would give them a macro tree of their own with the tiles.
+export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
+                  -root_buf BUFx12f_ASAP7_75t_R -max_skew 25 -max_sink_slew 55
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL  = $(TOP_DIR)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+
+# Repair margins (ps)
+# Hold is repaired at the fast corner on top of the 8 ps hold uncertainty. The SRAM
+# inputs need about 50 ps of hold, which the buffers in front of their pin edges take.
+export HOLD_SLACK_MARGIN  = 5
+export SETUP_SLACK_MARGIN = 5
+
+# Repair
+# The repairs behind the tree, on global routes and on the routed wires share the
+# settings of the tile, whose area also counts for less than its clock. Hold reads up
+# to 17 ps worse on the routed wires than on the global routes, mostly on scan-in paths
+# and SRAM inputs, so the routed design is repaired once more before the fillers.
+export REPAIR_SETTINGS_TCL = $(PROJECT_ROOT)/tools/repair_settings.tcl
+
+# Routing
+export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_global_route.tcl
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
+
+# Filler
+# Plain fillers only: decap cells dropped in after routing can break spacing to wires.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# GDS
+# The tiles' layout is merged from the tile's own GDS. Until the tile has one, its
+# cell stays empty and the top is built on the tile's abstract alone.
+TILE_GDS ?= $(PROJECT_ROOT)/build/rir_tile/rir_tile.gds
+ifneq ($(wildcard $(TILE_GDS)),)
+export ADDITIONAL_GDS  = $(TILE_GDS)
+else
+export GDS_ALLOW_EMPTY = fakeram.*|rir_tile
+endif

@@ -127,10 +127,12 @@ def main():
     west = tile_x[0]
 
     # Outline
-    # W = 4T + 3C + S and H = 2T + P, and W = 2H fixes the spine height P. H is rounded up
-    # to an even number of rows and the east strip takes what the rounding adds.
+    # W = 4T + 3C + S and H = 2T + P, and W = 2H fixes the spine height P. The spine is
+    # kept high enough for the wires along it to pass above and below the upright SRAMs
+    # and to reach the tiles' pin edges. H is rounded up to an even number of rows and
+    # the east strip takes what the spine and the rounding add.
     tiles_end = tile_x[3] + tile_w
-    height = snap_up((tiles_end + east) / 2, 2 * ROW_HEIGHT)
+    height = snap_up(max((tiles_end + east) / 2, 2 * tile_h + settings["spine_min_um"]), 2 * ROW_HEIGHT)
     width = 2 * height
     east = width - tiles_end
     spine = height - 2 * tile_h
@@ -192,14 +194,19 @@ def main():
 
     # M7 supply straps
     # Each M7 strap lies over a tile M5 strap of its own net, so current from the top
-    # goes straight down through the tile's M6 pin. VSS comes first in every period,
-    # as the grid draws it.
+    # goes straight down through the tile's M6 pin. VSS takes the tile's first M5 pair
+    # and VDD the one half a strap pitch further east.
     strap = settings["m7_strap_um"]
     tile_straps = settings["tile_m5_straps_um"]
-    vss_offset = (tile_x[0] + tile_straps["VSS"]) % strap_pitch
-    vdd_offset = vss_offset + tile_straps["VDD"] - tile_straps["VSS"] + strap_pitch / 2
+    tile_period = settings["tile_strap_period_um"]
+    if abs(strap_pitch / 2 / tile_period - round(strap_pitch / 2 / tile_period)) > 1e-6:
+        raise SystemExit("floorplan.py: half the M7 strap pitch is no multiple of the tile's strap period")
+    offsets = {
+        "VSS": (tile_x[0] + tile_straps["VSS"]) % strap_pitch,
+        "VDD": (tile_x[0] + tile_straps["VDD"] + strap_pitch / 2) % strap_pitch,
+    }
     straps = []
-    for net, offset in (("VSS", vss_offset), ("VDD", vdd_offset)):
+    for net, offset in offsets.items():
         x = offset
         while x + strap / 2 <= width:
             if x - strap / 2 >= 0:
@@ -282,8 +289,7 @@ def main():
             handle.write(f"  {{{name}}} {{{x:.3f} {y:.3f} {orient}}}\n")
         handle.write("}\n")
         handle.write(f"set pin_keepout {settings['pin_keepout_um']:.3f}\n")
-        handle.write(f"set m7_straps {{{vss_offset:.3f} {strap_pitch:.3f} {strap:.3f} "
-                     f"{vdd_offset - vss_offset - strap:.3f}}}\n")
+        handle.write(f"set m7_straps {{{strap_pitch:.3f} {strap:.3f} VDD {offsets['VDD']:.3f} VSS {offsets['VSS']:.3f}}}\n")
         handle.write("set m7_reserved {\n")
         for a, b, _ in reserved:
             handle.write(f"  {{{a:.3f} {b:.3f}}}\n")

@@ -20,7 +20,15 @@ $(eval $(call stage_hash,macro_views,$(TILE_LEF) $(TILE_LIBS) $(SRAM_LEF) $(SRAM
 $(STAMPS)/synth.done: $(STAMPS)/macro_views.hash
 
 # Fixed outline from the tile's placed size
+# The tiles' M7 landings go to the tile's own drop analysis, and the chip's feed points
+# to the top's, so both are written here with the outline.
 FLOORPLAN_SIZE = python3 $(DESIGN_DIR)/floorplan.py --tile-lef $(TILE_LEF) --sram-lef $(SRAM_LEF) \
-                 --netlist $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEFS) --tcl $(WORK)/floorplan.tcl
+                 --netlist $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEFS) --tcl $(WORK)/floorplan.tcl \
+                 --landings $(DESIGN_DIR)/tile_landings.json --sources $(WORK)/power_sources.toml
 FLOORPLAN_FILES += $(DESIGN_DIR)/floorplan.py $(DESIGN_DIR)/macros.tcl $(DESIGN_DIR)/post_floorplan.tcl $(TILE_LEF)
 PLACE_FILES += $(DESIGN_DIR)/scan_stitch.tcl $(DESIGN_DIR)/place_repair.tcl
+
+# Hooks of the later stages
+CTS_FILES   += $(DESIGN_DIR)/pre_cts.tcl $(DESIGN_DIR)/post_cts.tcl
+TILE_GDS    ?= build/rir_tile/rir_tile.gds
+FINAL_FILES += $(wildcard $(TILE_GDS))

@@ -8,20 +8,23 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Both strap layers repeat every 5.4 um like the tile's, so current into the spine and
-# the strips spreads as it does inside a tile.
-lassign $m7_straps m7_offset m7_pitch m7_width
-set strap_period $m7_pitch
+# The M5 and M6 straps repeat every 5.4 um like the tile's, so current into the spine
+# and the strips spreads as it does inside a tile.
+set strap_period 5.4
 
 # Top grid
-# The M7 straps sit between the reserved bands, VDD and VSS half a period apart.
+# Each net's M7 straps cross every tile over one of its M5 straps, at the places that
+# the floorplan wrote down, and stay clear of the reserved bands.
+lassign $m7_straps m7_pitch m7_width
 define_pdn_grid -name top -voltage_domains CORE -pins M7
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_period -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_period -offset 0.513
-add_pdn_stripe -grid top -layer M7 -width $m7_width -spacing [expr {$strap_period - $m7_width}] \
-  -pitch [expr {2 * $strap_period}] -offset $m7_offset
+foreach net {VDD VSS} {
+  add_pdn_stripe -grid top -layer M7 -nets $net -width $m7_width -pitch $m7_pitch \
+    -offset [dict get [lrange $m7_straps 2 end] $net]
+}
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
