@@ -32,7 +32,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
 
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-synthesize
+synthesize -stages $out_dir/stages
 write_netlist -flat $out_dir/$top.v
 
 report_cell_usage > $out_dir/cell_usage.rpt
