@@ -392,9 +392,44 @@ P, the outline is (4T + 30 + S) by (2T + P), so the 2:1 shape needs P = 15 + S/2
   reserved for the chip across the whole outline, drawn as evenly spread M7 routing blockages that
   the top's LEF leaves free.
 
-The first placement (run top-001) derived the outline from a tile of 69.0 x 69.1 um, channels of
-9.6 um and strips of 57.5 um (west) and 12.4 um (east), so P = 49.1 um and the outline is
-374.8 x 187.4 um. The outline is fixed here at RTL freeze from the placed tile size.
+Outline at RTL freeze
+---------------------
+
+The RTL was frozen at commit 764b7b7, and the outline follows from the placed tile. At 68%
+utilization the tile's 16,513 cells (with the flops at their scan size) need a core of
+66.85 x 66.96 um, 248 rows, which with its margins gives a tile of T = 69.012 x 69.120 um. The
+top's M7 straps run every 10.8 um a net, and the tile column pitch must be a whole number of strap
+periods so that every tile's M6 straps are fed at the same places. The smallest such pitch with a
+channel of at most 10 um is 7 x 10.8 = 75.6 um, so the channels are 6.588 um.
+
+The spine was first sized for the plan's formula alone (P = 49.1 um in run top-001), and global
+routing overflowed between the spine SRAMs (42 um tall) and the tile pin edges, where every
+broadcast, coefficient and result bit turns into a tile. A spine of 64.26 um left room for those
+corridors. With channels c, the 2:1 shape needs 4T + 3c + S = 2 (2T + P), so S = 2P - 3c, about
+108.8 um (109.188 um on the site grid). The west strip needs 57.456 um for the raster SRAM columns
+and the feeder, so the east strip takes the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - tile T
+     - 69.012 x 69.120 um
+   * - channels
+     - 6.588 um (column pitch 75.6 um)
+   * - spine P
+     - 64.260 um
+   * - strips S
+     - 109.188 um (west 57.456, east 51.732)
+   * - outline W x H
+     - 405.000 x 202.500 um, 82,012.5 um2, 2:1
+   * - M7 reservation
+     - 2,110 of 6,328 tracks (33.3%) in 76 bands
+
+Because the design came out at about half the planned size, the top's own logic fills only about
+9% of its placement area. The outline is set by the tiles, the 2:1 shape and the routing corridors,
+not by the top's cells.
 
 Power
 =====
