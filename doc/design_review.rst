@@ -48,8 +48,11 @@ First review
    * - R5
      - The drop split cannot be judged when each level is fed over all its straps.
      - serious
-     - each level's sign-off run is fed where its supply really arrives
-     - not run yet: the static drop at both levels after routing
+     - each level's sign-off run is fed where its supply really arrives: the tile at the 78 VDD
+       and 91 VSS points where the top's M7 straps land on its M6 straps, the top every 20 um along
+       each M7 strap
+     - signoff ir at both levels: 0.52% in the tile (run tile-003), 1.39% in the top (run
+       top-007)
    * - R6
      - Kernel writes are not ordered against a pending load, so some tiles get the new word and
        some the old.
@@ -117,7 +120,8 @@ Second review
      - the top's run counts each tile with the power of its own level's sustained workload
        (the sign-off default for a hardened block), and the tile bench's workload runs at full
        rate
-     - not run yet: the top's static drop after routing
+     - signoff ir of the top with the tiles' 16.0 mW each (226.8 mW in all): 1.39% against 1.10%
+       with the tiles left out (run top-007)
    * - S2
      - The plan turned the four bin SRAMs by 90 degrees, which a FinFET process cannot build once
        a real SRAM replaces the abstract.
