@@ -93,7 +93,7 @@ $(eval $(call stage_hash,cts,$(CTS_FILES) $(TOOL_FILES),$(DONT_USE)))
 $(eval $(call stage_hash,grt,$(GRT_FILES) $(TOOL_FILES),$(DONT_USE)))
 $(eval $(call stage_hash,route,$(ROUTE_FILES) $(TOOL_FILES),$(DONT_USE)))
 $(eval $(call stage_hash,final,$(FINAL_FILES) $(TOOL_FILES),))
-$(eval $(call stage_hash,views,flow/common/write_views.tcl $(TOOL_FILES),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
+$(eval $(call stage_hash,views,flow/common/write_views.tcl $(VIEWS_FILES) $(TOOL_FILES),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
 # Synthesis
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -179,6 +179,7 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
 	  ODB=$(BUILD)/$(DESIGN).odb SPEF=$(BUILD)/$(DESIGN).spef DESIGN=$(DESIGN) VIEWS=$(BUILD)/views \
 	  CORNER=$(corner) SDC=$(BUILD)/views/view.sdc LIBS="$(call corner_libs,$(corner))" \
 	  $(call layout_script,flow/common/write_views.tcl) > $(BUILD)/views/$(corner).log 2>&1;)
+	$(VIEWS_POST)
 	touch $@
 
 # Layout picture, drawn by OpenROAD from the routed DEF

@@ -32,3 +32,8 @@ PLACE_FILES += $(DESIGN_DIR)/scan_stitch.tcl $(DESIGN_DIR)/place_repair.tcl
 CTS_FILES   += $(DESIGN_DIR)/pre_cts.tcl $(DESIGN_DIR)/post_cts.tcl
 TILE_GDS    ?= build/rir_tile/rir_tile.gds
 FINAL_FILES += $(wildcard $(TILE_GDS))
+
+# The abstract blocks the whole of M7, so the chip's reserved bands are opened again.
+VIEWS_FILES = $(DESIGN_DIR)/open_reserved_tracks.py
+VIEWS_POST  = python3 $(DESIGN_DIR)/open_reserved_tracks.py --lef $(BUILD)/views/$(DESIGN).lef \
+              --def $(BUILD)/routed.def --layer M7

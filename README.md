@@ -49,7 +49,9 @@ Open:
   configuration and passed when rerun alone on the same layout (runs/rir_top/006).
 - No stage swaps cells back towards RVT on the routed database, because both levels already meet
   the Vt targets without SLVT.
-- The hand-off Liberty and LEF of rir_top itself are not written yet.
+- The final DEF of rir_top drops the M7 routing blockages of the reservation, which the placed
+  and routed DEFs still hold. No M7 wire of the routed top lies in a reserved band (checked on the
+  routed DEF of run ci-001), and the top's abstract LEF leaves the bands free.
 - DRC runs on a sample of windows, as the sign-off command does at this size.
 
 ## Building and testing
