@@ -83,12 +83,14 @@ def main():
     # Tiles
     tiles = {name: cell for name, cell in design["cells"].items() if cell[0] == "rir_tile"}
     tile_width = None
+    tile_height = None
     for lef in args.lef + [args.tile_lef]:
         with open(lef) as handle:
             text = handle.read()
         match = re.search(r"MACRO rir_tile\b.*?SIZE ([\d.]+) BY ([\d.]+)", text, re.S)
         if match:
             tile_width = float(match.group(1))
+            tile_height = float(match.group(2))
     check(len(tiles) == 8 and tile_width is not None, f"{len(tiles)} tiles placed")
     mid = (y0 + y1) / 2
     north = sorted((cell[1], name) for name, cell in tiles.items() if cell[2] > mid)
@@ -100,6 +102,11 @@ def main():
     check(len(north) == 4 and len(south) == 4 and [x for x, _ in south] == columns and
           all(0 < c <= CHANNEL_MAX for c in channels),
           f"two rows of four tiles, channels {', '.join(f'{c:.3f}' for c in channels)} um")
+
+    if tile_width and north and south:
+        spine = (min(tiles[name][2] for _, name in north) - max(tiles[name][2] for _, name in south)) / dbu
+        spine -= tile_height
+        check(spine > 0, f"spine of {spine:.3f} um between the tile rows")
 
     # SRAMs
     srams = {name: cell for name, cell in design["cells"].items() if cell[0] == "fakeram_256x64"}
@@ -169,6 +176,8 @@ def main():
         [f"u_tile_{k}/scan_in[{link}]" for link in range(4)] for k in range(8))
     check(tile_links and not any(name.startswith("u_tile_") for name in chains.get(8, [])),
           "chain k (0 to 7) takes tile k's four chains in order, chain 8 none")
+    pclk_side = [name for name in chains.get(8, []) if not name.startswith("u_control.u_apb.")]
+    check(not pclk_side, f"chain 8 holds only the pclk domain ({len(pclk_side)} others)")
     stitched = [name for k, members in chains.items() for name in members if not name.startswith("u_tile_")]
     check(sorted(stitched) == sorted(flops), f"every scan flop in exactly one chain ({len(flops)} flops)")
 

@@ -88,7 +88,13 @@ windows::
 The first four were rerun alone on the same layout and passed (structure, equiv, rtl, power, ir,
 lvs and levels). The tile's GDS had been streamed again after our merge with new timestamps
 only, so the top was merged again from the file that the tile's run judged. The flow is
-deterministic, and the DEF came out the same.
+deterministic, and the DEF came out the same. A second whole run with --record then passed
+(58 minutes)::
+
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF PASS rir_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
 .. list-table::
    :header-rows: 1
