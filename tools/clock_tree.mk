@@ -1,0 +1,3 @@
+# Clock tree bounds in the tree builder's own options, read by each level's config.mk
+# $(1) skew bound and $(2) sink slew bound, in ps
+tree_bounds = -max_skew $(1) -max_sink_slew $(2)
