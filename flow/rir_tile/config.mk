@@ -44,8 +44,9 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
 # mean arrival that the port budgets count from, and a sink slew that keeps the
 # typical corner under its 60 ps limit. Timing is repaired behind the tree, after the
 # constraints have been read again.
+include $(TILE_DIR)/../../tools/clock_tree.mk
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-                  -root_buf BUFx12f_ASAP7_75t_R -max_skew 20 -max_sink_slew 55
+                  -root_buf BUFx12f_ASAP7_75t_R $(call tree_bounds,20,55)
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC   = $(TILE_DIR)/rir_tile.sdc
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl

@@ -67,8 +67,9 @@ export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
 # from pin to registers that their views give. The SRAMs' clock pins are taken off
 # before the tree is built and hung on its register leaves after, because the tree
 # builder would give them a macro tree of their own with the tiles.
+include $(TOP_DIR)/../../tools/clock_tree.mk
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
-                  -root_buf BUFx12f_ASAP7_75t_R -max_skew 25 -max_sink_slew 55
+                  -root_buf BUFx12f_ASAP7_75t_R $(call tree_bounds,25,55)
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL  = $(TOP_DIR)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
