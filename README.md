@@ -8,9 +8,10 @@ one hardened convolution tile (rir_tile).
 
 ![rir_top routed, run top-007](runs/rir_top/rir_top.png)
 
-**Status: not signed off as a whole.** rir_tile gives SIGNOFF PASS (run tile-003). rir_top is
-routed with its GDS merged, and its whole sign-off run is listed below with its verdict. The RTL
-is frozen at commit 764b7b7.
+**Status: both levels give SIGNOFF PASS** in their whole sign-off runs (rir_tile on run tile-003,
+rir_top on run top-007), and the project's own checks pass on those layouts. The release is not
+declared yet, because `make signoff` has not yet rebuilt and judged every level in one run from a
+clean checkout. The RTL is frozen at commit 764b7b7.
 
 ## Targets and results
 
@@ -38,19 +39,25 @@ view (paths through the SRAMs, their power) are estimates.
 
 ## What is closed and what is open
 
-Closed: the specification, the reference model and both benches; the whole RTL; constraints by
-mode; both levels through routing, fill and GDS; rir_tile's whole sign-off (SIGNOFF PASS); the
-project's own checks (scan shift, reset from X, Vt mix, floorplan, equivalence, flat timing).
+Closed: the specification, the reference model and both benches; the whole RTL, frozen; constraints
+by mode; both levels through routing, fill and GDS, with the tile's GDS merged into the top's; the
+whole sign-off of each level (SIGNOFF PASS, figures recorded in runs/signoff.csv); the project's own
+checks (scan shift, reset from X, Vt mix, floorplan, equivalence, flat timing); CI from a clean
+checkout in about 20 minutes (run ci-001).
 
 Open:
 
-- rir_top's whole sign-off with `--record` was still running when these figures were written.
-  Its first whole run failed on structure, equivalence, levels and record, each mended in the
-  configuration and passed when rerun alone on the same layout (runs/rir_top/006).
-- No stage swaps cells back towards RVT on the routed database, because both levels already meet
-  the Vt targets without SLVT.
-- The final DEF of rir_top drops the M7 routing blockages of the reservation, which the placed
-  and routed DEFs still hold. No M7 wire of the routed top lies in a reserved band (checked on the
+- One `make signoff` run from a clean checkout, which rebuilds both levels and runs the whole
+  sign-off one level at a time (about 1.5 hours), has not been made. The two passing runs used the
+  same flow and layouts, the top's with the tile's routed views and GDS copied from the tile's run.
+- No stage swaps cells back towards RVT on the routed database. Both levels meet the Vt targets
+  without one (no SLVT, 49.5% and 71.0% RVT).
+- Thin margins: the top's static drop is 1.39% against 1.5%, the tile's setup slack 8.2 ps. The
+  enable of the clock gate u_front.u_sorter.u_class_gate passes eight levels of logic and is clocked
+  about 200 ps early, so it read -24.8 ps at global route and only the repair on routed wires
+  closes it. A register on that enable would make it robust, and needs an RTL change after freeze.
+- The final DEF of rir_top drops the M7 routing blockages of the reservation, which the placed and
+  routed DEFs still hold. No M7 wire of the routed top lies in a reserved band (checked on the
   routed DEF of run ci-001), and the top's abstract LEF leaves the bands free.
 - DRC runs on a sample of windows, as the sign-off command does at this size.
 
