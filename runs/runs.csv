@@ -10,3 +10,4 @@ top-007,rir_top,b732642,GDS,17.0,0.0,9.1,117,0,52373,"as top-006 with the team's
 tile-002,rir_tile,764b7b7,clock tree,-31.0,-1447.2,2.9,,,,"clock tree with the stock price of repair: skew-bounded RVT tree (318 buffers, 250-263 ps), repair stopped on its price of area; the stage-6 to 7 squarer path loses 40 ps to clock-gate branches and derates"
 tile-003,rir_tile,764b7b7,signoff,8.2,0.0,7.6,0,0,3422,"area per period 20 in repair: -12.9 ps after the tree, -7.1 at global route, +8.2 routed (sign-off 8.169 ps setup, 9.686 ps hold); 0 overflow, 0 router DRC; RVT/LVT only, no SLVT"
 ci-001,both,0b845f4,GDS,17.0,0.0,9.1,,0,,"make ci from a clean clone with an empty HOME: 19 steps passed in 19 min 51 s; tile routed +8.2/+7.6 ps and top +17.0/+9.1 ps, the same as tile-003 and top-007"
+ci-002,both,fb75b5c,GDS,17.0,0.0,9.1,,0,,"make ci from a clean clone after the clock tree bounds moved into tools/: 19 steps passed in 13 min 31 s; tile +8.2/+7.6 ps and top +17.0/+9.1 ps as before"
