@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 76000
+cells = 34000
 
 [timing]
 
@@ -26,3 +26,8 @@ top_supply_layer = "M6"
 [[goal]]
 figure = "bench_tile_latency"
 max = 14
+
+[[goal]]
+figure = "die_area_um2"
+min = 4770.0
+max = 4770.2

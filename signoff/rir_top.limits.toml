@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 60000
+cells = 32000
 
 [timing]
 
@@ -54,3 +54,8 @@ macro_mw.fakeram_256x64 = 3.0
 figure = "cycles_per_pixel_lane"
 value = "bench_tile_cycles * bench_lanes / 4096"
 max = 9.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 82012.4
+max = 82012.6
