@@ -431,6 +431,18 @@ Because the design came out at about half the planned size, the top's own logic 
 9% of its placement area. The outline is set by the tiles, the 2:1 shape and the routing corridors,
 not by the top's cells.
 
+One change was made after the freeze, in the bin sorter. The clock gate of the class registers
+(u_front.u_sorter.u_class_gate) took as its enable the accepted word already classified as a
+trapezoid or an end-of-tile word. That enable ran through eight levels of logic from the input
+port's skid-slot select into a gate that is clocked about 200 ps ahead of the registers that launch
+it, and it missed by 17.6 ps and 24.8 ps at global route (runs top-006 and top-007), closed only by
+the repair on routed wires. The gate now opens for every accepted word. The class registers are
+read only while class_valid is set, and class_valid still drops control and empty words, so the
+ports see no difference. The enable now starts at registers a few gates away. It reads +199.7 ps at
+placement, +50.7 ps after the tree and +35.5 ps at global route (run top-008), and the tile latency,
+the tile period of 18,432 cycles, every bench run and the mutant scores are unchanged. The outline
+and the limits above are not affected.
+
 Power
 =====
 

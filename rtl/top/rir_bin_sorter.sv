@@ -122,7 +122,11 @@ module rir_bin_sorter (
 
   assign word_ready = !class_valid || bin_take;
   assign word_take  = word_valid && word_ready;
-  assign class_load = word_take && (is_end || !(is_control || is_empty));
+
+  // The class registers take every word that is accepted. Their contents are read only
+  // while class_valid is set, so the words that class_valid drops (control and empty ones)
+  // leave no trace, and the gate's enable stays clear of the classification logic.
+  assign class_load = word_take;
 
   rir_clock_gate u_class_gate (
     .clk         (clk),
