@@ -74,7 +74,7 @@ REPAIR_FILES    = tools/repair_settings.tcl tools/routed_repair.tcl
 CTS_FILES       = $(DESIGN_DIR)/config.mk $(SDC) flow/common/post_cts.tcl tools/clock_tree.mk $(STAGE_REPORTS) $(REPAIR_FILES)
 GRT_FILES       = $(DESIGN_DIR)/config.mk flow/common/post_global_route.tcl $(STAGE_REPORTS) $(REPAIR_FILES)
 ROUTE_FILES     = $(DESIGN_DIR)/config.mk flow/common/routed_report.tcl $(STAGE_REPORTS) $(REPAIR_FILES)
-FINAL_FILES     = $(DESIGN_DIR)/config.mk flow/common/gds_pins.py
+FINAL_FILES     = $(DESIGN_DIR)/config.mk flow/common/gds_pins.py flow/common/export_def.tcl
 
 # Level settings
 # A level with macros or a fixed outline adds its views, its sizing script and their
@@ -158,8 +158,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	touch $@
 
 # Final database, DEF, netlist, parasitics and GDS for sign-off and the level above
+# The stock final report drops the routing obstructions before it writes the DEF, while the
+# final database keeps them, so the DEF is written again from that database. The GDS merge
+# draws no obstructions.
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
-	$(ORFS) do-finish do-gds > $(BUILD)/final.log 2>&1
+	$(ORFS) do-finish > $(BUILD)/final.log 2>&1
+	RESULTS=$(RESULTS) STAGE=6_final DEF=$(RESULTS)/6_final.def \
+	  $(call layout_script,flow/common/export_def.tcl) > $(BUILD)/final_def.log 2>&1
+	$(ORFS) do-gds >> $(BUILD)/final.log 2>&1
 	cp $(RESULTS)/6_final.odb $(BUILD)/$(DESIGN).odb
 	cp $(RESULTS)/6_final.def $(BUILD)/$(DESIGN).def
 	cp $(RESULTS)/6_final.v $(BUILD)/$(DESIGN).v
@@ -200,6 +206,7 @@ ci-route:
 check: $(STAMPS)/place.done
 	python3 $(DESIGN_DIR)/check_floorplan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --config $(DESIGN_DIR)/config.mk --chains $(WORK)/scan_chains.txt
+	$(CHECK_FINAL)
 
 # Constraints and taps against the sign-off limits
 early: $(STAMPS)/place.done

@@ -431,3 +431,22 @@ hold, since a hold check does not depend on the period. The run took 78 s on fou
 To see the check fail, ``FLAT_FAULT=1.5`` scales every resistance and capacitance of a copy of the
 tile's parasitics by 1.5. Inside-tile setup then fell from 8.15 to -29.81 ps and the check exited
 with 1. With no tile DEF and no sign-off folder it printed ``CANNOT RUN`` and exited with 2.
+
+Floorplan, scan and reserved bands
+==================================
+
+``make check`` holds the placed level to its floorplan and scan targets (outline, tile rows and
+channels, SRAM orientation, straps over the tile landings, pins by edge, routing layers and the
+chains). At the top it then reads the final DEF, which is written from the final database, and
+compares it with the reserved M7 bands that the floorplan script wrote. It fails when a band is
+not a routing obstruction over the whole height, when another M7 obstruction appears, when a signal
+wire, a via to M7 or a strap lies in a band, or when a routing statement cannot be parsed.
+
+The band check was seen to fail on ``tests/cases/m7_bands_broken.def``, a small DEF with one of its
+three bands removed and a signal wire in that band, while ``tests/cases/m7_bands_good.def`` passes::
+
+  FAIL  2 of 3 reserved M7 bands are obstructions over the whole height, missing at 8.000-9.984 um
+  FAIL  1 of 7 M7 shapes (wires, vias, straps) lie in a reserved band, first: a wire 8.984-9.016 um
+
+On the final DEF of run top-008 all 76 bands are present and none of its 13,097 M7 shapes lies in
+a band.

@@ -143,3 +143,33 @@ Second review
        busy, and writes are refused until the core is seen idle
      - top +test=apb_reset (presetn during a load, about 270 writes refused, every accepted
        write finds the load finished)
+
+Changes after RTL freeze
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - The clock-gate enable of u_front.u_sorter.u_class_gate ran through eight levels of
+       classification logic into a gate clocked about 200 ps early: -17.6 ps (run top-006) and
+       -24.8 ps (run top-007) at global route, met only by the repair on routed wires.
+     - timing
+     - the gate opens for every accepted word, since the class registers are read only while
+       class_valid is set and class_valid still drops control and empty words
+     - the enable at +199.7 ps placed, +50.7 ps after the tree and +35.5 ps at global route (run
+       top-008); top bench unchanged (7 runs, 18,432 cycles a tile), mutants 30 of 30 and 19 of 20
+   * - F2
+     - The final DEF of the top lost the chip's reserved M7 bands, because the stock final report
+       deletes routing obstructions before it writes the DEF, while the final database keeps them.
+     - integration
+     - the final stage writes the DEF again from the final database, before the GDS merge, which
+       draws no obstructions
+     - the floorplan check reads the final DEF and fails on a missing band or any M7 shape in a band
+       (76 of 76 bands, no shape inside, run top-008)
