@@ -175,7 +175,6 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	touch $@
 
 # Abstract views for the level above, from the routed tile, one corner a session
-TYPICAL_LIBS = $(call kit_libs,TT,$(VT_FLAVOURS))
 corner_libs  = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
 $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done

@@ -16,6 +16,7 @@ kit_libs = $(foreach vt,$(2),$(KIT_LIBS)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.l
 VT_FLAVOURS = RVT LVT
 SLOW_LIBS   = $(call kit_libs,SS,$(VT_FLAVOURS))
 FAST_LIBS   = $(call kit_libs,FF,$(VT_FLAVOURS))
+TYPICAL_LIBS = $(call kit_libs,TT,$(VT_FLAVOURS))
 CELL_LEFS   = $(KIT_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
               $(KIT_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
 

@@ -13,6 +13,7 @@ MACRO_LEFS = $(SRAM_LEF) $(TILE_LEF)
 RTL_FILES := $(filter-out rtl/tile/%,$(RTL_FILES))
 SLOW_LIBS += $(SRAM_LIB) $(TILE_VIEWS)/rir_tile_ss.lib
 FAST_LIBS += $(SRAM_LIB) $(TILE_VIEWS)/rir_tile_ff.lib
+TYPICAL_LIBS += $(SRAM_LIB) $(TILE_VIEWS)/rir_tile_tt.lib
 
 # Synthesis and the netlist's database hold the macros' views, so a new view or another
 # view folder starts the flow again from synthesis.
