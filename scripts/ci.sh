@@ -51,6 +51,7 @@ layout_level() {
   step layout "$design-scan" make check-scan DESIGN="$design"
   step layout "$design-reset" make check-reset DESIGN="$design"
   step layout "$design-vt" make check-vt DESIGN="$design"
+  step layout "$design-clock" make check-clock DESIGN="$design"
 }
 
 layout_lane() {

@@ -6,6 +6,8 @@
 set -uo pipefail
 
 THREADS=${THREADS:-8}
+# SIGNOFF_FLAGS=--release for a release run
+SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
 OUT=build/signoff-logs
 mkdir -p "$OUT"
 failed=()
@@ -28,8 +30,8 @@ run tile-flow make final views picture DESIGN=rir_tile THREADS="$THREADS"
 run top-flow make final views picture DESIGN=rir_top THREADS="$THREADS"
 
 # The sign-off command, one level at a time
-run tile-signoff signoff run signoff/rir_tile.toml -j "$THREADS" --out build/signoff/rir_tile
-run top-signoff signoff run signoff/rir_top.toml -j "$THREADS" --out build/signoff/rir_top
+run tile-signoff signoff run signoff/rir_tile.toml $SIGNOFF_FLAGS -j "$THREADS" --out build/signoff/rir_tile
+run top-signoff signoff run signoff/rir_top.toml $SIGNOFF_FLAGS -j "$THREADS" --out build/signoff/rir_top
 grep -h '^SIGNOFF' "$OUT/tile-signoff.log" "$OUT/top-signoff.log"
 
 # The project's own checks
@@ -39,6 +41,7 @@ for design in rir_tile rir_top; do
   run "$design-reset" make check-reset DESIGN="$design"
   run "$design-vt" make check-vt DESIGN="$design"
   run "$design-equivalence" make equivalence DESIGN="$design"
+  run "$design-clock" make check-clock DESIGN="$design"
 done
 run flat-timing make check-flat DESIGN=rir_top
 
