@@ -471,18 +471,21 @@ without SLVT.
 Throughput and the sizing parameter
 ===================================
 
-LANES is 2. The schedule needs LANES to divide 64, so only 1 and 2 keep the tile time exact. Three
-lanes would leave an idle lane in the last group of each row (12,672 cycles, 3% over the goal) and
-a segment of eleven pixels could span three raster words, which the two-bank read cannot serve.
+LANES is 2. The schedule needs LANES to divide 64, so only 1 and 2 keep the tile time exact.
 With two lanes a tile takes 18,432 cycles, 9 cycles per pixel per lane. The workload run of the top
 bench measures tile_cycles as the steady interval between the first output words of consecutive
 tiles and must read exactly 18,432.
 
 The plan estimated about 38,000 cells a tile and 30,000 for the top's own logic. The first synthesis
 (runs tile-001 and top-001) gave 16,513 cells a tile and 15,958 for the top, about 148,000 in all
-instead of 334,000. Two lanes is the value nearest the estimate, since one lane halves both the tile
-and the throughput. The planned sizes are therefore about 17,000 cells a tile and 16,000 for the top.
-The locked cell limits (76,000 and 60,000) stay far above them.
+instead of 334,000. Three lanes would come nearer. A trial synthesis of the tile at LANES = 3, in a
+build folder of its own and with no change to the design, gave 22,687 cells (run lanes3-trial,
+37% more), about 197,000 in all. The design stays at two lanes because three break the schedule.
+A 64-pixel row then needs 22 lane groups, so a tile takes 12,672 cycles instead of 12,288 and
+misses the throughput of LANES / 9 pixels a cycle, and a segment of eleven pixels can span three
+raster words, which the two-bank read cannot serve. One lane would halve both the tile and the
+throughput. The planned sizes are therefore about 17,000 cells a tile and 16,000 for the top, and
+the locked cell limits (34,000 and 32,000) are twice these.
 
 Verification
 ============
