@@ -14,3 +14,4 @@ ci-002,both,fb75b5c,GDS,17.0,0.0,9.1,,0,,"make ci from a clean clone after the c
 tile-004,rir_tile,a9c4571,GDS,8.2,0.0,7.6,0,0,3422,"rebuilt from a clean build folder on a new machine with the settings of tile-003: every stage figure repeats (placed -22.7, tree -12.9, global route -7.1, routed +8.2/+7.6 ps)"
 top-008,rir_top,a9c4571,GDS,5.4,0.0,7.1,119,0,51283,"class-register clock gate opened for every accepted word and the final DEF written from the final database: the gate enable +199.7 placed, +50.7 after the tree, +35.5 ps at global route (was -24.8); worst routed path into u_tile_4/seg_data[14]; 76 M7 bands in the final DEF"
 lanes3-trial,rir_tile,c5df47f,synthesis,,,,,,3699,"trial synthesis of the tile at LANES = 3 from a scratch copy of rir_tile.sv, same script and 4 threads: 22,687 cells (4,814 flops, 42 clock gates), 37% over LANES = 2 (16,513 reproduced by the same command); synthesis estimate 19 ps short of 678 ps"
+tile-005,rir_tile,a9c4571,GDS,7.8,0.0,3.5,0,0,,"clock tree trial in a build folder of its own: LVT tree buffers without BUFx4, leaf clusters of 30, gate copies allowed; SS insertion 231.5-247.2 down to 209.7-223.8 ps, FF unchanged, no gate copied; routed setup -0.4 and hold -4.1 ps against tile-004, so not kept"
