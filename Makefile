@@ -86,6 +86,7 @@ FLOORPLAN_SIZE = python3 flow/common/floorplan_size.py --netlist $(BUILD)/synth/
 include tools/equivalence.mk
 include tools/flat_timing.mk
 include flow/common/clock.mk
+include flow/common/handoff.mk
 
 $(eval $(call stage_hash,synth,$(RTL_FILES) $(SDC) $(TOOL_FILES) flow/common/asap7.mk,$(DESIGN) $(RTL_FILES) $(THREADS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_FILES) $(TOOL_FILES),$(DONT_USE)))
@@ -188,10 +189,11 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
 	$(VIEWS_POST)
 	touch $@
 
-# Layout picture, drawn by OpenROAD from the routed DEF
-$(BUILD)/$(DESIGN).png: $(STAMPS)/final.done flow/common/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/$(DESIGN).def IMAGE=$@ \
-	  openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/picture.log 2>&1
+# Layout picture, drawn by KLayout from the final DEF
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(BUILD)/$(DESIGN).png: $(STAMPS)/final.done flow/common/picture.py
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/$(DESIGN).def IMAGE=$@ \
+	  $(PICTURE_PYTHON) flow/common/picture.py > $(BUILD)/picture.log 2>&1
 
 # Routing gate for CI: unrouted nets, router DRC markers and slack not on the pending list
 check-route: $(STAMPS)/route.done

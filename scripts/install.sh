@@ -13,6 +13,16 @@ if [ ${#packages[@]} -gt 0 ]; then
   DEBIAN_FRONTEND=noninteractive apt-get install -y "${packages[@]}"
 fi
 
+# The layout picture needs KLayout's Python module beside numpy.
+picture_python=${PYTHON_EXE:-python3}
+if ! "$picture_python" -c 'import klayout.db, numpy' 2>/dev/null; then
+  "$picture_python" -m pip --version >/dev/null 2>&1 || {
+    apt-get update
+    DEBIAN_FRONTEND=noninteractive apt-get install -y python3-pip
+  }
+  "$picture_python" -m pip install --user klayout numpy
+fi
+
 # Tools that no registry serves must already be on the machine.
 missing=0
 for tool in signoff verilator openroad; do
