@@ -2,13 +2,50 @@
 Project checks
 ==============
 
-The sign-off command covers function, timing, layout and power, but it does not shift the scan
-chains, does not look for unknown control outputs after reset and does not count cells by
-threshold voltage. Three short checks of our own cover these at both levels (rir_tile and
-rir_top). Each is a make target that takes ``DESIGN=rir_tile`` or ``DESIGN=rir_top``, prints
-``PASS`` or ``FAIL`` with its reason, and exits non-zero when the design misses or when the check
-cannot run: a missing input file, a missing tool, a simulator that stops without its result line,
-or a run longer than ``CHECK_TIMEOUT`` seconds (600 by default).
+The sign-off command covers function, timing, layout and power of each level. Our own checks cover
+what it leaves out, such as scan shift, reset from unknown and the Vt mix, and look at the chip as
+a whole, with the eight tiles in the top. Each is a make target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 30 34
+
+   * - check
+     - target
+     - levels
+   * - Scan shift
+     - ``check-scan``
+     - each level
+   * - Reset from unknown
+     - ``check-reset``
+     - each level
+   * - Vt mix and Vt report
+     - ``check-vt``, ``check-vt-report``
+     - each level, the report also the top flat
+   * - Floorplan, scan and reserved bands
+     - ``check``
+     - each level, the bands at the top
+   * - Equivalence
+     - ``equivalence``
+     - each level
+   * - Flat timing
+     - ``check-flat``
+     - the top with its eight tiles
+   * - Clock trees
+     - ``check-clock``
+     - each level
+   * - Liberty views against flat timing
+     - ``check-liberty``
+     - the tile's views in the top
+   * - Hand-off
+     - ``handoff``
+     - both levels together
+
+A target for one level takes ``DESIGN=rir_tile`` or ``DESIGN=rir_top``. Every check states its
+result with the reason and exits non-zero when the design misses or when the check cannot run, for
+example on a missing input file or tool, a result line that it cannot read or a run past its time
+limit. The scan, reset and Vt mix checks share the settings below, and the simulator runs of the
+first two stop after ``CHECK_TIMEOUT`` seconds (600 by default).
 
 .. list-table::
    :header-rows: 1
@@ -148,13 +185,11 @@ applies a patch to a copy of the RTL before the RTL run. The netlist run is not 
      - pass
    * - rir_top
      - RTL, netlist
-     - fail: pix_last is unknown in every sample (418), the other outputs are known
+     - pass
 
-pix_last is loaded together with pix_data from the output FIFO, through a clock gate enabled by a
-pop, and has no reset. It therefore stays unknown from reset until the first output word. The
-interface specification lists pix_last as a control output of its own, so either the register
-gets a reset or the interface specification states that pix_last is defined only while pix_valid
-is 1. Until then the top fails this check.
+The first runs of the top failed because pix_last, loaded with pix_data through the output FIFO's
+clock gate, had no reset and stayed unknown until the first output word. It has been reset since
+the RTL freeze, and the check passes on the netlist of run top-008.
 
 The check was seen to fail on ``tests/cases/reset_tile_mag_valid.patch``, which leaves the last
 stage of the tile's valid chain out of reset::
@@ -171,9 +206,11 @@ Vt mix
 ``make check-vt`` counts the level's own cells in its DEF or netlist by the flavour suffix of the
 ASAP7 cell name (``_SL``, ``_L``, ``_R``) and gives each flavour's share of the counted cells. Taps,
 fill and decap cells are counted aside, and so are macros (the SRAMs, and the tiles at the top), so
-the top's figure covers its own logic only. The check fails against the specification's Vt mix
-limits, which ``tools/checks.mk`` holds as ``SLVT_MAX_PCT`` and ``RVT_MIN_PCT``. The report is also
-written to ``vt_mix.txt`` in the output folder.
+the top's figure covers its own logic only. A macro is a cell whose name is not an ASAP7 name (one
+with ``_ASAP7_`` in it). An ASAP7 cell without a known flavour suffix fails the check, because its
+flavour cannot be told and counting it aside would hide it. The check also fails against the
+specification's Vt mix limits, which ``tools/checks.mk`` holds as ``SLVT_MAX_PCT`` and
+``RVT_MIN_PCT``. The report is also written to ``vt_mix.txt`` in the output folder.
 
 .. list-table:: Vt mix of the placed levels
    :header-rows: 1
@@ -202,6 +239,12 @@ The check was seen to fail on ``tests/cases/vt_mix_slvt_heavy.def``, eight cells
 SLVT and two RVT::
 
   FAIL: SLVT 50.0% is above 32%, RVT 25.0% is below 35%
+
+It also fails on ``tests/cases/vt_unreadable_class.def``, whose cells meet the limits but one of
+which (``BUFx4f_ASAP7_75t``) has lost its suffix. Earlier versions of the check counted that cell
+aside as a macro and passed::
+
+  FAIL: BUFx4f_ASAP7_75t has no known Vt flavour
 
 Equivalence
 ===========
@@ -450,3 +493,507 @@ three bands removed and a signal wire in that band, while ``tests/cases/m7_bands
 
 On the final DEF of run top-008 all 76 bands are present and none of its 13,097 M7 shapes lies in
 a band.
+
+Clock trees
+===========
+
+Sign-off times both levels with propagated clocks, but it does not say how late each tree is, how
+far apart its sinks are, or how the top's tree meets the tiles' own trees. ``make check-clock``
+reports these figures and holds them to bounds. It reads the level's final database and SPEF
+(``build/<design>/<design>.odb`` and ``.spef``) with the functional-mode constraints
+(``flow/<design>/func.sdc``), which are what sign-off reads. The final SDC of the build is not
+used, because it is the layout-mode copy, with scan_en and test_mode left free and the port
+delays frozen at the values of the tree step. Each corner is timed in a session of its own, slow
+with the SS libraries and fast with the FF ones, since with both corners loaded the timer would mix
+their latencies.
+
+The script ``flow/common/clock_report.tcl`` walks each clock from its port through buffers,
+inverters and clock gates. Every pin that the walk ends on is a sink: a register clock pin, a clock
+gate (whose output tree is walked in turn), an SRAM clock pin (fakeram_256x64) and, at the top, a
+tile's ``clk`` pin. For each sink it writes the early and late arrival of the rising edge, the
+slew and the level, which is the number of buffers, inverters and clock gates between the port and
+the pin. ``scripts/clock_tree_check.py`` reads the slow and fast reports and prints, for each
+clock, the count, earliest, mean and latest arrival and the skew (latest minus earliest) of each
+kind of sink, with the tree's buffers and levels. The figures take the midpoint between early and
+late arrival, which removes the symmetric 5% derates and matches the mean arrival that the port
+budgets count from.
+
+At the top, the registers of each tile are placed at the arrival at the tile's clock pin plus the
+tile's own latency from pin to registers. That latency comes from the tile's report of the same
+corner (the tile's ``clock`` folder), counted from the tile's first tree cell, so the BUFx4 driving
+cell that the tile's constraints put on its clock port is taken out. The tile's check must
+therefore run first. The top then reports the mean of its own registers minus the mean of the
+tiles' registers, and the skew over both sets together, which is what the top-to-tile paths see.
+
+Bounds are kept with each level in ``flow/<design>/clock_bounds.json``. Each bound names a corner,
+a clock, a figure and a minimum or maximum, and gives its reason. The check exits with 1 when a
+figure is out of bounds, when a clock has no bounds, when a bound names a clock or figure that was
+not measured, or when a clock reaches a pin of no known kind. It exits with 2 when it cannot run: a
+missing, empty or unreadable report or bounds file, a clock without sinks, a sink that the clock
+does not reach, a clock net without parasitics, or a session that stops with an error or runs past
+``CLOCK_TIMEOUT``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 40 34
+
+   * - variable
+     - default
+     - meaning
+   * - ``CLOCK_ODB``, ``CLOCK_SPEF``
+     - ``$(BUILD)/<design>.odb`` and ``.spef``
+     - final database and parasitics
+   * - ``CLOCK_SDC``
+     - ``flow/<design>/func.sdc``
+     - constraints
+   * - ``CLOCK_BOUNDS``
+     - ``flow/<design>/clock_bounds.json``
+     - bounds of the level
+   * - ``CLOCK_TILE_REPORTS``
+     - ``build/rir_tile/clock``
+     - the tile's reports, for the top
+   * - ``CLOCK_REPORTS``
+     - none
+     - folder of ``slow.txt`` and ``fast.txt`` to read instead of running the sessions
+   * - ``CLOCK_THREADS``, ``CLOCK_TIMEOUT``
+     - 4, 900
+     - threads, and seconds allowed for each session
+
+The reports, session logs and ``summary.txt`` are written to ``$(BUILD)/clock``.
+
+.. list-table:: Clock trees of runs tile-004 and top-008, register arrival in ps
+   :header-rows: 1
+   :widths: 12 9 8 14 10 10 10 9 9 9
+
+   * - level
+     - corner
+     - clock
+     - sinks (registers, gates, SRAMs, tiles)
+     - earliest
+     - mean
+     - latest
+     - skew
+     - buffers
+     - levels
+   * - rir_tile
+     - SS
+     - clk
+     - 3,916, 42
+     - 231.5
+     - 237.6
+     - 247.2
+     - 15.6
+     - 318
+     - 7
+   * - rir_tile
+     - FF
+     - clk
+     - 3,916, 42
+     - 121.2
+     - 125.0
+     - 130.2
+     - 9.1
+     - 318
+     - 7
+   * - rir_top
+     - SS
+     - clk
+     - 4,966, 206, 13, 8
+     - 418.2
+     - 433.2
+     - 465.9
+     - 47.7
+     - 705
+     - 11
+   * - rir_top
+     - FF
+     - clk
+     - 4,966, 206, 13, 8
+     - 234.0
+     - 242.9
+     - 262.3
+     - 28.3
+     - 705
+     - 11
+   * - rir_top
+     - SS
+     - pclk
+     - 191, 3
+     - 172.8
+     - 177.8
+     - 184.3
+     - 11.5
+     - 29
+     - 5
+   * - rir_top
+     - FF
+     - pclk
+     - 191, 3
+     - 87.3
+     - 91.5
+     - 96.9
+     - 9.6
+     - 29
+     - 5
+
+In the tile, 3,479 of the 3,916 registers sit behind one of the 42 clock gates. The gates receive
+the clock at 82 to 153 ps at SS, two to four cells below the port, and each drives a single buffer.
+The top's latest registers are the clk-side capture registers of u_control.u_handshake (around
+466 ps), which set its skew, and the SRAMs, hung behind register leaves, come later still (450 to
+483 ps at SS, 33.4 ps apart).
+
+.. list-table:: Tiles in the top's clk tree of run top-008, arrival in ps
+   :header-rows: 1
+   :widths: 10 18 22 22 14 14
+
+   * - corner
+     - tile pins
+     - tile's own latency
+     - tile registers
+     - top minus tiles
+     - skew over both
+   * - SS
+     - 201.3 to 216.5
+     - 216.3 to 232.0
+     - 417.7 to 448.4
+     - -0.1
+     - 48.3
+   * - FF
+     - 118.2 to 128.1
+     - 112.9 to 122.0
+     - 231.1 to 250.1
+     - +1.7
+     - 31.2
+
+The top's tree balances its registers against the tiles' registers within 2 ps by the mean, so
+about half of the chip's insertion delay (222 ps of 433 ps at SS) lies inside the tiles. The tile
+takes 2 s and the top 6 s on four threads.
+
+The check was seen to fail on two hand-written tile reports. ``tests/cases/clock_tile_skew`` holds
+six registers, one of them 34 ps late at SS::
+
+  FAIL: slow clk register_count 6 is not at least 3916; slow clk register_max 265.6 is not at most 260; slow clk register_skew 34.1 is not at most 20; fast clk register_count 6 is not at least 3916
+
+``tests/cases/clock_tile_no_fast`` has no fast report, and the check exits with 2::
+
+  FAIL: cannot check the clock trees of rir_tile: the fast report tests/cases/clock_tile_no_fast/fast.txt is missing
+
+Both are run with ``make check-clock DESIGN=rir_tile CLOCK_REPORTS=tests/cases/<case>``.
+
+Vt report
+=========
+
+``make check-vt-report`` counts a level's cells and cell area by threshold voltage and sets the
+slack of the same build beside them. It reads the final DEF (``build/<design>/<design>.def``), the
+cell LEFs of all three flavours and the LEFs of the SRAM and the tile, and takes each cell's area
+from the size in its LEF. Cells are classed by the suffix of the ASAP7 name (``_SL``, ``_L``,
+``_R``), and fill, decap, tap cells and macros are counted aside, as ``make check-vt`` does. For
+rir_top the report has two parts, the top's own cells and the renderer flat, which adds the tile's
+cells once for each rir_tile instance in the top's DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - part
+     - setup WNS at SS and hold WNS at FF, from
+   * - rir_tile, rir_top own cells
+     - ``build/<design>/routed_timing.rpt``, the routed database timed by the flow with the layout
+       constraints, port paths included
+   * - rir_top flat
+     - the summary of ``make check-flat`` (``$(FLAT_OUT)/summary.txt``), the worst paths between
+       registers over the func and shift modes
+
+Each part must have SLVT at most 32% and RVT at least 35% of its counted cells (``SLVT_MAX_PCT`` and
+``RVT_MIN_PCT``), and both slacks at zero or above, because the specification sets the Vt targets
+with all slack met. Area shares are printed but not judged, since the specification counts cells.
+The check exits with 1 on a miss. It exits with 2 when the report cannot be made: a missing or empty
+input, a cell name with no Vt suffix, a cell that no LEF describes, a timing report without both
+figures, a flat summary older than either DEF, or a count of tiles other than eight.
+``HANDOFF_BUILD`` (the checkout's ``build``) holds the level builds, ``HANDOFF_FLAT`` names the flat
+summary and ``VT_REPORT_OUT`` the report (``build/<design>/checks/vt_report.txt``). The check only
+reads timing reports, so it does not time anything itself, and it says nothing about where each
+flavour sits or about leakage.
+
+.. list-table:: Vt report on the final files of runs tile-004 and top-008, area in um2
+   :header-rows: 1
+   :widths: 18 11 8 15 15 13 13 7
+
+   * - part
+     - counted cells
+     - SLVT
+     - LVT
+     - RVT
+     - LVT area
+     - RVT area
+     - WNS setup / hold (ps)
+   * - rir_tile
+     - 20,377
+     - 0
+     - 10,298 (50.5%)
+     - 10,079 (49.5%)
+     - 1,314.6 (38.4%)
+     - 2,107.1 (61.6%)
+     - 8.2 / 7.6
+   * - rir_top own cells
+     - 35,150
+     - 0
+     - 10,020 (28.5%)
+     - 25,130 (71.5%)
+     - 1,072.8 (22.4%)
+     - 3,720.9 (77.6%)
+     - 5.4 / 7.1
+   * - rir_top flat
+     - 198,166
+     - 0
+     - 92,404 (46.6%)
+     - 105,762 (53.4%)
+     - 11,589.2 (36.0%)
+     - 20,577.9 (64.0%)
+     - 3.19 / 9.91
+
+Every part passes. The report was seen to fail on ``tests/cases/vt_mix_slvt_heavy.def`` with
+exit 1::
+
+  FAIL: vt_mix_slvt_heavy, own cells: SLVT 50.0% is above 32%; vt_mix_slvt_heavy, own cells: RVT 25.0% is below 35%
+
+and on ``tests/cases/vt_unreadable_class.def``, whose cells meet the targets but one of which has
+lost its suffix, with exit 2::
+
+  FAIL: cannot report: cells without a class or an area (1):
+    BUFx4f_ASAP7_75t (drive_0 in tests/cases/vt_unreadable_class.def): no Vt class in the cell name
+
+``make check-vt`` used to count such a cell aside as a macro. It now fails on it as well
+(``FAIL: BUFx4f_ASAP7_75t has no known Vt flavour``).
+
+Hand-off
+========
+
+``make handoff RUN=<name>`` gathers the final views of both levels into ``build/handoff`` with a
+manifest. It builds nothing. It needs the final and views stamps of both levels, named by absolute
+path so that the Makefile's stage rules never match them, and make stops with ``No rule to make
+target`` when one is missing. Both Vt reports are written first, into the hand-off folder.
+``HANDOFF_BUILD`` and ``HANDOFF_OUT`` move the input and output folders.
+
+.. list-table:: Files of each level in ``build/handoff/<level>``
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - source
+   * - ``<level>.gds``
+     - ``build/<level>/<level>.gds``, the top's with the tile's layout merged
+   * - ``<level>.lef``
+     - ``views/<level>.lef``, the top's with the reserved M7 bands open
+   * - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``views/``, each written in a session of its own corner
+   * - ``<level>.v``, ``<level>.spef``
+     - the final netlist and parasitics
+   * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/<level>.sdc``
+     - the mode constraints of ``flow/<level>`` as written, and the file that they source
+   * - ``sdc/<level>_func.sdc``, ``sdc/<level>_shift.sdc``
+     - each mode resolved on the final database and SPEF with the SS views. The budgets count from
+       the clock arrival at one named register (``-reference_pin``), the one nearest the mean SS
+       arrival of this build, so these files hold for this build only
+   * - ``<level>_vt.txt``
+     - the Vt report
+
+``MANIFEST`` and ``MANIFEST.json`` give the run name, the commit of the checkout
+(``git rev-parse HEAD``) and whether its tree is clean, with untracked files counted, the size and
+SHA-256 of every file, and the figures that rest on the SRAM's typical-only view. The manifest is
+written only when every one of these holds, and otherwise the script lists what failed and exits
+with 1:
+
+- every file and stamp exists and is not empty
+- every input file whose hash a stage recorded in ``stamps/*.hash`` still has that hash, so the
+  build belongs to the checkout, and the tile's views are the ones that the top was built on.
+  For a build that does not, the script names the latest of the last 100 commits that matches it.
+- the log of each view session names no error and no library that was not found
+- the rir_tile cell in the top's GDS has the same shapes on every layer and the same child cells as
+  the tile's own GDS
+- both Vt reports pass
+- every ``source`` line of the mode constraints can be followed. A file outside the checkout (the
+  sign-off command's ``sdc.tcl``) is named in the manifest and not copied.
+- every resolved constraint file exists, is not empty and gives every port budget a reference
+  register, its session ended without an error, a time-out or a ``not found`` line, and reading it
+  back gives exactly the slack of the mode constraints as written
+
+The check does not run sign-off, DRC or LVS, and it does not time anything. The commit is that of
+the checkout when the hand-off is made. The stage hashes tie the build to it for the files that
+they cover, which leave out the Makefile and the check scripts.
+
+On the builds of runs tile-004 and top-008 with the checkout at 1619be4 the hand-off refused to
+write a manifest::
+
+  rir_tile: flow/common/asap7.mk has changed since the synth stage ran
+  rir_tile: its recorded inputs match commit a9c4571
+  rir_top: views/typical.log: [WARNING STA-0353] library 'fakeram_256x64' not found.
+
+The typical view of that top had been written without the SRAM's and the tile's views, which
+1619be4 corrected. After both levels were rebuilt at 2ea663f, with the same figures as tile-004 and
+top-008, the hand-off passed (11 s). With ``tests/cases/handoff_missing_file.sh``, which gives the
+hand-off a tree of links to the builds without ``rir_tile/rir_tile.spef``, it failed with exit 1
+and no manifest::
+
+  FAIL: hand-off of run missing-file is incomplete, no manifest written
+    rir_tile: parasitics .../missing/build/rir_tile/rir_tile.spef is missing or empty
+
+Liberty views against flat timing
+=================================
+
+The top's sign-off sees each tile through its Liberty views, which are written by the timer from the
+tile's routed database and parasitics, one corner a session. ``make check-liberty`` times the top
+with those views and again flat, and compares the slack at every pin of the eight copies. Every
+mode of the top (func and shift) is timed at the slow corner for setup and at the fast one for hold,
+each model in a session of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - model
+     - read
+   * - Liberty
+     - the top's final netlist and SPEF, the tile's view of the corner (``rir_tile_ss.lib`` or
+       ``rir_tile_ff.lib``), the cells of the corner in all three flavours, fakeram_256x64
+   * - flat
+     - the same top files with the tile's final netlist, and the tile's final SPEF read once for
+       each instance (``read_spef -path``), as ``make check-flat`` does
+
+The tile's SPEF is the one its views were written from, so the two models differ only by the view.
+Port paths are left out of both sessions (``set_false_path`` from the inputs and to the outputs),
+because their budgets count from the mean clock arrival, which takes in the tiles' registers in the
+flat session. For each pin other than ``clk`` the worst path through it is found. A Liberty input
+pin is the endpoint of its own setup or hold check, while in the flat session the same path goes on
+to a register inside the tile. Each pin falls in one of four classes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - class
+     - paths
+   * - top to tile
+     - from a register or SRAM of the top into a tile input
+   * - tile to top
+     - from a tile output to a register or SRAM of the top
+   * - tile to tile
+     - from a tile output over the top's wires to a tile input. The top joins the four scan chains
+       of each tile this way.
+   * - through a tile
+     - from an input of a copy to an output of the same copy with no register between. The search
+       starts at the leaf pins behind the inputs, because a hierarchical pin also names the wires
+       that leave the copy and come back.
+
+A pin misses when its Liberty slack exceeds its flat slack by more than ``LIBERTY_LIMIT`` (2 ps),
+when flat timing finds a path through it and the Liberty view none, or when flat timing finds a
+path through a copy that the view lacks.
+
+Known misses are listed in ``flow/rir_top/liberty_misses.json`` (``LIBERTY_MISSES``). Each entry
+gives the check (setup or hold), the pin, the largest difference allowed in ps and the reason, and
+covers that pin in both modes. A listed miss is printed as ``MISS (listed)`` with its figure and
+reason. It fails the check only when its difference grows beyond the listed figure, compared at the
+0.001 ps of the session results, and the last line always counts the listed misses. The check exits
+with 1 on an unlisted miss or a listed one beyond its figure, and with 2 when it cannot run: a
+missing input, a session that stops with an error or runs past ``LIBERTY_TIMEOUT`` (900 s), an
+unreadable result line, a count of copies other than eight, a loaded net without parasitics, two
+models that list different pins, or a list entry that cannot be read or names a pin that was not
+timed in both models. The full table goes to ``pins.tsv`` and the summary to
+``summary.txt`` in ``LIBERTY_OUT`` (``build/rir_top/liberty``). It does not check the paths inside
+the tile, which the tile's sign-off and ``make check-flat`` cover, nor port paths, slews, loads or
+the typical view. The SRAM has the same typical view in both models, so any difference at a pin
+does not rest on it.
+
+.. list-table:: Liberty views of run tile-004 in run top-008, worst slack in ps, difference Liberty
+   minus flat (the shift mode repeats these differences)
+   :header-rows: 1
+   :widths: 10 16 9 11 11 11 11 21
+
+   * - check
+     - class
+     - pins
+     - Liberty
+     - flat
+     - largest
+     - smallest
+     - pin of the largest
+   * - setup
+     - top to tile
+     - 1,232
+     - 4.62
+     - 3.75
+     - +0.95
+     - -2.97
+     - u_tile_6/coef_data[16]
+   * - setup
+     - tile to top
+     - 720
+     - 80.32
+     - 82.45
+     - -1.21
+     - -2.17
+     - u_tile_5/scan_out[3]
+   * - setup
+     - tile to tile
+     - 48
+     - 182.26
+     - 214.13
+     - -18.79
+     - -41.32
+     - u_tile_2/scan_in[2]
+   * - hold
+     - top to tile
+     - 1,232
+     - 61.90
+     - 62.69
+     - +2.73
+     - -0.97
+     - u_tile_1/coef_data[43]
+   * - hold
+     - tile to top
+     - 720
+     - 42.20
+     - 41.48
+     - +1.03
+     - +0.58
+     - u_tile_0/mag_data[66]
+   * - hold
+     - tile to tile
+     - 48
+     - 72.17
+     - 91.90
+     - -8.97
+     - -19.73
+     - u_tile_4/scan_in[2]
+
+48 further inputs (scan_en, test_mode and coef_data[63:60] of each copy) have no path in either
+model, and no copy has a path through it. The tile-to-tile paths read 9 to 41 ps pessimistic in the
+view, because flat timing credits back the clock path that launch and capture share inside the tile.
+One pin misses, in both modes, and it is the one listed miss::
+
+  MISS (listed) func hold at fast, u_tile_1/coef_data[43] (top to tile): Liberty 162.55 ps, flat 159.82 ps, +2.73 ps, listed up to +2.73 ps
+  MISS (listed) shift hold at fast, u_tile_1/coef_data[43] (top to tile): Liberty 162.55 ps, flat 159.82 ps, +2.73 ps, listed up to +2.73 ps
+  PASS: no unlisted Liberty slack above flat by more than 2 ps, 2 listed misses within their figures (flow/rir_top/liberty_misses.json)
+
+Behind this pin the tile runs a long wire to its input buffer (1.6 kohm and 6.6 fF in the tile's
+SPEF, against 0.1 kohm and 0.2 fF at coef_data[16]). The view gives the pin the whole 7.16 fF as a
+capacitance, so the top's buffers ahead of the pin read 3.5 ps slower than in flat timing, where the
+wire's resistance shields them, and the data reaches the tile's register 4.1 ps later. The later
+clock arrival at the view's clock pin takes back 1.3 ps. The hold slack of the pin is 160 ps, so
+the miss lies in the model and not in the timing. The same pin reads 2.97 ps pessimistic for setup.
+We list the pin rather than change the tile, at exactly the measured +2.73 ps, so that any growth
+of the difference fails the check. The run takes about 30 s on four threads.
+
+The check was also seen to fail on two bad inputs, which ``tests/cases/liberty_bad_inputs.sh``
+runs in turn. With ``LIBERTY_SLOW_VIEW`` set to the tile's typical view it found 1,554 misses, the
+largest +142.4 ps at the tile outputs, and only the two hold misses of the listed pin were within
+their figure::
+
+  MISS func setup at slow, u_tile_0/mag_data[0] (tile to top): Liberty 299.34 ps, flat 176.06 ps, +123.28 ps
+  FAIL: 1552 unlisted misses, 0 listed misses beyond their figures, 2 listed misses within them (flow/rir_top/liberty_misses.json)
+
+With ``LIBERTY_MISSES=tests/cases/liberty_misses_low.json``, which lists the same pin at +2.50 ps,
+it failed on that pin in both modes::
+
+  MISS (listed, beyond +2.50 ps) func hold at fast, u_tile_1/coef_data[43] (top to tile): Liberty 162.55 ps, flat 159.82 ps, +2.73 ps
+  FAIL: 0 unlisted misses, 2 listed misses beyond their figures, 0 listed misses within them (tests/cases/liberty_misses_low.json)

@@ -10,8 +10,9 @@ import sys
 FLAVOURS = {"SL": "SLVT", "L": "LVT", "R": "RVT"}
 PHYSICAL = re.compile(r"(TAPCELL|FILLER|DECAP)")
 CELL = re.compile(r"_ASAP7_75t_([A-Z]+)$")
+KIT_CELL = re.compile(r"_ASAP7_")
 DEF_COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)", re.M)
-VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+VERILOG_INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
 
 
@@ -20,19 +21,24 @@ def fail(message):
     sys.exit(1)
 
 
-def masters(path):
+def components(path):
+    """(instance, master) of every component of a DEF or Verilog netlist"""
     text = path.read_text()
     if path.suffix == ".def":
         section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
         if section is None:
             fail(f"{path} has no COMPONENTS section")
-        found = [master for _, master in DEF_COMPONENT.findall(section.group(2))]
+        found = DEF_COMPONENT.findall(section.group(2))
         if len(found) != int(section.group(1)):
             fail(f"{path} declares {section.group(1)} components and lists {len(found)}")
         return found
     if path.suffix in (".v", ".sv"):
-        return [cell for cell in VERILOG_INSTANCE.findall(text) if cell not in KEYWORDS]
+        return [(instance, cell) for cell, instance in VERILOG_INSTANCE.findall(text) if cell not in KEYWORDS]
     fail(f"{path} is neither a DEF nor a Verilog netlist")
+
+
+def masters(path):
+    return [master for _, master in components(path)]
 
 
 def main():
@@ -51,7 +57,9 @@ def main():
     aside = collections.Counter()
     for master in masters(path):
         flavour = CELL.search(master)
-        if flavour is None:
+        if flavour is None and KIT_CELL.search(master):
+            fail(f"{master} has no known Vt flavour")
+        elif flavour is None:
             aside["macros"] += 1
         elif PHYSICAL.match(master):
             aside["fill, decap and tap"] += 1

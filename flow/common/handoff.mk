@@ -1,0 +1,81 @@
+# Hand-off of both levels, their Vt mix, and the tile's Liberty views against flat timing
+# (see doc/checks.rst)
+#
+#   make handoff RUN=release-1
+#   make check-vt-report DESIGN=rir_tile|rir_top
+#   make check-liberty
+#   make check-liberty LIBERTY_SLOW_VIEW=build/rir_tile/views/rir_tile_tt.lib    to see it fail
+#   bash tests/cases/liberty_bad_inputs.sh SCRATCH                                 both bad inputs
+
+# Inputs: the level build folders as they are
+# The stamps are named by absolute path, so the stage rules of the Makefile, which name
+# them relative to the checkout, never match them and nothing is rebuilt from here. A
+# missing stamp stops make with "No rule to make target".
+HANDOFF_BUILD  ?= $(CURDIR)/build
+HANDOFF_OUT    ?= build/handoff
+HANDOFF_LEVELS  = rir_tile rir_top
+HANDOFF_BLOCK   = rir_tile
+HANDOFF_STAMPS  = $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,final views,$(HANDOFF_BUILD)/$(level)/stamps/$(stage).done))
+HANDOFF_FLAT   ?= $(FLAT_OUT)/summary.txt
+
+ifneq ($(filter handoff check-liberty,$(MAKECMDGOALS)),)
+ifneq ($(filter $(HANDOFF_STAMPS),$(STAMPS)/final.done $(STAMPS)/views.done),)
+$(error BUILD is the absolute path of a level that the hand-off reads, so its stage rules would run: give BUILD relative to the checkout)
+endif
+endif
+
+.PHONY: handoff check-vt-report check-liberty
+
+# Vt mix of a level, the top also flat with its eight tiles
+# $(1) level
+vt_report = python3 scripts/vt_report.py --name $(1) --layout $(HANDOFF_BUILD)/$(1)/$(1).def \
+	--timing $(HANDOFF_BUILD)/$(1)/routed_timing.rpt \
+	--lefs $(CHECK_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK).lef \
+	--slvt-max $(SLVT_MAX_PCT) --rvt-min $(RVT_MIN_PCT) \
+	$(if $(filter-out $(HANDOFF_BLOCK),$(1)),--block $(HANDOFF_BLOCK) --copies 8 \
+	  --block-layout $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).def --flat-timing $(HANDOFF_FLAT))
+
+VT_REPORT_OUT ?= $(CHECK_BUILD)/vt_report.txt
+
+check-vt-report:
+	$(call vt_report,$(DESIGN)) --out $(VT_REPORT_OUT)
+
+# Hand-off folder and manifest
+# The Vt reports are judged by scripts/handoff.py, which writes no manifest while one of
+# them fails, so both are written first even when the first one misses.
+HANDOFF_THREADS  ?= 4
+HANDOFF_SESSIONS ?= $(HANDOFF_OUT)_sessions
+
+# The mode constraints are also written back resolved, read with the SS cells and, for
+# the top, the SRAM and the tile's SS view.
+handoff: THREADS = $(HANDOFF_THREADS)
+handoff: $(HANDOFF_STAMPS)
+	@test -n "$(RUN)" || { echo "FAIL: name the run, for example RUN=release-1"; exit 1; }
+	$(foreach level,$(HANDOFF_LEVELS),$(call vt_report,$(level)) --out $(HANDOFF_OUT)/$(level)/$(level)_vt.txt || true;)
+	python3 scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF_OUT) --run $(RUN) \
+	  --levels $(HANDOFF_LEVELS) --block $(HANDOFF_BLOCK) \
+	  --session "$(call layout_script,{script})" --sessions $(HANDOFF_SESSIONS) \
+	  --sdc-libs $(call kit_libs,SS,$(FLAT_VT_FLAVOURS)) \
+	  --macro-libs $(FLAT_SRAM_LIB) $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ss.lib
+
+# The tile's Liberty views against flat timing of the same databases
+LIBERTY_THREADS   ?= 4
+LIBERTY_TIMEOUT   ?= 900
+LIBERTY_LIMIT     ?= 2
+LIBERTY_OUT       ?= $(HANDOFF_BUILD)/rir_top/liberty
+LIBERTY_SLOW_VIEW ?= $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ss.lib
+LIBERTY_FAST_VIEW ?= $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ff.lib
+LIBERTY_MISSES    ?= flow/rir_top/liberty_misses.json
+
+check-liberty: THREADS = $(LIBERTY_THREADS)
+check-liberty: $(HANDOFF_STAMPS)
+	python3 scripts/liberty_check.py --session "$(call layout_script,{script})" \
+	  --top rir_top --block $(HANDOFF_BLOCK) --copies 8 \
+	  --top-netlist $(HANDOFF_BUILD)/rir_top/rir_top.v --top-spef $(HANDOFF_BUILD)/rir_top/rir_top.spef \
+	  --block-netlist $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).v \
+	  --block-spef $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).spef \
+	  --slow-libs $(call kit_libs,SS,$(FLAT_VT_FLAVOURS)) $(FLAT_SRAM_LIB) \
+	  --fast-libs $(call kit_libs,FF,$(FLAT_VT_FLAVOURS)) $(FLAT_SRAM_LIB) \
+	  --slow-view $(LIBERTY_SLOW_VIEW) --fast-view $(LIBERTY_FAST_VIEW) \
+	  --sdc-dir flow/rir_top --modes func shift --limit $(LIBERTY_LIMIT) --misses $(LIBERTY_MISSES) \
+	  --out $(LIBERTY_OUT) --timeout $(LIBERTY_TIMEOUT)
