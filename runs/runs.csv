@@ -11,7 +11,7 @@ tile-002,rir_tile,764b7b7,clock tree,-31.0,-1447.2,2.9,,,,"clock tree with the s
 tile-003,rir_tile,764b7b7,signoff,8.2,0.0,7.6,0,0,3422,"area per period 20 in repair: -12.9 ps after the tree, -7.1 at global route, +8.2 routed (sign-off 8.169 ps setup, 9.686 ps hold); 0 overflow, 0 router DRC; RVT/LVT only, no SLVT"
 ci-001,both,0b845f4,GDS,17.0,0.0,9.1,,0,,"make ci from a clean clone with an empty HOME: 19 steps passed in 19 min 51 s; tile routed +8.2/+7.6 ps and top +17.0/+9.1 ps, the same as tile-003 and top-007"
 ci-002,both,fb75b5c,GDS,17.0,0.0,9.1,,0,,"make ci from a clean clone after the clock tree bounds moved into tools/: 19 steps passed in 13 min 31 s; tile +8.2/+7.6 ps and top +17.0/+9.1 ps as before"
-tile-004,rir_tile,a9c4571,GDS,8.2,0.0,7.6,0,0,3422,"rebuilt from a clean build folder on a new machine with the settings of tile-003: every stage figure repeats (placed -22.7, tree -12.9, global route -7.1, routed +8.2/+7.6 ps)"
-top-008,rir_top,a9c4571,GDS,5.4,0.0,7.1,119,0,51283,"class-register clock gate opened for every accepted word and the final DEF written from the final database: the gate enable +199.7 placed, +50.7 after the tree, +35.5 ps at global route (was -24.8); worst routed path into u_tile_4/seg_data[14]; 76 M7 bands in the final DEF"
+tile-004,rir_tile,a9c4571,signoff,8.2,0.0,7.6,0,0,3422,"rebuilt from a clean build folder on a new machine with the settings of tile-003: every stage figure repeats (placed -22.7, tree -12.9, global route -7.1, routed +8.2/+7.6 ps); rebuilt at 2ea663f with the same figures and signed off whole: SIGNOFF PASS, setup +8.17, hold +9.69 ps, IR 0.52%, 16.0 mW"
+top-008,rir_top,a9c4571,signoff,5.4,0.0,7.1,119,0,51283,"class-register clock gate opened for every accepted word and the final DEF written from the final database: the gate enable +199.7 placed, +50.7 after the tree, +35.5 ps at global route (was -24.8); worst routed path into u_tile_4/seg_data[14]; 76 M7 bands in the final DEF; rebuilt at 2ea663f with the same figures and signed off whole (26 min on 8 threads): SIGNOFF PASS, setup +5.37, hold +7.21 ps, IR 1.39%, 226.2 mW; figures recorded"
 lanes3-trial,rir_tile,c5df47f,synthesis,,,,,,3699,"trial synthesis of the tile at LANES = 3 from a scratch copy of rir_tile.sv, same script and 4 threads: 22,687 cells (4,814 flops, 42 clock gates), 37% over LANES = 2 (16,513 reproduced by the same command); synthesis estimate 19 ps short of 678 ps"
 tile-005,rir_tile,a9c4571,GDS,7.8,0.0,3.5,0,0,,"clock tree trial in a build folder of its own: LVT tree buffers without BUFx4, leaf clusters of 30, gate copies allowed; SS insertion 231.5-247.2 down to 209.7-223.8 ps, FF unchanged, no gate copied; routed setup -0.4 and hold -4.1 ps against tile-004, so not kept"

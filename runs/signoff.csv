@@ -14,17 +14,17 @@ rir_tile,timed_endpoints,15934
 rir_tile,wire_length_um,96632.3
 rir_top,bench_lanes,2
 rir_top,bench_tile_cycles,18432
-rir_top,cell_area_um2,4745.6
+rir_top,cell_area_um2,4793.61
 rir_top,core_area_um2,82012.5
 rir_top,cycles_per_pixel_lane,9
 rir_top,die_area_um2,82012.5
 rir_top,excepted_endpoints,400
 rir_top,exceptions,16
-rir_top,hold_slack_ns,0.010422
+rir_top,hold_slack_ns,0.007207
 rir_top,max_delays_ns,0.678
 rir_top,period_ns,0.678
-rir_top,power_mw,226.755
-rir_top,setup_slack_ns,0.017021
-rir_top,synth_cells,16043
+rir_top,power_mw,226.239
+rir_top,setup_slack_ns,0.005374
+rir_top,synth_cells,15852
 rir_top,timed_endpoints,25494
-rir_top,wire_length_um,404136
+rir_top,wire_length_um,401884

@@ -44,6 +44,10 @@ for design in rir_tile rir_top; do
   run "$design-clock" make check-clock DESIGN="$design"
 done
 run flat-timing make check-flat DESIGN=rir_top
+run liberty make check-liberty
+for design in rir_tile rir_top; do
+  run "$design-vt-report" make check-vt-report DESIGN="$design"
+done
 
 for name in "${failed[@]}"; do
   echo "failed: $name"
