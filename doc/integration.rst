@@ -3,76 +3,475 @@ Boatbill-RIR integration
 =========================
 
 These notes are for the chip team that places four renderers between the pattern-database
-decompressor and the die-to-database comparator. The ports and protocols are in the interface
-specification, and the reasons behind the numbers are in the specification.
+decompressor and the die-to-database comparator. Each renderer is one hard block (rir_top) of
+405.0 x 202.5 um, with its eight convolution tiles and thirteen SRAMs inside. The ports and
+protocols are in the interface specification, and the reasons behind the numbers are in the
+specification.
 
-Hand-off views
-==============
+``make handoff`` gathers the views of both levels from the signed-off build into
+``build/handoff/rir_top`` and ``build/handoff/rir_tile``, with a manifest of the run, the commit and
+every file's hash.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 18 30 52
 
    * - view
+     - file
      - contents
    * - GDS
-     - the renderer with the eight tile layouts merged
+     - rir_top.gds
+     - the renderer with the eight tile layouts merged. The thirteen fakeram_256x64 cells are
+       empty and take the real SRAM's layout at the chip level.
    * - LEF
-     - the renderer's abstract, and the tile's for reference
+     - rir_top.lef
+     - the renderer's abstract, with the chip's M7 tracks left open. The tile's own abstract
+       comes for reference.
    * - Liberty
-     - SS (0.63 V, 100 C) and FF, each written from a session with that corner alone
-   * - netlist, SPEF, SDC
-     - the routed netlist, its parasitics, and the SDC of each mode
+     - rir_top_ss.lib, rir_top_tt.lib, rir_top_ff.lib
+     - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written from a session
+       with that corner alone and the SRAM's and tile's views of it
+   * - netlist, SPEF
+     - rir_top.v, rir_top.spef
+     - the routed netlist and its parasitics
+   * - SDC
+     - sdc/func.sdc, sdc/shift.sdc; sdc/rir_top_func.sdc, sdc/rir_top_shift.sdc
+     - the constraints of each mode as written, which source the sign-off installation's
+       procedures, and the same resolved on the final database with plain numbers
+   * - Vt report
+     - rir_top_vt.txt
+     - cells and area by threshold voltage, the top's own and the whole renderer's
 
 Figures that rest on the fakeram_256x64 abstract and its typical-only timing view are estimates
-until a real SRAM replaces it.
+until a real SRAM replaces it. Every figure below that a run produced names that run. Run release-1
+is the clean ``make signoff`` of release 1.0. Its layouts repeat those of runs tile-004 and top-008,
+which the run records "rir_top 008: the class-register gate and the final DEF" and "rir_tile 003: routed tile and sign-off"
+describe.
 
-Clocks and resets
-=================
+Pins
+====
 
-clk and pclk are asynchronous to each other, so the chip may run them from any sources. In shift
-mode both run at 200 MHz, and scan_en and test_mode are held at 1.
+Every signal pin is a rectangle of 0.024 x 0.096 um at the edge of the outline, two routing tracks
+(0.096 um) from its neighbour, with about 1 um between groups. The links enter and leave at the
+height of the spine, and the west and east groups are centred on y = 101.25 um. The north and south
+groups are centred over the west strip (x = 28.728 um), and the APB pins sit over the APB slave at
+its north end. Spans are pin centres as they stand in the abstract LEF. Bus bits ascend from south
+to north on the west and east edges and from west to east on the north and south edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - edge
+     - layer
+     - pins, in order
+     - span (um)
+   * - west
+     - M4
+     - poly_ready, poly_valid, poly_data[0] to [63]
+     - y = 97.548 to 103.788
+   * - west
+     - M4
+     - clk, rst_n
+     - y = 104.892, 104.988
+   * - east
+     - M4
+     - pix_ready
+     - y = 97.596
+   * - east
+     - M4
+     - pix_valid, pix_last, pix_data[0] to [63]
+     - y = 98.700 to 104.940
+   * - north
+     - M5
+     - pclk, presetn
+     - x = 23.196, 23.292
+   * - north
+     - M5
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr[0] to [11], apb_pwdata[0] to [31]
+     - x = 24.396 to 28.812
+   * - north
+     - M5
+     - apb_pready, apb_pslverr, apb_prdata[0] to [31]
+     - x = 29.916 to 33.084
+   * - north
+     - M5
+     - scan_in[8], scan_out[8]
+     - x = 34.140, 34.236
+   * - south
+     - M5
+     - scan_en, test_mode
+     - x = 26.892, 26.988
+   * - south
+     - M5
+     - scan_in[0] to [7]
+     - x = 28.092 to 28.764
+   * - south
+     - M5
+     - scan_out[0] to [7]
+     - x = 29.868 to 30.540
+
+The supply pins are the M7 straps described under Supplies.
+
+Clocks
+======
+
+clk and pclk are asynchronous to each other, so the chip may run them from any sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 18 12 44
+
+   * - clock
+     - pin
+     - func
+     - shift
+     - drives
+   * - clk
+     - west edge, M4
+     - 678 ps (1.475 GHz)
+     - 5 ns
+     - the core, the eight tiles, scan chains 0 to 7
+   * - pclk
+     - north edge, M5
+     - 10 ns
+     - 5 ns
+     - the APB slave, the pclk side of every crossing, scan chain 8
+
+The constraints give both clocks 20 ps of setup and 8 ps of hold uncertainty.
+
+Insertion delay
+---------------
+
+The top's clock tree starts at the clk pin and runs east along the spine. The tree builder
+balances each tile's clock pin by the latency from that pin to the tile's registers, which the
+tile's Liberty view gives. A tile's pin is reached well before the top's own registers, and the
+registers of both levels end up near one arrival. Every port register belongs to the top, and the
+port budgets are counted from the mean clock arrival at the top's registers.
+
+The chip's tree must therefore reach the renderer's clk pin earlier than the link registers of
+the decompressor and the comparator, by the renderer's insertion delay, and likewise for pclk and
+the APB master. The Liberty views give the insertion delay of both clock pins as minimum and
+maximum clock-tree-path arcs, and the chip's tree should be balanced on the views of the final run.
+The project's clock check (Project checks, Clock trees) gives these figures for run release-1,
+at the midpoint of early and late arrival, one corner a session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - from the pin to
+     - SS, min / mean / max
+     - FF, min / mean / max
+   * - clk: the top's 4,966 registers
+     - 418.2 / 433.2 / 465.9 ps
+     - 234.0 / 242.9 / 262.3 ps
+   * - clk: the tiles' clock pins
+     - 201.3 / 210.9 / 216.5 ps
+     - 118.2 / 124.4 / 128.1 ps
+   * - clk: the tiles' 31,328 registers (pin arrival plus the tile's own 216.3 to 232.0 ps at SS,
+       112.9 to 122.0 ps at FF)
+     - 417.7 / 433.3 / 448.4 ps
+     - 231.1 / 241.1 / 250.1 ps
+   * - clk: the thirteen SRAMs
+     - 449.9 / 464.7 / 483.3 ps
+     - 254.2 / 262.7 / 277.9 ps
+   * - pclk: the top's 191 registers
+     - 172.8 / 177.8 / 184.3 ps
+     - 87.3 / 91.5 / 96.9 ps
+
+The means of the top's and the tiles' registers lie within 0.1 ps of each other at SS. The skew over
+the top's clk registers is 47.7 ps at SS, most of it from about 60 capture registers of the core's
+side of the APB handshake at 460 to 466 ps. The Liberty views carry the insertion delay as clock
+tree path arcs of each clock pin.
+
+Port budgets
+============
+
+A budget is the part of the clock period that lies outside the renderer. For an input it is the
+delay from the reference edge to the pin, and for an output the time that the chip needs from the
+pin to its capture register. The reference is the mean clock arrival at the renderer's registers
+at each corner, as above. The minimum delay outside is 0 on every port, in both directions, so
+any skew between a neighbour's registers and that reference must be covered by the chip, out of
+the budget for setup and out of its own margin for hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 10 19 19
+
+   * - ports
+     - clock
+     - func, in and out
+     - shift, in and out
+   * - poly_valid, poly_data (in), poly_ready (out)
+     - clk
+     - 270 ps
+     - 270 ps
+   * - pix_ready (in), pix_valid, pix_last, pix_data (out)
+     - clk
+     - 305 ps
+     - 305 ps
+   * - apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata (in), apb_prdata, apb_pready,
+       apb_pslverr (out)
+     - pclk
+     - 5 ns
+     - 2.5 ns
+   * - scan_in[0] to [7], scan_out[0] to [7]
+     - clk
+     - 271.2 ps
+     - 2 ns
+   * - scan_in[8], scan_out[8]
+     - pclk
+     - 4 ns
+     - 2 ns
+   * - scan_en, test_mode
+     - none
+     - static
+     - static
+   * - rst_n, presetn
+     - none
+     - asynchronous
+     - asynchronous
+
+The budgets of the two links and the APB in func mode are the specification's and are locked in
+the renderer's sign-off configuration. The scan ports get 40% of the period of the clock that
+shifts them, and the APB keeps half of its 5 ns period in shift mode. The top's SDC sets all of
+them, and the sign-off configuration checks the SDC against each one. pix_ready drives the output
+register's load enable directly, so the comparator must meet the input budget on it exactly like
+on a data input.
+
+Both the SDC and the sign-off assume a BUFx4_ASAP7_75t_R driving every input and 4 fF on every
+output. A weaker driver or a heavier load adds delay inside the renderer that the budgets do not
+cover. rst_n and presetn go only into their reset synchronizers, and the path from each pin to the
+first stage is bounded at 678 ps inside the renderer. They need no timing relation to either
+clock. The mode SDCs take the reference arrival from the at_mean_arrival procedure of the sign-off
+installation, which a chip-level session that reads them must provide or replace.
+
+Resets and bring-up
+===================
+
+No flop has an asynchronous reset. Both resets act on clock edges, and both clocks must run
+while a reset is low. Each reset pin enters a two-flop synchronizer in its own domain. The core
+reset is registered once more after its synchronizer and reaches each tile through a registered
+copy of its own. poly_ready, pix_valid and pix_last are 0 from the fourth rising clk edge after
+rst_n falls, and apb_pready and apb_pslverr from the third rising pclk edge after presetn falls.
+The interface specification sets no minimum width beyond these latencies. The project's reset
+check, which starts from unknown register values, holds both resets low for 160 clk cycles.
+
+A normal start goes as follows:
+
+#. With scan_en and test_mode at 0 and both clocks running, hold rst_n and presetn low together,
+   at power-up for at least as long as the reset check does.
+#. Release both, in either order. The core leaves reset within four clk edges, and poly_ready
+   rises once the input port is ready.
+#. Read ID (0x5249_5201) and CONFIG, which reads two lanes, eight tiles and a tile latency of 14.
+#. Poll STATUS until CORE_READY (bit 3) is 1 and LOAD_PENDING (bit 0) is 0. CORE_READY rises 32
+   clk cycles after the core leaves reset, plus the two pclk cycles of its synchronizer. After
+   presetn, LOAD_PENDING reads 1 until the APB slave has seen the load engine idle.
+#. Load the kernels as in the next section, then start the polygon link. The first word accepted
+   after the reset starts tile 0.
 
 The decompressor's and the comparator's links should be reset with rst_n. After a core reset the
 renderer starts a new tile with the first polygon word it takes, and a comparator that was not
-reset finds the next tile boundary by pix_last. poly_ready and pix_valid are low while the core is
-in reset. The APB master should be reset with presetn, and the renderer refuses kernel writes
-after presetn until any running load has finished (they complete with pslverr).
+reset finds the next tile boundary by pix_last. A core reset keeps the kernel SRAM's contents, but
+the tiles must be loaded again before their results are used. Software therefore writes LOAD
+after every core reset. A kernel write or CLEAR that was waiting on the core completes once the
+reset ends, and a load that the reset cut short starts again from its first word.
 
-Port timing
+The APB master should be reset with presetn, and the core keeps running through it. After presetn
+the renderer refuses kernel writes and LOAD until any running load has finished (they complete
+with pslverr).
+
+Kernel load
 ===========
 
-The budgets below are counted from the mean clock arrival at the renderer's port registers.
+The eight kernels are held in the kernel SRAM, 32 words of 64 bits a kernel, and a LOAD copies
+kernel k into tile k. Word n of kernel k lies at byte address 0x800 + 0x100 k + 8 n, with its low
+half at that address and its high half four bytes above. Words 0 to 26 hold the coefficients of
+kernel row n / 3, word 27 holds the 12-bit weight, and words 28 to 31 are not used. The interface
+specification gives the bit layout. For example, the weight of kernel 5 is written at 0xDD8 (low
+half, weight in bits [11:0]) and then 0xDDC (high half, zero).
+
+#. Check that STATUS reads CORE_READY = 1 and LOAD_PENDING = 0.
+#. Write the 28 words of each kernel, each word's low half immediately before its high half. The
+   APB slave holds the low half in a register and writes the whole word into the SRAM with the
+   high half, because the SRAM has no write mask. The halves of two words must therefore not be
+   interleaved. A high-half write waits on apb_pready until the core acknowledges it, about four
+   pclk cycles longer than a plain write.
+#. Write 1 to CONTROL (0x004), which requests the load and sets LOAD_PENDING.
+#. Poll STATUS until LOAD_PENDING is 0. This takes at least about 300 clk cycles, and longer when
+   the feeder is in the middle of a tile, because the load waits for the end of that tile.
+
+A transfer that completes with apb_pslverr has had no effect and must be repeated once its cause
+has cleared. Kernel writes and a second LOAD are refused while LOAD_PENDING is 1, and high-half
+writes, LOAD and CLEAR while CORE_READY is 0. A LOAD during traffic holds the feeder for about 260
+clk cycles between two tiles and changes no output word of the tile that is running.
+
+Supplies
+========
+
+The renderer's supply pins are its M7 straps, 0.544 um wide, which run over the whole height of
+the outline. Each net's straps repeat every 10.8 um. Every strap crosses the tiles over one of the
+tile's own M5 straps of the same net, and its current goes straight down to the tile's M6 supply
+pins. The abstract also shows the ends of the top's M6 straps at the west and east edges
+and the M1 and M2 rails as pin shapes. The chip connects on M7 only, which is what the drop
+analysis assumed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 20 50
+   :widths: 10 10 12 24 14 30
 
-   * - ports
-     - budget (func)
-     - note
-   * - poly_valid, poly_data, poly_ready
-     - 270 ps in and out
-     - west edge
-   * - pix_valid, pix_data, pix_last, pix_ready
-     - 305 ps in and out
-     - east edge. pix_ready drives the output register's load enable directly, so the
-       comparator must meet the input budget on it exactly like on a data input.
-   * - apb_*
-     - 5 ns in and out
-     - north edge, pclk domain
+   * - net
+     - layer
+     - straps
+     - centre of the first strap
+     - pitch
+     - feed points assumed
+   * - VDD
+     - M7
+     - 37
+     - x = 10.428 um
+     - 10.8 um
+     - 10 a strap, 370 in all
+   * - VSS
+     - M7
+     - 38
+     - x = 4.836 um
+     - 10.8 um
+     - 10 a strap, 380 in all
 
-Routing and power
-=================
+The chip's M8 grid must feed every M7 strap at least every 20 um along its length. The drop
+analysis of the renderer assumed feed points at y = 11.25 um and then every 20 um up to 191.25 um
+on every strap, as its sign-off configuration lists them. A sparser feed does not hold its
+result. The tile was analyzed the same way, fed only where the top's straps land on its M6 straps
+(78 VDD and 91 VSS points). Measured from a tile's origin the landings lie at x = 6.972 um plus
+multiples of 10.8 um for VDD (six straps) and 1.380 um plus multiples of 10.8 um for VSS (seven
+straps), the same in every tile because the tile columns are 75.6 um apart. Each level may drop
+1.5%, and the two add, so the renderer keeps the 3% limit as a whole.
 
-The renderer uses M1 to M7. A third of the M7 tracks over the whole outline is left free for the
-chip's own image streams, as evenly spread blockages of whole tracks in the renderer's LEF, one
-between each pair of neighbouring supply straps.
+.. list-table:: Static drop at the workload power (TT), run release-1
+   :header-rows: 1
+   :widths: 20 12 68
 
-The renderer's supply pins are its M7 straps, 0.544 um wide, which run over the whole height of
-the outline. VDD and VSS straps each repeat every 10.8 um, and each crosses the tiles over one of
-the tile's own M5 straps of the same net. The chip's M8 grid must feed every M7 strap at least
-every 20 um along its length. The renderer's sign-off configuration lists these feed points (ten
-a strap), and they are the points at which the renderer's static drop of at most 1.5% was
-analyzed, so a sparser feed does not hold that figure. Each tile's drop of at most 1.5% comes on
-top, so the renderer keeps the 3% limit as a whole.
+   * - level
+     - net
+     - largest drop
+   * - rir_top
+     - VDD
+     - 1.39% (9.76 mV), at u_tile_4
+   * - rir_top
+     - VSS
+     - 1.10% (7.67 mV), at a raster SRAM
+   * - rir_tile
+     - VDD
+     - 0.52%
+   * - rir_tile
+     - VSS
+     - 0.49%
+
+Power
+=====
+
+Power is taken at the typical corner (0.70 V, 25 C) in func mode, at the functional clock
+periods, with the activity of the top bench's workload run (+test=workload). That run writes all
+eight kernels over APB and renders tiles back to back at 18,432 clk cycles a tile. The renderer's
+run counts each tile at the power of the tile's own run, in which the tile bench sends one segment
+every cycle. The SRAMs are the fakeram_256x64 abstract, and the sign-off adds 3 mW to the Liberty
+figure of each of the thirteen instances (power.macro_mw in the renderer's sign-off limits). The
+chip should replace that assumption with the real SRAM's power at this activity, and the drop
+figures above rest on it too.
+
+.. list-table:: Power at TT on the workload, run release-1
+   :header-rows: 1
+   :widths: 60 40
+
+   * - part
+     - power
+   * - renderer, all
+     - 226.2 mW
+   * - eight tiles
+     - 128.2 mW (16.0 mW each, from the tile's own run)
+   * - thirteen SRAMs, Liberty plus 3 mW each
+     - 92.4 mW
+   * - the top's own cells
+     - 5.6 mW, of which 2.8 mW in the clock tree and 1.7 mW leakage
+
+Reserved M7 tracks
+==================
+
+The renderer routes on M2 to M7 and keeps a third of the M7 tracks (2,110 of 6,328, at a pitch of
+0.064 um) free for the chip's own image streams, over the whole height of the outline. M7 runs
+vertically. The free tracks are whole tracks in 76 bands: one in each of the 74 gaps between
+neighbouring supply straps (27 to 30 tracks each), one of 26 tracks west of the first strap and one
+of two tracks at the east edge. The top's router sees the bands as routing blockages, and the
+abstract LEF leaves them out of its M7 obstruction, so the chip's router finds them open. Nothing
+above M7 is obstructed.
+
+The final DEF of run top-007 had lost these blockages, which its placed and routed DEFs still held,
+although no M7 wire of the routed top lay in a band (checked on the routed DEF of run ci-001). The
+flow now writes the final DEF from the final database, and the project's floorplan check found all
+76 bands in the final DEF of run top-008, with no M7 shape inside any of them (Project checks,
+Floorplan, scan and reserved bands).
+
+Scan and test
+=============
+
+Every register is a scan flop. The renderer has nine chains, none of which crosses between clk and
+pclk, and it needs no lockup latches. Chain k (0 to 7) shifts on clk from scan_in[k] east along the
+spine through a share of the top's flops, then back west through another share and tile k's four
+chains, one after another, to scan_out[k]. Chain 8 holds the pclk flops. Every chain is
+non-inverting from scan_in to scan_out. The project's scan-shift check drives clk and pclk from one
+waveform at the shift period.
+
+scan_en and test_mode are static controls. They drive the scan enables of the flops and the test
+enables of the clock gates directly, and they are held at 0 in func mode and at 1 in shift mode.
+
+.. list-table:: Chain lengths, from the scan-shift check on the placed netlists (Project checks,
+   Scan shift, which names no run)
+   :header-rows: 1
+   :widths: 20 14 26 40
+
+   * - chains
+     - clock
+     - length in cycles
+     - of which
+   * - 0 to 2
+     - clk
+     - 4,538 each
+     - 622 top flops and 4 x 979 tile flops
+   * - 3 to 7
+     - clk
+     - 4,536 each
+     - 620 top flops and 4 x 979 tile flops
+   * - 8
+     - pclk
+     - 191
+     - top flops only
+
+Of the test modes only shift was timed and simulated. No capture mode (scan_en at 0 with
+test_mode at 1) is defined or timed, and no ATPG has been run. Neither patterns nor fault
+coverage are given.
+
+What was not checked
+====================
+
+- The SRAMs are the fakeram_256x64 abstract. Its Liberty view is typical only and is derated by
+  10% at SS and FF, its GDS cell is empty, and its power is the assumption above. The kit's
+  simulation model of the macro ORs its writes. Our simulations use an overwrite model under the
+  macro's name (``sim/fakeram_256x64.sv``), and chip-level simulations need one too.
+- The layout flow runs no LVS. The sign-off's LVS check on ASAP7 traces the GDS metal to every pin,
+  supplies included, without extracting devices, and takes the SRAMs as black boxes.
+- The kit has no sign-off DRC deck. The flow's deck ran on 173 of the 861 windows of the die in run
+  release-1, and 76,973 markers in the 13 rules that stock blocks also break were not counted as
+  failures.
+- The renderer's sign-off sees the tiles through their Liberty views. The flat timing check times
+  the paths between registers across both levels and leaves the port paths to the renderer's own
+  sign-off. The Liberty check compares the views with flat timing at every tile pin, and one input
+  (u_tile_1/coef_data[43]) reads 2.73 ps more optimistic for hold in the view, with 160 ps of slack.
+  Nothing has timed the ports against the chip's real tree.
+- Current density is not judged.
+- The resolved constraints of the hand-off count each port budget from one named register, the
+  one nearest the mean SS arrival of run release-1. At FF that register lies up to 2 ps off the
+  mean, so hold budgets read with those files move by as much.
+- Margins are thin in places. The top's drop is close to its 1.5% limit, and the routed setup
+  slack of each level is under 2% of the clock period (+5.37 ps at the top, +8.17 ps in the tile).

@@ -1,6 +1,6 @@
-=========================================
-rir_tile 005: a shallower clock tree trial
-=========================================
+============================================
+ rir_tile 005: a shallower clock tree trial
+============================================
 
 The tile's tree reaches its registers 232 to 247 ps after the clock pin at SS, and the top
 balances its own registers to that, so every path between a tile and the top carries the 5%

@@ -1,6 +1,6 @@
-=====================================================
-rir_top 008: the class-register gate and the final DEF
-=====================================================
+========================================================
+ rir_top 008: the class-register gate and the final DEF
+========================================================
 
 Run top-008 rebuilt the top from synthesis with two fixes of closures that had rested on the last
 repair pass or on a flow step that lost data. The tile is that of run tile-004, which repeats
