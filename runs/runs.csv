@@ -16,3 +16,4 @@ top-008,rir_top,a9c4571,signoff,5.4,0.0,7.1,119,0,51283,"class-register clock ga
 lanes3-trial,rir_tile,c5df47f,synthesis,,,,,,3699,"trial synthesis of the tile at LANES = 3 from a scratch copy of rir_tile.sv, same script and 4 threads: 22,687 cells (4,814 flops, 42 clock gates), 37% over LANES = 2 (16,513 reproduced by the same command); synthesis estimate 19 ps short of 678 ps"
 tile-005,rir_tile,a9c4571,GDS,7.8,0.0,3.5,0,0,,"clock tree trial in a build folder of its own: LVT tree buffers without BUFx4, leaf clusters of 30, gate copies allowed; SS insertion 231.5-247.2 down to 209.7-223.8 ps, FF unchanged, no gate copied; routed setup -0.4 and hold -4.1 ps against tile-004, so not kept"
 release-1,both,37859ba,signoff,5.4,0.0,7.2,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone, 37.5 min on 8 threads: SIGNOFF PASS at rir_tile (+8.17/+9.69 ps, 0.52%, 16.0 mW) and rir_top (+5.37/+7.21 ps, 1.39%, 226.2 mW) with the release bars, all 16 own checks passed, figures as tile-004 and top-008; make handoff RUN=release-1 passed"
+ci-003,both,102d76b,GDS,5.4,0.0,7.1,,0,,"make ci from a clean clone with an empty HOME: 21 steps passed in 9 min 33 s (clock-tree check added at both levels); tile +8.2/+7.6 ps and top +5.4/+7.1 ps as in release-1"

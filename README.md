@@ -53,7 +53,7 @@ Closed: the specification, the reference model and both benches; the whole RTL, 
 one change after freeze (the class-register clock gate of the bin sorter, design review F1); both
 levels through routing, fill and GDS, with the tile's GDS merged into the top's; the whole sign-off
 of each level in one clean run; the project's own checks; the hand-off views; CI from a clean
-checkout.
+checkout with an empty HOME (21 steps in 9.5 minutes, run ci-003).
 
 Open, and noticed:
 
