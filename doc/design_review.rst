@@ -2,9 +2,9 @@
 Design review
 =============
 
-The plan was reviewed twice by engineers who had no part in it, with only the requirements and the
-plan in hand. They worked concrete cases through it and reported the faults that they could show.
-The table keeps each case, what was changed and what now covers it. Bench runs are named by their
+The plan went through two design reviews, which worked concrete cases through the requirements
+and the plan and reported the faults that they could show. The tables keep each case, what was
+changed and what now covers it, and the last one lists the changes made after the RTL freeze. Bench runs are named by their
 plusargs (top bench: rir_top_tb, tile bench: rir_tile_tb).
 
 First review
