@@ -400,8 +400,8 @@ script itself.
 Only paths between registers are judged, and port paths are left to the top's own sign-off. The
 top's SDC counts its port delays from the mean clock arrival at the registers, and in a flat session
 the tiles' registers would count too. They sit behind the tiles' own trees, so the reference moves
-later and every budget with it. On the routed top we measured a mean clk arrival of 432 ps at SS
-flat against 374 ps with the tile as a Liberty view, and 242 ps against 209 ps at FF. The port
+later and every budget with it. On the routed top of run top-007 we measured a mean clk arrival of 432 ps
+at SS flat against 374 ps with the tile as a Liberty view, and 242 ps against 209 ps at FF. The port
 budgets are defined against the top's own registers, which is what the top's sign-off times. The
 check still prints the worst slack with the port paths in, marked as not judged.
 
@@ -409,8 +409,8 @@ The first run still judged the port paths and read -15.6 ps of setup (pix_ready 
 clock gate) and -10.1 ps of hold (pix_data outputs), all on clk ports and none between registers.
 Leaving the port paths to the top's sign-off is the decision that followed.
 
-.. list-table:: Flat timing of run top-007 (top parasitics extracted by the check) with run tile-003
-   (parasitics from its sign-off run), paths between registers, slack in ps
+.. list-table:: Flat timing of run release-1 (parasitics of both levels from their sign-off runs),
+   paths between registers, slack in ps
    :header-rows: 1
    :widths: 9 9 9 9 8 8 12 12 12 12
 
@@ -427,49 +427,51 @@ Leaving the port paths to the top's sign-off is the decision that followed.
    * - func
      - slow
      - setup
-     - 8.15
+     - 4.61
      - 0
      - 0
      - 8.15
-     - 15.61
-     - 74.08
-     - 10.52
+     - 4.61
+     - 97.76
+     - 10.05
    * - func
      - fast
      - hold
-     - 9.69
+     - 9.10
      - 0
      - 0
      - 9.69
-     - 71.65
-     - 44.20
-     - 10.78
+     - 63.45
+     - 39.38
+     - 9.10
    * - shift
      - slow
      - setup
-     - 407.96
+     - 390.12
      - 0
      - 0
      - 4330.15
-     - 4337.61
-     - 4396.08
-     - 407.96
+     - 4326.61
+     - 4419.76
+     - 390.12
    * - shift
      - fast
      - hold
-     - 9.69
+     - 9.10
      - 0
      - 0
      - 9.69
-     - 71.65
-     - 44.20
-     - 10.78
+     - 63.45
+     - 39.38
+     - 9.10
 
 Inside the tile the worst setup path (8.15 ps, the squarer tree of stage 7) and hold path (9.69 ps)
 equal the tile's own sign-off, and the eight copies agree, because the clock path that a launch and
 a capture share is credited back. The worst path from the top into a tile is the broadcast's last
-stage into u_tile_3, the far end of the northern row (15.61 ps). Shift-mode hold equals func-mode
-hold, since a hold check does not depend on the period. The run took 78 s on four threads.
+stage into u_tile_4 (4.61 ps), against 5.37 ps for the same path in the top's sign-off with the
+tile's view. In run top-007 it ended in u_tile_3 at 15.61 ps, so its slack follows the routing of
+the spine. Shift-mode hold equals func-mode hold, since a hold check does not depend on the
+period.
 
 To see the check fail, ``FLAT_FAULT=1.5`` scales every resistance and capacitance of a copy of the
 tile's parasitics by 1.5. Inside-tile setup then fell from 8.15 to -29.81 ps and the check exited
