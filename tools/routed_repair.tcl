@@ -6,5 +6,8 @@
 source $::env(REPAIR_SETTINGS_TCL)
 source $::env(LAYER_PARASITICS_FILE)
 
-repair_routed_timing -setup_margin 2 -hold_margin 4 \
+# Margins (ps) come from the level's settings, 2 and 4 where it gives none
+set setup_margin [expr {[info exists ::env(ROUTED_SETUP_MARGIN)] ? $::env(ROUTED_SETUP_MARGIN) : 2}]
+set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 4}]
+repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $::env(RCX_RULES)]
