@@ -68,7 +68,8 @@ endef
 FLOORPLAN_FILES = $(DESIGN_DIR)/config.mk $(DESIGN_DIR)/floorplan.json $(DESIGN_DIR)/pins.tcl \
                   $(DESIGN_DIR)/power_grid.tcl flow/common/floorplan_size.py flow/common/scan_insert.tcl \
                   flow/common/export_def.tcl
-PLACE_FILES     = $(DESIGN_DIR)/config.mk flow/common/scan_stitch.tcl flow/common/report_stage.tcl
+PLACE_FILES     = $(DESIGN_DIR)/config.mk flow/common/scan_stitch.tcl flow/common/report_stage.tcl \
+                  flow/common/spares.tcl flow/common/spares_hold.tcl
 STAGE_REPORTS   = flow/common/timing_report.tcl flow/common/wire_rc.tcl
 REPAIR_FILES    = tools/repair_settings.tcl tools/routed_repair.tcl
 CTS_FILES       = $(DESIGN_DIR)/config.mk $(SDC) flow/common/post_cts.tcl tools/clock_tree.mk $(STAGE_REPORTS) $(REPAIR_FILES)
@@ -204,11 +205,24 @@ ci-route:
 	rm -rf $(CI_BUILD)
 	$(MAKE) --no-print-directory check-route DESIGN=$(DESIGN) BUILD=$(CI_BUILD)
 
-# Floorplan and scan targets of the placed level
-check: $(STAMPS)/place.done
+# Floorplan and scan targets of the placed level, and the spare groups as the final
+# database keeps them
+SPARE_CHECK_rir_tile = --groups 16 16 --max-distance 20
+SPARE_CHECK_rir_top  = --groups 15 25 --max-distance 60
+check: $(STAMPS)/place.done $(STAMPS)/final.done
 	python3 $(DESIGN_DIR)/check_floorplan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --config $(DESIGN_DIR)/config.mk --chains $(WORK)/scan_chains.txt
+	python3 flow/common/spare_check.py --def $(BUILD)/$(DESIGN).def --placed $(BUILD)/placed.def \
+	  --chains $(WORK)/scan_chains.txt $(SPARE_CHECK_$(DESIGN))
 	$(CHECK_FINAL)
+
+# The spare check on its hand-written cases: the good one passes, the broken one fails
+.PHONY: check-spare-cases
+check-spare-cases:
+	python3 flow/common/spare_check.py --def tests/cases/spares_one_group.def \
+	  --chains tests/cases/spares_chains.txt --groups 1 1 --max-distance 70
+	! python3 flow/common/spare_check.py --def tests/cases/spares_flop_on_clock.def \
+	  --chains tests/cases/spares_chains.txt --groups 1 1 --max-distance 70
 
 # Constraints and taps against the sign-off limits
 early: $(STAMPS)/place.done

@@ -22,8 +22,8 @@ a whole, with the eight tiles in the top. Each is a make target.
    * - Vt mix and Vt report
      - ``check-vt``, ``check-vt-report``
      - each level, the report also the top flat
-   * - Floorplan, scan and reserved bands
-     - ``check``
+   * - Floorplan, scan, spares and reserved bands
+     - ``check``, ``check-spare-cases``
      - each level, the bands at the top
    * - Equivalence
      - ``equivalence``
@@ -477,12 +477,29 @@ To see the check fail, ``FLAT_FAULT=1.5`` scales every resistance and capacitanc
 tile's parasitics by 1.5. Inside-tile setup then fell from 8.15 to -29.81 ps and the check exited
 with 1. With no tile DEF and no sign-off folder it printed ``CANNOT RUN`` and exited with 2.
 
-Floorplan, scan and reserved bands
-==================================
+Floorplan, scan, spares and reserved bands
+==========================================
 
 ``make check`` holds the placed level to its floorplan and scan targets (outline, tile rows and
 channels, SRAM orientation, straps over the tile landings, pins by edge, routing layers and the
-chains). At the top it then reads the final DEF, which is written from the final database, and
+chains). Spare flops (instances named ``spare_*``) are counted apart. Every other flop must be a
+scan flop in exactly one chain, so a plain flop or an unstitched scan flop still fails.
+
+It then runs ``flow/common/spare_check.py`` on the final DEF against the plan in the
+specification (section Spare cells). The check reads every spare's name, master, place and pin
+connections and fails when a group lacks part of its mix or its tie cell, when a spare is not RVT,
+when a spare input is not on its group's tie net or an output is connected, when a spare is in a
+scan chain or its clock pin is on any other net, when the spares fall outside 1% to 2% of the logic
+cells (buffers aside), when a cell lies farther than 20 um (tile) or 60 um (top) from a group
+centre, or when a spare stands elsewhere than where placement left it.
+``make check-spare-cases`` runs it on two hand-written DEFs. One group among 800 cells passes, and
+the same with one spare flop's clock pin moved to the clock net fails::
+
+  FAIL  spare_g00_flop_1 inputs on spare_g00_tie/L and outputs open (inputs ['clk', ...], outputs [None])
+  FAIL  spare clock pins tied, off the clock tree (1 on a clock net)
+
+On the final layouts of run release-2 the tile has 16 groups (240 spares, 1.37% of its logic
+cells, farthest cell 18.3 um) and the top 18 (270 spares, 1.51%, 54.6 um). At the top it then reads the final DEF, which is written from the final database, and
 compares it with the reserved M7 bands that the floorplan script wrote. It fails when a band is
 not a routing obstruction over the whole height, when another M7 obstruction appears, when a signal
 wire, a via to M7 or a strap lies in a band, or when a routing statement cannot be parsed.

@@ -411,7 +411,7 @@ The final DEF of run top-007 had lost these blockages, which its placed and rout
 although no M7 wire of the routed top lay in a band (checked on the routed DEF of run ci-001). The
 flow now writes the final DEF from the final database, and the project's floorplan check found all
 76 bands in the final DEF of run top-008, with no M7 shape inside any of them (Project checks,
-Floorplan, scan and reserved bands).
+Floorplan, scan, spares and reserved bands).
 
 Scan and test
 =============

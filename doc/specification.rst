@@ -443,6 +443,109 @@ placement, +50.7 ps after the tree and +35.5 ps at global route (run top-008), a
 the tile period of 18,432 cycles, every bench run and the mutant scores are unchanged. The outline
 and the limits above are not affected.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a logic fix after tape-out can be made in the
+metal layers alone. A group is fourteen unused RVT cells around one TIELOx1 cell. Every input of
+the group is tied to that cell, every output is left open, and the cells are marked dont_touch, so
+repair, the tree builder and fill leave them alone. The two scan flops have their clock, D, SE and
+SI pins tied, so they are outside the clock tree and outside the scan chains, and the clock gate has
+CLK, ENA and SE tied.
+
+The mix follows the synthesized netlists. The tile is mostly arithmetic (2,677 full adders, 1,330
+XOR2 and 587 XNOR2 among 16,513 cells) around 3,823 flops and 2,522 small inverters. The top is
+mostly state and selection (5,149 flops, 3,157 inverters, 209 clock gates, many AND, OR and
+AO/OA gates, 353 NOR2, 331 AOI21 and 185 NAND2). A fix in either is most likely a flag, a state
+bit, a compare or a select in the control and status logic, or one bit of a datapath. NAND2, NOR2
+and inverters build any such function, AOI21 and OAI21 give an and-or in one cell (and a majority
+in two), AO22 gives a two-way select, XOR2 gives a compare or a counter bit, and the BUFx4 drives
+a long rerouted wire. Full adders are not spared: a change in a carry chain rewires many cells,
+and XOR2 with AOI21 and OAI21 can rebuild one bit of it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - in a group
+     - area (um2)
+   * - INVx2
+     - 2
+     - 0.117
+   * - BUFx4
+     - 1
+     - 0.102
+   * - NAND2x1
+     - 2
+     - 0.175
+   * - NOR2x1
+     - 2
+     - 0.175
+   * - AOI21x1
+     - 1
+     - 0.117
+   * - OAI21x1
+     - 1
+     - 0.117
+   * - AO22x1
+     - 1
+     - 0.131
+   * - XOR2x2
+     - 1
+     - 0.160
+   * - SDFHx1 (scan flop)
+     - 2
+     - 0.729
+   * - ICGx1 (clock gate)
+     - 1
+     - 0.262
+   * - TIELOx1
+     - 1
+     - 0.044
+   * - group
+     - 15 instances
+     - 2.129
+
+Groups are placed after global placement, from the placed cells. The tile takes a regular 4 x 4
+grid over its core, one group at the centre of each 16.7 x 16.7 um square, so every cell lies within
+about 17 um (Manhattan) of a group. The top's logic is spread unevenly along the spine, the strips
+and the channels, so its groups go first at the centres of the APB slave (u_control.u_apb), the
+status logic (u_control.u_status) and the load engine (u_control.u_load), and then one at a time at
+the cell farthest from every group, until every cell lies within 55 um of one. The legalizer moves
+each group's cells into free sites near its centre. The project's spare check holds the final
+layout to this plan: the mix and ties of every group, no spare in a chain or on a clock net, every
+cell within 20 um of a group at the tile and 60 um at the top, and spares at 1% to 2% of the logic
+cells (buffers aside).
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - spare cells
+     - share of logic cells
+     - area (um2)
+     - farthest cell
+     - utilization with spares
+   * - rir_tile
+     - 16
+     - 240
+     - 1.37%
+     - 34.1
+     - 18.3 um
+     - core 71.5% placed, 79.2% routed (70.8% and 76.9% without)
+   * - rir_top
+     - 18
+     - 270
+     - 1.51%
+     - 38.3
+     - 54.6 um
+     - own area 11.8% placed, 14.8% routed (11.5% and 14.8% without)
+
+The top's group count follows its placement (18 in run release-2). Its utilization is counted over
+its own placement area of 34,723 um2, the outline less the tiles and SRAMs. A fix uses the spares
+through the ECO flow in the integration notes (section Spare cells and ECOs).
+
 Power
 =====
 

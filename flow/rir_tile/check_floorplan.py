@@ -105,9 +105,13 @@ def main():
     check(re.search(r"^export MAX_ROUTING_LAYER\s*=\s*M6\s*$", config, re.M) is not None, "routing up to M6")
 
     # Scan chains
-    flops = {name for name, master in design["cells"] if master.startswith("SDFH")}
+    # Spare flops are counted apart: they stay out of the chains, and every other flop
+    # must be a scan flop in exactly one chain.
+    spares = {name for name, master in design["cells"] if name.startswith("spare_") and master.startswith("SDFH")}
+    flops = {name for name, master in design["cells"] if master.startswith("SDFH")} - spares
     plain = [name for name, master in design["cells"] if master.startswith(("DFF", "DHL", "DLL"))]
     check(not plain, f"no flop without scan ({len(plain)} left)")
+    print(f"INFO  {len(spares)} spare flops, counted apart")
     chains = {}
     with open(args.chains) as handle:
         for line in handle:

@@ -36,6 +36,11 @@ export PLACE_DENSITY_LB_ADDON = 0.10
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# Spare groups on a 4 x 4 grid over the core (specification, Spare cells)
+export SPARE_GRID              = 4 4
+export POST_GLOBAL_PLACE_TCL   = $(COMMON_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL   = $(COMMON_DIR)/spares_hold.tcl
+
 # Estimates
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
 
@@ -48,6 +53,12 @@ include $(TILE_DIR)/../../tools/clock_tree.mk
 export CTS_ARGS = -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} \
                   -root_buf BUFx12f_ASAP7_75t_R $(call tree_bounds,20,55)
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Stage 7 registers take their clock one buffer late. The accumulators' ripple into
+# stage 7 is the tile's longest path, and under the 5% derates the gated branches'
+# early and late arrivals cost it about 25 ps, while stage 7 to stage 8 has over
+# 50 ps to spare (run record rir_tile 006).
+export CLOCK_GATE_DELAYS = g_stage_gate[7].u_gate.u_icg BUFx4_ASAP7_75t_R
 export LAYOUT_SDC   = $(TILE_DIR)/rir_tile.sdc
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 
@@ -56,10 +67,14 @@ export REPAIR_SETTINGS_TCL   = $(PROJECT_ROOT)/tools/repair_settings.tcl
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/tools/routed_repair.tcl
 
 # Repair margins (ps)
-# Hold is repaired at the fast corner on top of the 8 ps hold uncertainty, with a few
-# ps more, because the tile's hold reads worse in flat timing across the top.
-export HOLD_SLACK_MARGIN  = 6
-export SETUP_SLACK_MARGIN = 5
+# Release 1.1 must keep the tile's release 1.0 slack (setup +8.17 ps at SS, hold
+# +9.69 ps at FF, both in sign-off). Routed setup lands up to 2 ps under the repair
+# target, and sign-off's hold reads about 2 ps above the flow's, so the targets sit
+# at 10 and 9 ps, and the repair on extracted wires keeps 8 and 6.
+export HOLD_SLACK_MARGIN   = 9
+export SETUP_SLACK_MARGIN  = 10
+export ROUTED_SETUP_MARGIN = 8
+export ROUTED_HOLD_MARGIN  = 6
 
 # Routing
 export POST_GLOBAL_ROUTE_TCL = $(COMMON_DIR)/post_global_route.tcl

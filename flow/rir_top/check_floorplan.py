@@ -161,9 +161,13 @@ def main():
           re.search(r"^export MAX_ROUTING_LAYER\s*=\s*M7\s*$", config, re.M) is not None, "routing on M2 to M7")
 
     # Scan chains
-    flops = {name for name, cell in design["cells"].items() if cell[0].startswith("SDFH")}
+    # Spare flops are counted apart: they stay out of the chains, and every other flop
+    # must be a scan flop in exactly one chain.
+    spares = {name for name, cell in design["cells"].items() if name.startswith("spare_") and cell[0].startswith("SDFH")}
+    flops = {name for name, cell in design["cells"].items() if cell[0].startswith("SDFH")} - spares
     plain = [name for name, cell in design["cells"].items() if cell[0].startswith(("DFF", "DHL", "DLL"))]
     check(not plain, f"no flop without scan ({len(plain)} left)")
+    print(f"INFO  {len(spares)} spare flops, counted apart")
     chains = {}
     with open(args.chains) as handle:
         for line in handle:

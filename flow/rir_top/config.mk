@@ -58,6 +58,13 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL        = $(TOP_DIR)/place_repair.tcl
 
+# Spare groups at the control logic and then wherever cells lie farther than the
+# radius from a group (specification, Spare cells)
+export SPARE_NEAR              = u_control.u_apb u_control.u_status u_control.u_load
+export SPARE_RADIUS            = 55
+export POST_GLOBAL_PLACE_TCL   = $(COMMON_DIR)/spares.tcl
+export POST_DETAIL_PLACE_TCL   = $(COMMON_DIR)/spares_hold.tcl
+
 # Estimates
 export LAYER_PARASITICS_FILE = $(COMMON_DIR)/wire_rc.tcl
 
@@ -77,8 +84,14 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # Repair margins (ps)
 # Hold is repaired at the fast corner on top of the 8 ps hold uncertainty. The SRAM
 # inputs need about 50 ps of hold, which the buffers in front of their pin edges take.
-export HOLD_SLACK_MARGIN  = 5
-export SETUP_SLACK_MARGIN = 5
+# Release 1.1 must keep release 1.0's +7.21 ps of hold, whose worst endpoints are the
+# APB inputs (apb_pwdata into u_control.u_apb.pwdata), and a target of 5 ps left them
+# at +5.4, so hold is repaired to 9 ps and kept at 7 on the extracted wires. Routed
+# setup keeps 6 ps, above release 1.0's +5.37.
+export HOLD_SLACK_MARGIN   = 9
+export SETUP_SLACK_MARGIN  = 5
+export ROUTED_SETUP_MARGIN = 6
+export ROUTED_HOLD_MARGIN  = 7
 
 # Repair
 # The repairs behind the tree, on global routes and on the routed wires share the
