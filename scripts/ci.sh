@@ -31,6 +31,7 @@ passed() {
 function_lane() {
   step function model python3 -m unittest discover -s model
   step function spare-cases make check-spare-cases
+  step function eco-test make eco-test
   step function tile-function signoff run signoff/rir_tile.toml --only lock,design,bench,coverage,mutants \
     -j "$FUNCTION_JOBS" --out "$OUT/tile-function" &
   step function top-function signoff run signoff/rir_top.toml --only lock,design,bench,coverage,mutants \

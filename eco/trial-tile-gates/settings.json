@@ -1,0 +1,4 @@
+{
+  "level": "rir_tile",
+  "kind": "all-layer"
+}

@@ -1,0 +1,121 @@
+# Functional ECO of a signed-off level from its change folder eco/<name>
+
+ECO ?=
+ECO_SRC     = eco/$(ECO)
+ECO_DIR     = $(BUILD)/eco/$(ECO)
+ECO_WORK    = $(abspath $(ECO_DIR))/flow
+ECO_RESULTS = $(ECO_WORK)/results/asap7/$(DESIGN)/base
+ECO_TAG     = $(subst -,_,$(ECO))
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_DIR)/config.mk WORK_HOME=$(ECO_WORK) FLOW_VARIANT=base \
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" PROJECT_ROOT=$(CURDIR) $(LAYOUT_FLOW_ARGS)
+
+# Comparison settings: functional mode, scan outputs and scan inputs of macros left out
+ECO_HOLD         ?= scan_en=0
+ECO_IGNORE_PORTS ?= scan_out*
+ECO_IGNORE_PINS  ?= */scan_in*
+ECO_MOVE_TEST    ?= 0
+
+# Levels whose views the level above reads
+ECO_VIEWS ?= $(filter rir_tile,$(DESIGN))
+
+# Level settings read from its layout configuration
+level_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' $(DESIGN_DIR)/config.mk),\
+                    $(shell sed -n 's/^export $(1) *?= *//p' $(KIT_DIR)/config.mk))
+ECO_MIN_LAYER     = $(call level_setting,MIN_ROUTING_LAYER)
+ECO_MAX_LAYER     = $(call level_setting,MAX_ROUTING_LAYER)
+ECO_MIN_CLK_LAYER = $(call level_setting,MIN_CLK_ROUTING_LAYER)
+
+ECO_START_FILES = $(BUILD)/$(DESIGN).odb $(BUILD)/$(DESIGN).def $(BUILD)/$(DESIGN).v \
+                  $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).sdc $(WORK)/floorplan.mk
+
+ECO_TIMING = LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SDC=$(SDC) \
+	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	openroad -no_init -threads $(THREADS) -exit flow/common/routed_report.tcl
+
+.PHONY: eco eco-signoff eco-test eco-check-name
+eco-check-name:
+	@test -n "$(ECO)" || { echo "eco: name the change with ECO=<name>"; exit 1; }
+	@test -d $(ECO_SRC) || { echo "eco: no change folder $(ECO_SRC)"; exit 1; }
+
+eco: eco-check-name
+	@for file in $(ECO_START_FILES); do \
+	  test -s $$file || { echo "eco: start file $$file is missing"; exit 1; }; \
+	done
+	rm -rf $(ECO_DIR)
+	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
+	date +%s > $(ECO_DIR)/started
+	python3 scripts/eco/eco_config.py --eco $(ECO_SRC) --design $(DESIGN) --rtl $(RTL_FILES) \
+	  --design-json $(ECO_SRC)/design.json --out $(ECO_DIR)/change.json
+
+# Start copy, kept for the frozen check
+	cp $(BUILD)/$(DESIGN).odb $(ECO_DIR)/start.odb
+	cp $(BUILD)/$(DESIGN).def $(ECO_DIR)/start.def
+
+# Synthesis of the changed RTL
+	$(call synthesize,$(DESIGN),$$(cat $(ECO_DIR)/change.rtl),$(SDC),$(ECO_DIR)/synth) > $(ECO_DIR)/synth.log 2>&1
+
+# Patch
+	python3 scripts/eco/eco_patch.py --final $(BUILD)/$(DESIGN).v --new $(ECO_DIR)/synth/$(DESIGN).v \
+	  --top $(DESIGN) --lib $(SLOW_LIBS) --lib-cache $(ECO_DIR)/cells.json \
+	  --kind $$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["kind"])' $(ECO_DIR)/change.json) \
+	  --tag $(ECO_TAG) --def $(ECO_DIR)/start.def --hold $(ECO_HOLD) \
+	  --ignore-port '$(ECO_IGNORE_PORTS)' --ignore-pin '$(ECO_IGNORE_PINS)' \
+	  --json $(ECO_DIR)/patch.json --tcl $(ECO_DIR)/patch.tcl | tee $(ECO_DIR)/patch.log
+
+# Layout: the patch, its nets routed again, fill
+	START_ODB=$(abspath $(ECO_DIR))/start.odb PATCH_TCL=$(abspath $(ECO_DIR))/patch.tcl \
+	  ECO_DIR=$(abspath $(ECO_DIR)) OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_MOVE_TEST=$(ECO_MOVE_TEST) \
+	  FASTROUTE_TCL=$(KIT_DIR)/fastroute.tcl MIN_ROUTING_LAYER=$(ECO_MIN_LAYER) \
+	  MAX_ROUTING_LAYER=$(ECO_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$(ECO_MIN_CLK_LAYER) \
+	  ECO_HOLD_MARGIN=$(call level_setting,HOLD_SLACK_MARGIN) LAYOUT_SDC=$(SDC) \
+	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
+	  $(call layout_script,flow/common/eco_apply.tcl) > $(ECO_DIR)/layout.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/layout.log; exit 1; }
+	grep -v '^rerouted' $(ECO_DIR)/layout.txt
+	test ! -s $(ECO_DIR)/route_drc.rpt || { echo "eco: the router left violations in route_drc.rpt"; exit 1; }
+
+# Final stage of the stock flow on the patched database: DEF, netlist, SPEF, GDS
+	cp $(BUILD)/$(DESIGN).sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(BUILD)/$(DESIGN).sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(WORK)/floorplan.mk $(ECO_WORK)/
+	$(if $(wildcard $(WORK)/floorplan.tcl),cp $(WORK)/floorplan.tcl $(ECO_WORK)/)
+	$(ECO_ORFS) do-6_final.sdc do-6_report > $(ECO_DIR)/final.log 2>&1
+	RESULTS=$(ECO_RESULTS) STAGE=6_final DEF=$(ECO_RESULTS)/6_final.def \
+	  $(call layout_script,flow/common/export_def.tcl) > $(ECO_DIR)/final_def.log 2>&1
+	$(ECO_ORFS) do-gds >> $(ECO_DIR)/final.log 2>&1
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_DIR)/$(DESIGN).odb
+	cp $(ECO_RESULTS)/6_final.def $(ECO_DIR)/$(DESIGN).def
+	cp $(ECO_RESULTS)/6_final.v $(ECO_DIR)/$(DESIGN).v
+	cp $(ECO_RESULTS)/6_final.spef $(ECO_DIR)/$(DESIGN).spef
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_DIR)/$(DESIGN).sdc
+	python3 flow/common/gds_pins.py $(ECO_RESULTS)/6_final.gds $(ECO_DIR)/$(DESIGN).gds
+
+# The routed netlist must now match the new one at every endpoint.
+	python3 scripts/eco/eco_patch.py --check-only --final $(ECO_DIR)/$(DESIGN).v \
+	  --new $(ECO_DIR)/synth/$(DESIGN).v --top $(DESIGN) --lib $(SLOW_LIBS) --lib-cache $(ECO_DIR)/cells.json \
+	  --kind all-layer --tag check --hold $(ECO_HOLD) --ignore-port '$(ECO_IGNORE_PORTS)' \
+	  --ignore-pin '$(ECO_IGNORE_PINS)' --json $(ECO_DIR)/check.json --tcl /dev/null | tee $(ECO_DIR)/check.log
+
+# Timing before and after, from the level's routed report
+	DEF=$(BUILD)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_before.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_before.log 2>&1
+	DEF=$(ECO_DIR)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_after.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_after.log 2>&1
+
+# Views of a block for the level above, one corner a session
+	$(if $(ECO_VIEWS),mkdir -p $(ECO_DIR)/views)
+	$(if $(ECO_VIEWS),grep -v '^set_driving_cell' $(ECO_DIR)/$(DESIGN).sdc > $(ECO_DIR)/views/view.sdc)
+	$(if $(ECO_VIEWS),$(foreach corner,slow typical fast,\
+	  ODB=$(ECO_DIR)/$(DESIGN).odb SPEF=$(ECO_DIR)/$(DESIGN).spef DESIGN=$(DESIGN) VIEWS=$(ECO_DIR)/views \
+	  CORNER=$(corner) SDC=$(ECO_DIR)/views/view.sdc LIBS="$(call corner_libs,$(corner))" \
+	  $(call layout_script,flow/common/write_views.tcl) > $(ECO_DIR)/views/$(corner).log 2>&1;))
+
+	python3 scripts/eco/eco_report.py --eco-dir $(ECO_DIR) --design $(DESIGN) --name $(ECO) \
+	  --start-def $(ECO_DIR)/start.def --final-def $(ECO_DIR)/$(DESIGN).def --out $(ECO_DIR)/eco.json
+
+# Sign-off of the change: the frozen layout, equivalence with the new netlist, slack
+eco-signoff: eco-check-name
+	signoff run $(ECO_SRC)/signoff.toml -D build=$(BUILD) -j $(THREADS) --only frozen,equiv,slack \
+	  --out $(ECO_DIR)/signoff
+
+eco-test:
+	bash scripts/eco/test_eco.sh

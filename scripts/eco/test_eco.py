@@ -1,0 +1,165 @@
+"""Tests of the ECO scripts on the small cases in tests/cases."""
+
+import glob
+import json
+import os
+import subprocess
+import sys
+import tempfile
+import unittest
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.dirname(os.path.dirname(HERE))
+CASES = os.path.join(ROOT, 'tests', 'cases')
+sys.path.insert(0, HERE)
+
+import liberty  # noqa: E402
+import netlist  # noqa: E402
+import simulate  # noqa: E402
+
+KIT = os.path.join(os.environ.get('FLOW_HOME', '/opt/orfs/flow'), 'platforms', 'asap7', 'lib', 'NLDM')
+LIBS = [os.path.join(KIT, name) for name in (
+    'asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz', 'asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz',
+    'asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz', 'asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz',
+    'asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib')]
+SMALL = os.path.join(CASES, 'eco_small')
+WORK = tempfile.mkdtemp(prefix='eco_test_')
+CACHE = os.path.join(WORK, 'cells.json')
+
+
+def run(script, *args):
+    return subprocess.run([sys.executable, os.path.join(HERE, script), *args],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def patch(kind, layout='eco_small/layout.v', place='eco_small/layout.def', extra=(), new='new.v'):
+    out = os.path.join(WORK, kind)
+    result = run('eco_patch.py', '--final', os.path.join(CASES, layout), '--new', os.path.join(SMALL, new),
+                 '--lib', *LIBS, '--lib-cache', CACHE, '--kind', kind, '--tag', 't',
+                 '--def', os.path.join(CASES, place), '--hold', 'scan_en=0',
+                 '--json', out + '.json', '--tcl', out + '.tcl', *extra)
+    return result, out
+
+
+class Expressions(unittest.TestCase):
+    def test_operators(self):
+        self.assertEqual(liberty.evaluate('(A * B) + !C', {'A': 1, 'B': 0, 'C': 0}), 1)
+        self.assertEqual(liberty.evaluate("A B'", {'A': 1, 'B': 1}), 0)
+        self.assertEqual(liberty.evaluate('A ^ B', {'A': 1, 'B': 1}), 0)
+
+    def test_unknown_pin(self):
+        with self.assertRaises(liberty.LibertyError):
+            liberty.compile_function('A * Z', ['A'])
+
+
+class Netlists(unittest.TestCase):
+    def test_buses_and_escapes(self):
+        path = os.path.join(WORK, 'bus.v')
+        with open(path, 'w') as handle:
+            handle.write('module m (a, y);\n input [1:0] a;\n output y;\n'
+                         ' AND2x2_ASAP7_75t_R \\g[0].u  (.A(a[1]), .B(a[0]), .Y(y));\nendmodule\n')
+        module = netlist.read(path)
+        self.assertEqual(module.port_bits('input'), ['a[1]', 'a[0]'])
+        self.assertEqual(module.instances[0].name, 'g[0].u')
+
+    def test_unreadable(self):
+        path = os.path.join(WORK, 'bad.v')
+        with open(path, 'w') as handle:
+            handle.write('module m (a);\n input a;\n AND2x2 u (.A(a) .B(a));\nendmodule\n')
+        with self.assertRaises(netlist.NetlistError):
+            netlist.read(path)
+
+    def test_layout_matches_itself(self):
+        cells = liberty.read_libraries(LIBS, cache=CACHE)
+        points = []
+        for path in ('layout.v', 'layout.v'):
+            design = simulate.Design(netlist.read(os.path.join(SMALL, path)), cells, hold={'scan_en': 0},
+                                     ignore_instances=['spare_*'])
+            points.append(design.run(rounds=1))
+        self.assertEqual({k: v[0] for k, v in points[0].items()}, {k: v[0] for k, v in points[1].items()})
+
+
+class Patches(unittest.TestCase):
+    def test_all_layer(self):
+        result, out = patch('all-layer')
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(out + '.json') as handle:
+            found = json.load(handle)
+        self.assertEqual(found['changed'], ['reg:r1'])
+        self.assertEqual(len(found['cells']), 1)
+        self.assertEqual(found['reconnect'][0]['instance'], 'r1$_DFF_P_')
+
+    def test_metal_only_reuses_layout_net(self):
+        result, out = patch('metal-only')
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(out + '.json') as handle:
+            found = json.load(handle)
+        self.assertTrue(all(not cell['new'] for cell in found['cells']))
+        self.assertEqual(sorted(cell['name'] for cell in found['cells']),
+                         ['spare_g00_inv_1', 'spare_g00_nand2_0'])
+        self.assertIn('n2', [net for cell in found['cells'] for net in cell['pins'].values()])
+
+    def test_output_port(self):
+        for kind in ('all-layer', 'metal-only'):
+            result, out = patch(kind, new='new_port.v')
+            self.assertEqual(result.returncode, 0, result.stderr)
+            with open(out + '.json') as handle:
+                found = json.load(handle)
+            self.assertIn('port:z', found['changed'])
+            self.assertEqual(found['port_moves'][0]['port_net'], 'z')
+            drivers = [cell for cell in found['cells'] if cell['pins'].get('Y') == 'z']
+            self.assertEqual(len(drivers), 1)
+
+    def test_too_few_spares_fails(self):
+        result, _ = patch('metal-only', 'eco_few_spares.v', 'eco_few_spares.def')
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('not enough spare cells', result.stderr)
+
+    def test_check_only_fails_on_difference(self):
+        result, _ = patch('all-layer', extra=['--check-only'])
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('endpoints differ', result.stderr)
+
+    def test_missing_netlist_fails(self):
+        result, _ = patch('all-layer', layout='eco_small/absent.v')
+        self.assertEqual(result.returncode, 1)
+
+
+class Changes(unittest.TestCase):
+    RTL = ['rtl/tile/rir_tile.sv', 'rtl/tile/rir_tile_csa.sv']
+
+    def config(self, folder):
+        return run('eco_config.py', '--eco', folder, '--design', 'rir_tile', '--rtl', *self.RTL,
+                   '--out', os.path.join(WORK, 'change.json'))
+
+    def test_good_folder(self):
+        result = self.config('tests/cases/eco_good')
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(os.path.join(WORK, 'change.rtl')) as handle:
+            self.assertIn('tests/cases/eco_good/rtl/tile/rir_tile_csa.sv', handle.read())
+
+    def test_missing_folder_fails(self):
+        result = self.config('tests/cases/eco_missing')
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('no change folder', result.stderr)
+
+    def test_unknown_kind_fails(self):
+        result = self.config('tests/cases/eco_bad_kind')
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('kind must be one of', result.stderr)
+
+
+class Reports(unittest.TestCase):
+    def test_timing_without_hold_fails(self):
+        sys.path.insert(0, HERE)
+        import eco_report
+        with self.assertRaises(eco_report.ReportError):
+            eco_report.read_timing(os.path.join(CASES, 'eco_timing_no_hold.rpt'))
+
+
+if __name__ == '__main__':
+    missing = [path for path in LIBS if not os.path.isfile(path)]
+    if missing:
+        print(f'test_eco: Liberty files missing: {missing}', file=sys.stderr)
+        sys.exit(1)
+    unittest.main(verbosity=2)
