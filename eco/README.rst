@@ -87,6 +87,35 @@ compared with the new one once more, and ``eco.json`` records the figures:
    * - ``unproved_endpoints``
      - quiet endpoints too wide to compare exactly (in ``patch.json``)
 
+Routing of the touched nets
+---------------------------
+
+Left to itself, the detailed router also rewires neighbours of the nets it routes, clock
+trunks included, whatever their wire type or dont_touch mark. At ``trial-id-revision`` it
+routed 41 touched nets and rewired 385. So the patch session writes its result as
+``patched.def``, with the touched nets unrouted, and a second session reads that DEF, makes
+every other net special with its wires as special wires of the same shapes, and routes the
+touched nets alone. The router keeps special wires as they stand. ``def_splice.py`` then
+copies the wiring of the touched nets, and any via the router defined, into the patched
+DEF, and the final stage starts from a database read from ``spliced.def``. Since the
+held nets lose their regular wires in the second session, nothing but the touched nets'
+wiring is taken from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``patched.def``
+     - the patched layout, the touched nets unrouted
+   * - ``routed.def``, ``route.log``, ``route_drc.rpt``
+     - the routing session, where every other net is special
+   * - ``spliced.def``
+     - the patched layout with the touched nets' new wiring
+
+``make eco ECO_ROUTE=router`` routes in the patch session instead, with the router's
+incremental mode.
+
 Sign-off of a change
 --------------------
 
@@ -100,15 +129,19 @@ signed-off DEF taken when the ECO starts (``start.def``). A metal-only change ke
 
 ``make eco ECO_MOVE_TEST=1`` shifts one start cell by a site after the patch is placed, so
 the frozen check must fail on the result. It is a test of that check and gives no usable
-layout.
+layout, so violations in ``route_drc.rpt`` do not stop it.
 
 Limits
 ------
 
 - A change that adds or removes a register, or changes a clock pin, stops with an error.
   So does an endpoint or a register that only one netlist has.
-- The detailed router may reroute neighbours of the changed nets to clear its own
-  violations, so the signoff's count of rerouted nets can exceed the ECO's own.
+- The touched nets must find room around wiring that stays exactly as it was. Where the
+  router cannot clear its violations that way, the ECO stops on ``route_drc.rpt``.
+  ``ECO_ROUTE=router`` may then pass by rewiring neighbours, and the sign-off's count of
+  rerouted nets grows accordingly.
+- The ECO's database is read back from DEF, so marks that only the database holds (such
+  as dont_touch on the spares) are not carried into it.
 - A metal-only patch gets no hold repair, since it can add no buffer.
 - Random simulation cannot prove an endpoint unchanged when it hardly moves and its
   support is wide (a read data register behind a full address decode changes on about one

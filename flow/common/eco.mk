@@ -16,6 +16,9 @@ ECO_IGNORE_PORTS ?= scan_out*
 ECO_IGNORE_PINS  ?= */scan_in*
 ECO_MOVE_TEST    ?= 0
 
+# Routing of the touched nets: held (every other wire kept exactly) or router
+ECO_ROUTE ?= held
+
 # Levels whose views the level above reads
 ECO_VIEWS ?= $(filter rir_tile,$(DESIGN))
 
@@ -64,16 +67,34 @@ eco: eco-check-name
 	  --json $(ECO_DIR)/patch.json --tcl $(ECO_DIR)/patch.tcl | tee $(ECO_DIR)/patch.log
 
 # Layout: the patch, its nets routed again, fill
+	test "$(ECO_ROUTE)" = held -o "$(ECO_ROUTE)" = router || { echo "eco: ECO_ROUTE is held or router"; exit 1; }
 	START_ODB=$(abspath $(ECO_DIR))/start.odb PATCH_TCL=$(abspath $(ECO_DIR))/patch.tcl \
 	  ECO_DIR=$(abspath $(ECO_DIR)) OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_MOVE_TEST=$(ECO_MOVE_TEST) \
+	  ECO_ROUTE=$(ECO_ROUTE) PATCHED_DEF=$(abspath $(ECO_DIR))/patched.def \
 	  FASTROUTE_TCL=$(KIT_DIR)/fastroute.tcl MIN_ROUTING_LAYER=$(ECO_MIN_LAYER) \
 	  MAX_ROUTING_LAYER=$(ECO_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$(ECO_MIN_CLK_LAYER) \
 	  ECO_HOLD_MARGIN=$(call level_setting,HOLD_SLACK_MARGIN) LAYOUT_SDC=$(SDC) \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
 	  $(call layout_script,flow/common/eco_apply.tcl) > $(ECO_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/layout.log; exit 1; }
+ifeq ($(ECO_ROUTE),held)
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" PATCHED_DEF=$(abspath $(ECO_DIR))/patched.def \
+	  ROUTED_DEF=$(abspath $(ECO_DIR))/routed.def ECO_DIR=$(abspath $(ECO_DIR)) \
+	  FASTROUTE_TCL=$(KIT_DIR)/fastroute.tcl MIN_ROUTING_LAYER=$(ECO_MIN_LAYER) \
+	  MAX_ROUTING_LAYER=$(ECO_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$(ECO_MIN_CLK_LAYER) \
+	  $(call layout_script,flow/common/eco_route_held.tcl) > $(ECO_DIR)/route.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/route.log; exit 1; }
+	python3 scripts/eco/def_splice.py --patched $(ECO_DIR)/patched.def --routed $(ECO_DIR)/routed.def \
+	  --layout $(ECO_DIR)/layout.txt --out $(ECO_DIR)/spliced.def
+	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SPLICED_DEF=$(abspath $(ECO_DIR))/spliced.def \
+	  ECO_DIR=$(abspath $(ECO_DIR)) OUT_ODB=$(ECO_RESULTS)/6_1_fill.odb \
+	  $(call layout_script,flow/common/eco_read_spliced.tcl) > $(ECO_DIR)/spliced.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/spliced.log; exit 1; }
+endif
 	grep -v '^rerouted' $(ECO_DIR)/layout.txt
-	test ! -s $(ECO_DIR)/route_drc.rpt || { echo "eco: the router left violations in route_drc.rpt"; exit 1; }
+# The move test leaves two cells overlapping, which the router cannot clear around held wires.
+	test "$(ECO_MOVE_TEST)" = 1 -o ! -s $(ECO_DIR)/route_drc.rpt \
+	  || { echo "eco: the router left violations in route_drc.rpt"; exit 1; }
 
 # Final stage of the stock flow on the patched database: DEF, netlist, SPEF, GDS
 	cp $(BUILD)/$(DESIGN).sdc $(ECO_RESULTS)/5_route.sdc

@@ -50,7 +50,17 @@ foreach inst [$block getInsts] {
   lappend start_places $inst [$inst getPlacementStatus] [$inst getLocation] [$inst getOrient]
 }
 
-global_route -start_incremental
+# Routing method
+# With "held" the touched nets are routed later in a session of their own, around the
+# unchanged wiring of every other net (eco_route_held.tcl). With "router" they are routed
+# here in the router's incremental mode, which may reroute their neighbours too.
+set route_method $::env(ECO_ROUTE)
+if {$route_method ni {held router}} {
+  error "ECO: unknown routing method $route_method"
+}
+if {$route_method eq "router"} {
+  global_route -start_incremental
+}
 
 # Patch: new nets, port nets kept for their old loads, cells, endpoint pins
 set touched [dict create]
@@ -321,9 +331,21 @@ foreach name [lsort [dict keys $touched]] {
 }
 puts "ECO: [llength $rerouted] nets to route"
 
-global_route -end_incremental
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+set file [open $::env(ECO_DIR)/layout.txt w]
+puts $file "cells_added [llength $added]"
+puts $file "spares_used [llength $spares_used]"
+puts $file "start_cells_moved $moved"
+puts $file "nets_rerouted [llength $rerouted]"
+foreach name $rerouted {
+  puts $file "rerouted $name"
+}
+close $file
+
+if {$route_method eq "router"} {
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
 
 # Fillers: the recorded ones where nothing new stands, then the gaps
 if {$eco_kind eq "all-layer"} {
@@ -360,27 +382,24 @@ if {$eco_kind eq "all-layer"} {
 }
 global_connect
 
-# Open nets after routing
-set open_nets {}
-foreach name $rerouted {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    lappend open_nets $name
+# Held routing goes on from the patched layout in DEF, with the touched nets unrouted,
+# and looks for open nets once their wiring is spliced in.
+if {$route_method eq "held"} {
+  write_def $::env(PATCHED_DEF)
+} else {
+  # Open nets after routing
+  set open_nets {}
+  foreach name $rerouted {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend open_nets $name
+    }
   }
+  set file [open $::env(ECO_DIR)/layout.txt a]
+  puts $file "open_nets [llength $open_nets]"
+  close $file
+  if {[llength $open_nets] > 0} {
+    error "ECO: [llength $open_nets] rerouted nets have no wire: [lrange $open_nets 0 9]"
+  }
+  write_db $::env(OUT_ODB)
 }
-
-set file [open $::env(ECO_DIR)/layout.txt w]
-puts $file "cells_added [llength $added]"
-puts $file "spares_used [llength $spares_used]"
-puts $file "start_cells_moved $moved"
-puts $file "nets_rerouted [llength $rerouted]"
-puts $file "open_nets [llength $open_nets]"
-foreach name $rerouted {
-  puts $file "rerouted $name"
-}
-close $file
-
-if {[llength $open_nets] > 0} {
-  error "ECO: [llength $open_nets] rerouted nets have no wire: [lrange $open_nets 0 9]"
-}
-write_db $::env(OUT_ODB)

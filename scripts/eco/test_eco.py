@@ -149,6 +149,79 @@ class Changes(unittest.TestCase):
         self.assertIn('kind must be one of', result.stderr)
 
 
+PATCHED_DEF = """VERSION 5.8 ;
+DESIGN m ;
+VIAS 1 ;
+    - VIA12_A + VIARULE V ;
+END VIAS
+NETS 3 ;
+    - a ( u1 A ) ( u2 Y ) + USE SIGNAL
+      + ROUTED M2 ( 0 0 ) ( 100 * ) ;
+    - b\\[0\\] ( u1 B ) ( u3 Y )
+      ( u4 A ) + USE SIGNAL ;
+    - c ( u4 Y ) + USE SIGNAL ;
+END NETS
+END DESIGN
+"""
+
+ROUTED_DEF = """VERSION 5.8 ;
+DESIGN m ;
+VIAS 2 ;
+    - VIA12_A + VIARULE V ;
+    - VIA23_B + VIARULE W ;
+END VIAS
+NETS 3 ;
+    - a ( u1 A ) ( u2 Y ) + USE SIGNAL ;
+    - b\\[0\\] ( u1 B ) ( u3 Y )
+      ( u4 A ) + USE SIGNAL
+      + ROUTED M3 ( 10 0 ) ( * 50 )
+      NEW M2 ( 10 50 ) VIA23_B ;
+    - c ( u4 Y ) + USE SIGNAL ;
+END NETS
+END DESIGN
+"""
+
+
+class Splices(unittest.TestCase):
+    def splice(self, patched=PATCHED_DEF, routed=ROUTED_DEF, nets=('b\\[0\\]', 'c')):
+        paths = {}
+        for name, text in (('patched', patched), ('routed', routed),
+                           ('layout', ''.join(f'rerouted {net}\n' for net in nets))):
+            paths[name] = os.path.join(WORK, f'splice_{name}')
+            with open(paths[name], 'w') as handle:
+                handle.write(text)
+        out = os.path.join(WORK, 'splice_out.def')
+        result = run('def_splice.py', '--patched', paths['patched'], '--routed', paths['routed'],
+                     '--layout', paths['layout'], '--out', out)
+        return result, out
+
+    def test_wiring_and_vias_copied(self):
+        result, out = self.splice()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(out) as handle:
+            text = handle.read()
+        self.assertIn('VIAS 2 ;', text)
+        self.assertIn('- VIA23_B + VIARULE W ;', text)
+        self.assertIn('( u4 A ) + USE SIGNAL\n      + ROUTED M3 ( 10 0 ) ( * 50 )', text)
+        self.assertIn('+ ROUTED M2 ( 0 0 ) ( 100 * ) ;', text)
+        self.assertIn('- c ( u4 Y ) + USE SIGNAL ;', text)
+
+    def test_held_net_fails(self):
+        result, _ = self.splice(nets=('a',))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('still has wiring', result.stderr)
+
+    def test_missing_net_fails(self):
+        result, _ = self.splice(routed=ROUTED_DEF.replace('- c ( u4 Y ) + USE SIGNAL ;\n', ''))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('missing from the routed DEF', result.stderr)
+
+    def test_changed_via_fails(self):
+        result, _ = self.splice(routed=ROUTED_DEF.replace('VIA12_A + VIARULE V', 'VIA12_A + VIARULE X'))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('via VIA12_A differs', result.stderr)
+
+
 class Reports(unittest.TestCase):
     def test_timing_without_hold_fails(self):
         sys.path.insert(0, HERE)
