@@ -287,7 +287,7 @@ step the placed top differs at ``u_tile_0.scan_in``. With two asynchronous clock
 for no glitches on clocks and resets and does not judge the crossings between them. Timing
 sign-off and the synchronizer rule cover those.
 
-.. list-table:: Equivalence with the RTL on the netlists of runs tile-001 and top-001 and of the first routed runs, whole target including the reference
+.. list-table:: Equivalence with the RTL on the netlists of runs tile-010 and top-010, with the spares in the layout, whole target including the reference
    :header-rows: 1
    :widths: 16 16 48 20
 
@@ -298,32 +298,33 @@ sign-off and the synchronizer rule cover those.
    * - rir_tile
      - synthesized
      - equal
-     - 10 s
+     - 5 s
    * - rir_tile
      - placed
      - equal (746 taps left out)
-     - 10 s
-   * - rir_top
-     - synthesized
-     - equal (21 macros compared at their pins)
-     - 11 s
-   * - rir_top
-     - placed
-     - equal (21 macros compared at their pins)
-     - 11 s
+     - 5 s
    * - rir_tile
      - routed
      - equal
-     - 11 s
+     - 7 s
+   * - rir_top
+     - synthesized
+     - equal (21 macros compared at their pins)
+     - 6 s
+   * - rir_top
+     - placed
+     - equal (21 macros compared at their pins)
+     - 6 s
    * - rir_top
      - routed
      - equal (21 macros compared at their pins)
-     - 13 s
+     - 5 s
 
-To see the check fail, one AND2 gate of the synthesized tile (instance ``_19206_``) was replaced
-by an OR2 in a copy of the netlist. The check found the difference at ``mag_data[14]`` after 36 s,
-named that gate as the one change that mends every difference, and make stopped with an error.
-Log excerpts of these runs are kept with the tool settings in ``tools/``.
+The spare flops have tied inputs and no load, so they neither match nor disturb a register of the
+reference. To see the check fail, one AND2 gate of the synthesized tile (instance ``_19206_``) was
+replaced by an OR2 in a copy of the netlist (``build/rir_tile/equivalence/bad/rir_tile.v``). The
+check found the difference at ``mag_data[11]`` after 19 s, named that gate as the one change that
+mends every difference, and make stopped with an error. Log excerpts of these runs are kept with the tool settings in ``tools/``.
 
 Flat timing
 ===========
@@ -691,7 +692,7 @@ takes 2 s and the top 6 s on four threads.
 The check was seen to fail on two hand-written tile reports. ``tests/cases/clock_tile_skew`` holds
 six registers, one of them 34 ps late at SS::
 
-  FAIL: slow clk register_count 6 is not at least 3916; slow clk register_max 265.6 is not at most 260; slow clk register_skew 34.1 is not at most 20; fast clk register_count 6 is not at least 3916
+  FAIL: slow clk register_count 6 is not at least 3916; slow clk register_max 265.6 is not at most 260; slow clk register_skew 34.1 is not at most 30; fast clk register_count 6 is not at least 3916
 
 ``tests/cases/clock_tile_no_fast`` has no fast report, and the check exits with 2::
 

@@ -452,6 +452,45 @@ Of the test modes only shift was timed and simulated. No capture mode (scan_en a
 test_mode at 1) is defined or timed, and no ATPG has been run. Neither patterns nor fault
 coverage are given.
 
+Spare cells and ECOs
+====================
+
+Both levels carry spare groups for fixes after tape-out (specification, Spare cells). A group is
+two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AOI21x1, an OAI21x1, an AO22x1, an XOR2x2, two
+SDFHx1 scan flops and an ICGx1, all RVT, around one TIELOx1 that ties every input. Outputs are
+open, and the flops and the clock gate are tied off the clock tree and outside the scan chains.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - groups
+     - places
+     - every cell within
+   * - rir_tile
+     - 16 (240 spares)
+     - a 4 x 4 grid over the core, 16.7 um apart
+     - 20 um of a group
+   * - rir_top
+     - 18 (270 spares)
+     - at the APB slave, the status logic and the load engine, then spread over the spine, strips
+       and channels wherever the cells are
+     - 60 um of a group
+
+Instances are named ``spare_gNN_KIND_K`` (for example ``spare_g03_nand2_1``), the tie cell
+``spare_gNN_tie`` and its net ``spare_gNN_lo``. The final DEF of each level lists them with their
+places, so the chip team can find the nearest group to a net.
+
+A fix is made with the project's ECO flow from the signed-off database of a level
+(``make eco DESIGN=<level> ECO=<name>``, described in ``eco/README.rst``). The change is a folder
+with the changed RTL files and its kind. A metal-only change rewires spares, so no cell is added,
+removed or moved and the base layers, fill included, stay as they are. An all-layer change places
+new cells in free sites and moves no start cell. In both, the flow synthesizes the changed RTL,
+finds the changed registers and ports by name, patches only their logic, routes the touched nets
+again and writes the final database, DEF, GDS, SPEF, netlist and, for the tile, new timing views.
+Each change has its own sign-off configuration, whose frozen check compares the result with the
+signed-off start. A tile change also needs the top to take the tile's new views and GDS.
+
 What was not checked
 ====================
 

@@ -17,3 +17,13 @@ lanes3-trial,rir_tile,c5df47f,synthesis,,,,,,3699,"trial synthesis of the tile a
 tile-005,rir_tile,a9c4571,GDS,7.8,0.0,3.5,0,0,,"clock tree trial in a build folder of its own: LVT tree buffers without BUFx4, leaf clusters of 30, gate copies allowed; SS insertion 231.5-247.2 down to 209.7-223.8 ps, FF unchanged, no gate copied; routed setup -0.4 and hold -4.1 ps against tile-004, so not kept"
 release-1,both,37859ba,signoff,5.4,0.0,7.2,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone, 37.5 min on 8 threads: SIGNOFF PASS at rir_tile (+8.17/+9.69 ps, 0.52%, 16.0 mW) and rir_top (+5.37/+7.21 ps, 1.39%, 226.2 mW) with the release bars, all 16 own checks passed, figures as tile-004 and top-008; make handoff RUN=release-1 passed"
 ci-003,both,102d76b,GDS,5.4,0.0,7.1,,0,,"make ci from a clean clone with an empty HOME: 21 steps passed in 9 min 33 s (clock-tree check added at both levels); tile +8.2/+7.6 ps and top +5.4/+7.1 ps as in release-1"
+tile-006,rir_tile,aa5f6af,GDS,6.0,0.0,6.7,0,0,,"16 spare groups (240 cells) after global placement, release 1.0 repair targets; accumulators into stage 7 lost 2.2 ps of setup (gated branches' early and late arrivals under the derates)"
+tile-007,rir_tile,aa5f6af,GDS,5.3,0.0,10.6,0,0,,"as tile-006 with repair targets 10 (setup) and 9 (hold) before routing: hold mended, setup not, since the routed repair kept 2 ps"
+tile-008,rir_tile,aa5f6af,GDS,6.6,0.0,9.1,0,0,,"and stage 7 clocked through one BUFx4 after its gate (+15 ps on the required time, lost again on the routed wires)"
+tile-009,rir_tile,aa5f6af,signoff,13.0,0.0,9.1,0,0,3523,"and the routed repair keeping 8 (setup) and 6 (hold): sign-off +13.006/+12.224 ps, 16.38 mW, every check but record passed; the top on it read 1.426% of drop"
+tile-010,rir_tile,c5e8ffe,signoff,12.4,0.0,7.9,0,0,3511,"kept: targets 5/7 before routing, 8/5 after; sign-off +12.379/+10.124 ps, 16.18 mW, SIGNOFF PASS with --record"
+tile-011,rir_tile,c5e8ffe,GDS,5.6,0.0,7.1,0,0,,"as tile-010 without the late stage 7: setup under the floor, not kept"
+tile-012,rir_tile,c5e8ffe,GDS,13.7,0.0,7.2,0,0,,"as tile-010 with hold targets 6 and 4: sign-off hold +9.4 ps under the floor, 16.19 mW, not kept"
+tile-013,rir_tile,c5e8ffe,GDS,12.3,0.0,4.9,0,0,,"as tile-010 with power recovery after the tree: ran as a full repair with 1,123 hold buffers, not kept"
+top-009,rir_top,aa5f6af,signoff,15.7,0.0,10.6,0,0,4800,"18 spare groups (270 cells) at the APB, status and load-engine centres and a 55 um cover, hold targets 9 and 7, on tile-009: sign-off +13.6/+10.1 ps, drop 1.426%, every check but levels (tile record) passed"
+top-010,rir_top,c5e8ffe,GDS,22.7,0.0,9.2,0,0,,"on tile-010; trial with 0.8 um M7 straps in a build of its own read +2.0 ps of setup, not kept"

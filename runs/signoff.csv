@@ -1,30 +1,30 @@
 name,figure,value
 rir_tile,bench_tile_latency,14
-rir_tile,cell_area_um2,3421.68
+rir_tile,cell_area_um2,3510.78
 rir_tile,core_area_um2,4476.41
 rir_tile,die_area_um2,4770.11
 rir_tile,excepted_endpoints,0
 rir_tile,exceptions,4
-rir_tile,hold_slack_ns,0.009686
+rir_tile,hold_slack_ns,0.010124
 rir_tile,period_ns,0.678
-rir_tile,power_mw,16.025
-rir_tile,setup_slack_ns,0.008169
+rir_tile,power_mw,16.1829
+rir_tile,setup_slack_ns,0.012379
 rir_tile,synth_cells,16513
 rir_tile,timed_endpoints,15934
-rir_tile,wire_length_um,96632.3
+rir_tile,wire_length_um,97925
 rir_top,bench_lanes,2
 rir_top,bench_tile_cycles,18432
-rir_top,cell_area_um2,4793.61
+rir_top,cell_area_um2,4653.72
 rir_top,core_area_um2,82012.5
 rir_top,cycles_per_pixel_lane,9
 rir_top,die_area_um2,82012.5
 rir_top,excepted_endpoints,400
 rir_top,exceptions,16
-rir_top,hold_slack_ns,0.007207
+rir_top,hold_slack_ns,0.0076
 rir_top,max_delays_ns,0.678
 rir_top,period_ns,0.678
-rir_top,power_mw,226.239
-rir_top,setup_slack_ns,0.005374
-rir_top,synth_cells,15852
+rir_top,power_mw,227.516
+rir_top,setup_slack_ns,0.022696
+rir_top,synth_cells,15796
 rir_top,timed_endpoints,25494
-rir_top,wire_length_um,401884
+rir_top,wire_length_um,400155
