@@ -499,8 +499,8 @@ the same with one spare flop's clock pin moved to the clock net fails::
   FAIL  spare_g00_flop_1 inputs on spare_g00_tie/L and outputs open (inputs ['clk', ...], outputs [None])
   FAIL  spare clock pins tied, off the clock tree (1 on a clock net)
 
-On the final layouts of run release-2 the tile has 16 groups (240 spares, 1.37% of its logic
-cells, farthest cell 18.3 um) and the top 18 (270 spares, 1.51%, 54.6 um). At the top it then reads the final DEF, which is written from the final database, and
+On the final layouts of runs tile-010 and top-010 the tile has 16 groups (240 spares, 1.36% of its
+logic cells, farthest cell 18.3 um) and the top 19 (285 spares, 1.69%, 59.0 um). At the top it then reads the final DEF, which is written from the final database, and
 compares it with the reserved M7 bands that the floorplan script wrote. It fails when a band is
 not a routing obstruction over the whole height, when another M7 obstruction appears, when a signal
 wire, a via to M7 or a strap lies in a band, or when a routing statement cannot be parsed.

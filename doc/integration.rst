@@ -472,7 +472,7 @@ open, and the flops and the clock gate are tied off the clock tree and outside t
      - a 4 x 4 grid over the core, 16.7 um apart
      - 20 um of a group
    * - rir_top
-     - 18 (270 spares)
+     - 19 (285 spares)
      - at the APB slave, the status logic and the load engine, then spread over the spine, strips
        and channels wherever the cells are
      - 60 um of a group

@@ -530,19 +530,20 @@ cells (buffers aside).
    * - rir_tile
      - 16
      - 240
-     - 1.37%
+     - 1.36%
      - 34.1
      - 18.3 um
-     - core 71.5% placed, 79.2% routed (70.8% and 76.9% without)
+     - core 71.5% placed, 78.9% routed (70.8% and 76.9% without)
    * - rir_top
-     - 18
-     - 270
-     - 1.51%
-     - 38.3
-     - 54.6 um
-     - own area 11.8% placed, 14.8% routed (11.5% and 14.8% without)
+     - 19
+     - 285
+     - 1.69%
+     - 40.4
+     - 59.0 um
+     - own area 11.7% placed, 14.4% routed (11.5% and 14.8% without)
 
-The top's group count follows its placement (18 in run release-2). Its utilization is counted over
+The top's group count follows its placement (19 in runs top-010 and release-2), and its repair
+buffers, placed after the groups, can lie a little beyond the 55 um of the cover. Its utilization is counted over
 its own placement area of 34,723 um2, the outline less the tiles and SRAMs. A fix uses the spares
 through the ECO flow in the integration notes (section Spare cells and ECOs).
 

@@ -84,14 +84,16 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # Repair margins (ps)
 # Hold is repaired at the fast corner on top of the 8 ps hold uncertainty. The SRAM
 # inputs need about 50 ps of hold, which the buffers in front of their pin edges take.
-# Release 1.1 must keep release 1.0's +7.21 ps of hold, whose worst endpoints are the
-# APB inputs (apb_pwdata into u_control.u_apb.pwdata), and a target of 5 ps left them
-# at +5.4, so hold is repaired to 9 ps and kept at 7 on the extracted wires. Routed
-# setup keeps 6 ps, above release 1.0's +5.37.
-export HOLD_SLACK_MARGIN   = 9
+# Release 1.1 must keep release 1.0's +7.21 ps of hold at the APB inputs (apb_pwdata
+# into u_control.u_apb.pwdata), which a target of 5 ps left at +5.4, and the +9.10 ps
+# of flat timing between registers, where the broadcast's scan links (data_stage into
+# the rasterizer's SI pins) read +7.6 ps in sign-off after a routed target of 7 ps.
+# Sign-off reads these links up to 1.6 ps below the flow, so hold is repaired to 11 ps
+# before and after routing. Routed setup keeps 6 ps, above release 1.0's +5.37.
+export HOLD_SLACK_MARGIN   = 11
 export SETUP_SLACK_MARGIN  = 5
 export ROUTED_SETUP_MARGIN = 6
-export ROUTED_HOLD_MARGIN  = 7
+export ROUTED_HOLD_MARGIN  = 11
 
 # Repair
 # The repairs behind the tree, on global routes and on the routed wires share the

@@ -5,7 +5,7 @@
 Release 1.1 adds spare groups to the top (specification, Spare cells) and must keep the margins
 of release 1.0: setup +5.37 ps at SS, hold +7.21 ps at FF, flat timing +4.61 and +9.10 ps, and a
 static drop of 1.39% (1.395% in the report). Runs top-009 and top-010 rebuilt the top from the
-floorplan. The spares take 18 groups, 270 cells and 38.3 um2, 1.51% of the top's logic cells.
+floorplan. In top-010 the spares take 19 groups, 285 cells and 40.4 um2, 1.69% of the top's logic cells.
 
 Timing
 ======
