@@ -14,17 +14,17 @@ rir_tile,timed_endpoints,15934
 rir_tile,wire_length_um,97925
 rir_top,bench_lanes,2
 rir_top,bench_tile_cycles,18432
-rir_top,cell_area_um2,4653.72
+rir_top,cell_area_um2,4742.98
 rir_top,core_area_um2,82012.5
 rir_top,cycles_per_pixel_lane,9
 rir_top,die_area_um2,82012.5
 rir_top,excepted_endpoints,400
 rir_top,exceptions,16
-rir_top,hold_slack_ns,0.0076
+rir_top,hold_slack_ns,0.011338
 rir_top,max_delays_ns,0.678
 rir_top,period_ns,0.678
-rir_top,power_mw,227.516
-rir_top,setup_slack_ns,0.022696
+rir_top,power_mw,227.559
+rir_top,setup_slack_ns,0.011054
 rir_top,synth_cells,15796
 rir_top,timed_endpoints,25494
-rir_top,wire_length_um,400155
+rir_top,wire_length_um,404593
