@@ -410,8 +410,8 @@ The first run still judged the port paths and read -15.6 ps of setup (pix_ready 
 clock gate) and -10.1 ps of hold (pix_data outputs), all on clk ports and none between registers.
 Leaving the port paths to the top's sign-off is the decision that followed.
 
-.. list-table:: Flat timing of run release-1 (parasitics of both levels from their sign-off runs),
-   paths between registers, slack in ps
+.. list-table:: Flat timing of runs release-1 and release-3 (parasitics of both levels from their
+   sign-off runs), paths between registers, slack in ps, release-1 in parentheses
    :header-rows: 1
    :widths: 9 9 9 9 8 8 12 12 12 12
 
@@ -428,51 +428,52 @@ Leaving the port paths to the top's sign-off is the decision that followed.
    * - func
      - slow
      - setup
-     - 4.61
+     - 10.54 (4.61)
      - 0
      - 0
-     - 8.15
-     - 4.61
-     - 97.76
-     - 10.05
+     - 12.34 (8.15)
+     - 10.54 (4.61)
+     - 104.83 (97.76)
+     - 26.94 (10.05)
    * - func
      - fast
      - hold
-     - 9.10
+     - 10.16 (9.10)
      - 0
      - 0
-     - 9.69
-     - 63.45
-     - 39.38
-     - 9.10
+     - 10.16 (9.69)
+     - 60.82 (63.45)
+     - 43.20 (39.38)
+     - 11.34 (9.10)
    * - shift
      - slow
      - setup
-     - 390.12
+     - 416.64 (390.12)
      - 0
      - 0
-     - 4330.15
-     - 4326.61
-     - 4419.76
-     - 390.12
+     - 4334.34 (4330.15)
+     - 4332.54 (4326.61)
+     - 4426.83 (4419.76)
+     - 416.64 (390.12)
    * - shift
      - fast
      - hold
-     - 9.10
+     - 10.16 (9.10)
      - 0
      - 0
-     - 9.69
-     - 63.45
-     - 39.38
-     - 9.10
+     - 10.16 (9.69)
+     - 60.82 (63.45)
+     - 43.20 (39.38)
+     - 11.34 (9.10)
 
-Inside the tile the worst setup path (8.15 ps, the squarer tree of stage 7) and hold path (9.69 ps)
-equal the tile's own sign-off, and the eight copies agree, because the clock path that a launch and
-a capture share is credited back. The worst path from the top into a tile is the broadcast's last
-stage into u_tile_4 (4.61 ps), against 5.37 ps for the same path in the top's sign-off with the
-tile's view. In run top-007 it ended in u_tile_3 at 15.61 ps, so its slack follows the routing of
-the spine. Shift-mode hold equals func-mode hold, since a hold check does not depend on the
-period.
+In release-3 the worst setup path inside the tile runs from the accumulators into stage 7
+(12.34 ps), which the tile's own sign-off reads alike (12.38 ps), and the eight copies agree,
+because the clock path that a launch and a capture share is credited back. The worst path from
+the top into a tile is the broadcast's last stage into u_tile_3 (10.54 ps). In release-1 the
+same class ended in u_tile_4 at 4.61 ps and in run top-007 in u_tile_3 at 15.61 ps, so its slack
+follows the routing of the spine. The worst hold paths are the tile's scan links (10.16 ps) and,
+inside the top, the APB slave's scan links (11.34 ps). Shift-mode hold equals
+func-mode hold, since a hold check does not depend on the period.
 
 To see the check fail, ``FLAT_FAULT=1.5`` scales every resistance and capacitance of a copy of the
 tile's parasitics by 1.5. Inside-tile setup then fell from 8.15 to -29.81 ps and the check exited
@@ -661,6 +662,13 @@ the clock at 82 to 153 ps at SS, two to four cells below the port, and each driv
 The top's latest registers are the clk-side capture registers of u_control.u_handshake (around
 466 ps), which set its skew, and the SRAMs, hung behind register leaves, come later still (450 to
 483 ps at SS, 33.4 ps apart).
+
+Release 1.1 (run release-3) moved these figures. The tile's stage 7 registers take their clock
+one BUFx4 late on purpose (run record rir_tile 006), so the tile reads 222.3 to 249.5 ps at SS
+(skew 27.2 ps, 419 buffers) and 115.1 to 131.4 ps at FF (16.3 ps). The top reads 436.3 to
+468.3 ps on clk at SS (skew 32.1 ps), its tiles' registers 429.6 to 467.5 ps, and 183.3 to
+217.2 ps on pclk, where one gated branch of the APB slave beside a spare group took one more
+buffer level. The bounds give these reasons.
 
 .. list-table:: Tiles in the top's clk tree of run top-008, arrival in ps
    :header-rows: 1

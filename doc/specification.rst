@@ -542,7 +542,7 @@ cells (buffers aside).
      - 59.0 um
      - own area 11.7% placed, 14.4% routed (11.5% and 14.8% without)
 
-The top's group count follows its placement (19 in runs top-010 and release-2), and its repair
+The top's group count follows its placement (19 in runs top-010, top-011 and release-3), and its repair
 buffers, placed after the groups, can lie a little beyond the 55 um of the cover. Its utilization is counted over
 its own placement area of 34,723 um2, the outline less the tiles and SRAMs. A fix uses the spares
 through the ECO flow in the integration notes (section Spare cells and ECOs).

@@ -26,4 +26,8 @@ tile-011,rir_tile,c5e8ffe,GDS,5.6,0.0,7.1,0,0,,"as tile-010 without the late sta
 tile-012,rir_tile,c5e8ffe,GDS,13.7,0.0,7.2,0,0,,"as tile-010 with hold targets 6 and 4: sign-off hold +9.4 ps under the floor, 16.19 mW, not kept"
 tile-013,rir_tile,c5e8ffe,GDS,12.3,0.0,4.9,0,0,,"as tile-010 with power recovery after the tree: ran as a full repair with 1,123 hold buffers, not kept"
 top-009,rir_top,aa5f6af,signoff,15.7,0.0,10.6,0,0,4800,"18 spare groups (270 cells) at the APB, status and load-engine centres and a 55 um cover, hold targets 9 and 7, on tile-009: sign-off +13.6/+10.1 ps, drop 1.426%, every check but levels (tile record) passed"
-top-010,rir_top,c5e8ffe,GDS,22.7,0.0,9.2,0,0,,"on tile-010; trial with 0.8 um M7 straps in a build of its own read +2.0 ps of setup, not kept"
+top-010,rir_top,c5e8ffe,signoff,22.7,0.0,9.2,0,0,4654,"on tile-010: SIGNOFF PASS with --record, +22.70/+7.60 ps, drop 1.408%, 227.5 mW; flat hold +7.57 ps under the 1.0 floor; a trial with 0.8 um M7 straps in a build of its own read +2.0 ps of setup, not kept"
+top-011,rir_top,3c08423,signoff,11.1,0.0,10.7,0,0,4743,"hold repaired to 11 ps before and after routing: sign-off --only slack +11.05/+11.34 ps, figures recorded with --only placement,routing,power,slack,ir (4,743 um2, 227.56 mW, drop 1.408%)"
+eco-top,rir_top,a9e27f7,ECO,11.0,0.0,10.8,0,0,,"trial-id-revision, metal-only on top-011 in a build of its own: 18 spares rewired, 0 cells added, moved or removed, 36 nets rerouted (36 in the frozen check), frozen, equiv and slack passed, +11.00/+11.23 ps in sign-off, 305 s"
+eco-tile,rir_tile,a9e27f7,ECO,12.4,0.0,7.9,0,0,,"trial-tile-gates, all-layer on tile-010 in a build of its own: 4 cells added, 0 moved or removed, 8 nets rerouted (8), frozen, equiv and slack passed, +12.38/+10.12 ps in sign-off, 173 s; with ECO_MOVE_TEST=1 the frozen check failed on first[0] moved by a site"
+release-2,both,960b57c,signoff,11.1,0.0,10.7,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF PASS at rir_tile and rir_top, every own check passed but the Liberty check (u_tile_7/coef_data[45] hold +2.36 ps, unlisted)"

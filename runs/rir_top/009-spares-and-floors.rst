@@ -20,8 +20,8 @@ These buffers sit on pclk inputs with 10 ns of setup slack.
 The thinnest path of release 1.0, the broadcast's last stage into u_tile_4 (+5.37 ps over 456 ps
 of spine route), belongs to a class of 80 segment bits that one register each sends to all eight
 tiles. In top-009 the worst of them reached u_tile_7 at +15.7 ps. In top-010 the rasterizer's coverage
-registers lead the list (+22.7 ps routed), and the broadcast into the tiles reads +78.0 ps in flat
-timing. The margin of this class
+registers led the list (+22.7 ps routed). In top-011 the broadcast into u_tile_3 reads +10.54 ps
+in flat timing (release-3). The margin of this class
 follows the routing of the longest branch of each broadcast net, so it is watched in every run
 rather than fixed in one.
 
@@ -43,11 +43,23 @@ rather than fixed in one.
      - spares
      - +15.7
      - +10.6
-   * - top-010 (kept)
+   * - top-010
      - tile-010
      - spares, hold targets 9 and 7, routed setup 6
      - +22.7
      - +9.2
+   * - top-011 (kept)
+     - tile-010
+     - hold targets 11 and 11
+     - +11.1
+     - +10.7
+
+Top-010 signed off with +22.70 ps of setup and +7.60 ps of hold, and flat timing read +7.57 ps of
+hold between the top's own registers, against the flat floor of +9.10 ps. The worst were the
+broadcast's scan links into the rasterizer's SI pins, which sign-off reads up to 1.6 ps below the
+flow's routed report. Top-011 repairs hold to 11 ps before and after routing: sign-off reads
++11.05 ps of setup and +11.34 ps of hold, and flat timing +10.54 and +10.16 ps (release-3). The
+extra hold buffers cost 89 um2 of cell area and 0.04 mW.
 
 Drop
 ====
@@ -66,7 +78,8 @@ at about 0.087% a milliwatt. Three attempts went at the cause:
 3. Power recovery after the tile's tree ran as a full repair, added 1,123 hold buffers and cut hold
    to +4.9 ps (tile-013). It was not kept.
 
-The result of top-010 is in the release record. A drop above 1.395% stays listed as open.
+Top-010 and top-011 read 1.408% (9.86 mV), 0.013 points above release 1.0, which stays listed as
+open with this cause.
 
 Clock trees
 ===========
