@@ -43,10 +43,10 @@ every file's hash.
      - cells and area by threshold voltage, the top's own and the whole renderer's
 
 Figures that rest on the fakeram_256x64 abstract and its typical-only timing view are estimates
-until a real SRAM replaces it. Every figure below that a run produced names that run. Run release-1
-is the clean ``make signoff`` of release 1.0. Its layouts repeat those of runs tile-004 and top-008,
-which the run records "rir_top 008: the class-register gate and the final DEF" and "rir_tile 003: routed tile and sign-off"
-describe.
+until a real SRAM replaces it. Every figure below that a run produced names that run. Run release-3
+is the clean ``make signoff`` of release 1.1. Its layouts repeat those of runs tile-010 and top-011,
+which the run records "rir_tile 006: spare groups and a late stage 7" and "rir_top 009: spare
+groups and the 1.0 floors" describe. Release 1.0 (run release-1) had no spare cells.
 
 Pins
 ====
@@ -153,7 +153,7 @@ The chip's tree must therefore reach the renderer's clk pin earlier than the lin
 the decompressor and the comparator, by the renderer's insertion delay, and likewise for pclk and
 the APB master. The Liberty views give the insertion delay of both clock pins as minimum and
 maximum clock-tree-path arcs, and the chip's tree should be balanced on the views of the final run.
-The project's clock check (Project checks, Clock trees) gives these figures for run release-1,
+The project's clock check (Project checks, Clock trees) gives these figures for run release-3,
 at the midpoint of early and late arrival, one corner a session.
 
 .. list-table::
@@ -164,25 +164,27 @@ at the midpoint of early and late arrival, one corner a session.
      - SS, min / mean / max
      - FF, min / mean / max
    * - clk: the top's 4,966 registers
-     - 418.2 / 433.2 / 465.9 ps
-     - 234.0 / 242.9 / 262.3 ps
+     - 436.3 / 449.6 / 468.3 ps
+     - 227.8 / 236.9 / 251.9 ps
    * - clk: the tiles' clock pins
-     - 201.3 / 210.9 / 216.5 ps
-     - 118.2 / 124.4 / 128.1 ps
-   * - clk: the tiles' 31,328 registers (pin arrival plus the tile's own 216.3 to 232.0 ps at SS,
-       112.9 to 122.0 ps at FF)
-     - 417.7 / 433.3 / 448.4 ps
-     - 231.1 / 241.1 / 250.1 ps
+     - 218.4 / 223.0 / 229.1 ps
+     - 115.5 / 121.4 / 125.6 ps
+   * - clk: the tiles' 31,328 registers (pin arrival plus the tile's own 211.2 to 238.4 ps at SS,
+       109.0 to 125.2 ps at FF)
+     - 429.6 / 441.6 / 467.5 ps
+     - 224.4 / 236.6 / 250.8 ps
    * - clk: the thirteen SRAMs
-     - 449.9 / 464.7 / 483.3 ps
-     - 254.2 / 262.7 / 277.9 ps
+     - 466.7 / 474.7 / 486.6 ps
+     - 242.2 / 253.0 / 266.2 ps
    * - pclk: the top's 191 registers
-     - 172.8 / 177.8 / 184.3 ps
-     - 87.3 / 91.5 / 96.9 ps
+     - 183.3 / 192.7 / 217.2 ps
+     - 93.7 / 100.0 / 112.9 ps
 
-The means of the top's and the tiles' registers lie within 0.1 ps of each other at SS. The skew over
-the top's clk registers is 47.7 ps at SS, most of it from about 60 capture registers of the core's
-side of the APB handshake at 460 to 466 ps. The Liberty views carry the insertion delay as clock
+The top's registers lie 8.1 ps after the tiles' registers by the mean at SS and 0.3 ps at FF (the
+tile's own latency fell by 8 ps in release 1.1, since its late stage 7 moved the tree's balance),
+within the 10 ps that the port budgets allow. The skew over the top's clk registers is 32.1 ps at
+SS. The latest pclk registers (u_control.u_apb.low_half) sit behind one more buffer than the rest,
+beside a spare group. The Liberty views carry the insertion delay as clock
 tree path arcs of each clock pin.
 
 Port budgets
@@ -349,7 +351,7 @@ multiples of 10.8 um for VDD (six straps) and 1.380 um plus multiples of 10.8 um
 straps), the same in every tile because the tile columns are 75.6 um apart. Each level may drop
 1.5%, and the two add, so the renderer keeps the 3% limit as a whole.
 
-.. list-table:: Static drop at the workload power (TT), run release-1
+.. list-table:: Static drop at the workload power (TT), run release-3
    :header-rows: 1
    :widths: 20 12 68
 
@@ -358,16 +360,16 @@ straps), the same in every tile because the tile columns are 75.6 um apart. Each
      - largest drop
    * - rir_top
      - VDD
-     - 1.39% (9.76 mV), at u_tile_4
+     - 1.41% (9.86 mV), at u_tile_4 (1.39% in release 1.0)
    * - rir_top
      - VSS
      - 1.10% (7.67 mV), at a raster SRAM
    * - rir_tile
      - VDD
-     - 0.52%
+     - 0.50%
    * - rir_tile
      - VSS
-     - 0.49%
+     - 0.53%
 
 Power
 =====
@@ -381,20 +383,20 @@ figure of each of the thirteen instances (power.macro_mw in the renderer's sign-
 chip should replace that assumption with the real SRAM's power at this activity, and the drop
 figures above rest on it too.
 
-.. list-table:: Power at TT on the workload, run release-1
+.. list-table:: Power at TT on the workload, run release-3
    :header-rows: 1
    :widths: 60 40
 
    * - part
      - power
    * - renderer, all
-     - 226.2 mW
+     - 227.6 mW
    * - eight tiles
-     - 128.2 mW (16.0 mW each, from the tile's own run)
+     - 129.5 mW (16.18 mW each, from the tile's own run)
    * - thirteen SRAMs, Liberty plus 3 mW each
      - 92.4 mW
    * - the top's own cells
-     - 5.6 mW, of which 2.8 mW in the clock tree and 1.7 mW leakage
+     - 5.7 mW, of which 2.8 mW in the clock tree and 1.7 mW leakage
 
 Reserved M7 tracks
 ==================
@@ -501,16 +503,18 @@ What was not checked
 - The layout flow runs no LVS. The sign-off's LVS check on ASAP7 traces the GDS metal to every pin,
   supplies included, without extracting devices, and takes the SRAMs as black boxes.
 - The kit has no sign-off DRC deck. The flow's deck ran on 173 of the 861 windows of the die in run
-  release-1, and 76,973 markers in the 13 rules that stock blocks also break were not counted as
+  release-3, and 77,146 markers in the 14 rules that stock blocks also break were not counted as
   failures.
 - The renderer's sign-off sees the tiles through their Liberty views. The flat timing check times
   the paths between registers across both levels and leaves the port paths to the renderer's own
-  sign-off. The Liberty check compares the views with flat timing at every tile pin, and one input
-  (u_tile_1/coef_data[43]) reads 2.73 ps more optimistic for hold in the view, with 160 ps of slack.
+  sign-off. The Liberty check compares the views with flat timing at every tile pin. In release 1.1 one input
+  (u_tile_7/coef_data[45]) reads 2.36 ps more optimistic for hold in the view, with 139 ps of slack,
+  and u_tile_1/coef_data[43], which read 2.73 ps in release 1.0, is now within 2 ps.
   Nothing has timed the ports against the chip's real tree.
 - Current density is not judged.
 - The resolved constraints of the hand-off count each port budget from one named register, the
-  one nearest the mean SS arrival of run release-1. At FF that register lies up to 2 ps off the
+  one nearest the mean SS arrival of run release-3. At FF that register lies up to 2 ps off the
   mean, so hold budgets read with those files move by as much.
-- Margins are thin in places. The top's drop is close to its 1.5% limit, and the routed setup
-  slack of each level is under 2% of the clock period (+5.37 ps at the top, +8.17 ps in the tile).
+- Margins are thin in places. The top's drop (1.41%) is close to its 1.5% limit, and the routed
+  setup slack of each level is under 2% of the clock period (+11.05 ps at the top, +12.38 ps in the
+  tile).

@@ -12,11 +12,12 @@ one hardened convolution tile (rir_tile).
 cyan, M7; light stripes, the M7 tracks reserved for the chip; blue frames, the tiles; green, the
 SRAMs.*
 
-**Status: release 1.1, signed off.** Release 1.1 is commit @COMMIT@. On that commit one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-3, @MIN@ minutes on 8
+**Status: release 1.1, signed off.** Release 1.1 is commit 7a44639. On that commit one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-3, 40.5 minutes on 8
 threads) rebuilt both levels, gave SIGNOFF PASS at rir_tile and at rir_top with the release bars,
-and every one of the project's own checks passed. The table below gives that run's figures.
-Release 1.0 remains at commit 37859ba (run release-1).
+and every one of the project's own checks passed. The table below gives that run's figures, and
+later commits change only documents and run records. Release 1.0 remains at commit 37859ba (run
+release-1).
 
 Release 1.1 changes no function. It adds spare-cell groups to both levels (specification, Spare
 cells), an ECO flow that changes a signed-off layout from changed RTL without moving what is there
