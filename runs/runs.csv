@@ -32,3 +32,4 @@ eco-top,rir_top,a9e27f7,ECO,11.0,0.0,10.8,0,0,,"trial-id-revision, metal-only on
 eco-tile,rir_tile,a9e27f7,ECO,12.4,0.0,7.9,0,0,,"trial-tile-gates, all-layer on tile-010 in a build of its own: 4 cells added, 0 moved or removed, 8 nets rerouted (8), frozen, equiv and slack passed, +12.38/+10.12 ps in sign-off, 173 s; with ECO_MOVE_TEST=1 the frozen check failed on first[0] moved by a site"
 release-2,both,960b57c,signoff,11.1,0.0,10.7,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF PASS at rir_tile and rir_top, every own check passed but the Liberty check (u_tile_7/coef_data[45] hold +2.36 ps, unlisted)"
 release-3,both,7a44639,signoff,11.1,0.0,10.7,,0,,"release 1.1: make signoff SIGNOFF_FLAGS=--release from a clean clone, 40.5 min on 8 threads: SIGNOFF PASS at rir_tile (+12.38/+10.12 ps, 0.53%, 16.18 mW) and rir_top (+11.05/+11.34 ps, 1.41%, 227.56 mW) with the release bars, all 16 own checks passed (flat +10.54/+10.16 ps), figures as tile-010 and top-011; make handoff RUN=release-3 passed"
+ci-005,both,0d2e787,GDS,11.1,0.0,10.7,,0,,"make ci from a clean clone with an empty HOME: 23 steps passed in 10 min 10 s (spare cases and the ECO tests added); tile +12.4/+7.9 ps and top +11.1/+10.7 ps as in release-3"

@@ -63,7 +63,7 @@ one change after freeze (the class-register clock gate of the bin sorter, design
 levels through routing, fill and GDS with their spare groups, the tile's GDS merged into the top's;
 the whole sign-off of each level in one clean run; the project's own checks, the spare check among
 them; the ECO flow, tried once at each kind (runs/eco/trials.rst); the hand-off views; CI from a
-clean checkout with an empty HOME (@CI@).
+clean checkout with an empty HOME (23 steps in 10.2 minutes, run ci-005).
 
 Open, and noticed:
 
@@ -76,7 +76,8 @@ Open, and noticed:
 - The tile's stage 7 is clocked one buffer late on purpose, so its register skew reads 27.2 ps at
   SS; the clock-tree bounds say so. The tile's tree is still seven cells deep.
 - At the top, a spare group sits among the APB registers, and one gated pclk branch took one
-  more buffer level (pclk skew 31.9 ps at a 10 ns period).
+  more buffer level (pclk skew 33.9 ps at a 10 ns period). The top's clk registers lie 8.1 ps
+  after the tiles' registers by the mean at SS (within the 10 ps the port budgets allow).
 - The ECO flow's metal-only patch is larger than a hand patch (18 spares for a two-bit constant),
   endpoints that change on very few random patterns rest on the sign-off's equivalence proof, a
   change that adds or removes a register is refused, and a metal-only patch gets no hold repair.
