@@ -16,6 +16,7 @@ FLAT_TOP_DEF      ?= build/rir_top/rir_top.def
 FLAT_TILE_NETLIST ?= build/rir_tile/rir_tile.v
 FLAT_TILE_DEF     ?= build/rir_tile/rir_tile.def
 FLAT_TILE_LEF     ?= build/rir_tile/views/rir_tile.lef
+FLAT_SDC_DIR      ?= flow/rir_top
 
 FLAT_VT_FLAVOURS = RVT LVT SLVT
 FLAT_SRAM_LIB    = $(KIT_LIBS)/fakeram_256x64.lib
@@ -31,5 +32,5 @@ check-flat:
 	  --rules $(KIT_DIR)/rcx_patterns.rules --rc-script $(KIT_DIR)/setRC.tcl \
 	  --slow-libs $(call kit_libs,SS,$(FLAT_VT_FLAVOURS)) $(FLAT_SRAM_LIB) \
 	  --fast-libs $(call kit_libs,FF,$(FLAT_VT_FLAVOURS)) $(FLAT_SRAM_LIB) \
-	  --sdc-dir flow/rir_top --modes func shift --out $(FLAT_OUT) --timeout $(FLAT_TIMEOUT) \
+	  --sdc-dir $(FLAT_SDC_DIR) --modes func shift --out $(FLAT_OUT) --timeout $(FLAT_TIMEOUT) \
 	  $(if $(FLAT_FAULT),--scale-block-parasitics $(FLAT_FAULT))
