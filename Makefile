@@ -11,6 +11,9 @@ DESIGN  ?= rir_tile
 THREADS ?= 8
 BUILD   ?= build/$(DESIGN)
 
+# Changes that the release applies to a signed-off level (eco/NAME), by level
+RELEASE_ECO_rir_top = saturated
+
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
@@ -89,6 +92,7 @@ include tools/flat_timing.mk
 include flow/common/clock.mk
 include flow/common/handoff.mk
 include flow/common/eco.mk
+-include flow/common/layout_compare.mk
 
 $(eval $(call stage_hash,synth,$(RTL_FILES) $(SDC) $(TOOL_FILES) flow/common/asap7.mk,$(DESIGN) $(RTL_FILES) $(THREADS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_FILES) $(TOOL_FILES),$(DONT_USE)))
@@ -210,11 +214,14 @@ ci-route:
 # database keeps them
 SPARE_CHECK_rir_tile = --groups 16 16 --max-distance 20
 SPARE_CHECK_rir_top  = --groups 15 25 --max-distance 60
+SPARE_DEF    ?= $(BUILD)/$(DESIGN).def
+SPARE_CHAINS ?= $(WORK)/scan_chains.txt
+SPARE_USED   ?=
 check: $(STAMPS)/place.done $(STAMPS)/final.done
 	python3 $(DESIGN_DIR)/check_floorplan.py --def $(BUILD)/placed.def --lef $(CELL_LEFS) $(MACRO_LEFS) \
 	  --config $(DESIGN_DIR)/config.mk --chains $(WORK)/scan_chains.txt
-	python3 flow/common/spare_check.py --def $(BUILD)/$(DESIGN).def --placed $(BUILD)/placed.def \
-	  --chains $(WORK)/scan_chains.txt $(SPARE_CHECK_$(DESIGN))
+	python3 flow/common/spare_check.py --def $(SPARE_DEF) --placed $(BUILD)/placed.def \
+	  --chains $(SPARE_CHAINS) $(SPARE_CHECK_$(DESIGN)) $(if $(SPARE_USED),--used $(SPARE_USED))
 	$(CHECK_FINAL)
 
 # The spare check on its hand-written cases: the good one passes, the broken one fails
@@ -239,3 +246,10 @@ signoff:
 
 clean:
 	rm -rf $(BUILD)
+
+# The project's checks of a change: make check-scan DESIGN=rir_top ECO=saturated
+include flow/common/eco_checks.mk
+
+.PHONY: print-release-eco
+print-release-eco:
+	@echo $(RELEASE_ECO_$(DESIGN))

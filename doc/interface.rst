@@ -165,16 +165,18 @@ bits wide.
    * - 0x000
      - ID
      - RO
-     - 0x5249_5201
+     - 0x5249_5202 in revision 0x02 (release 1.2), 0x5249_5201 in revision 0x01. The low byte
+       is the revision.
    * - 0x004
      - CONTROL
      - WO
-     - bit 0 LOAD: 1 requests a kernel load. Bit 1 CLEAR: 1 clears POOL_OVERFLOW, BAD_WORD and
-       OVERFLOW_TILE. Reads 0.
+     - bit 0 LOAD: 1 requests a kernel load. Bit 1 CLEAR: 1 clears POOL_OVERFLOW, BAD_WORD,
+       OVERFLOW_TILE and, in revision 0x02, SATURATED. Reads 0.
    * - 0x008
      - STATUS
      - RO
-     - bit 0 LOAD_PENDING, bit 1 POOL_OVERFLOW, bit 2 BAD_WORD, bit 3 CORE_READY
+     - bit 0 LOAD_PENDING, bit 1 POOL_OVERFLOW, bit 2 BAD_WORD, bit 3 CORE_READY, bit 4
+       SATURATED (revision 0x02; bit 4 reads 0 in revision 0x01)
    * - 0x00C
      - OVERFLOW_TILE
      - RO
@@ -210,8 +212,35 @@ LOAD_PENDING rises with the LOAD write and falls once the load has finished and 
 closed, at least about 300 clk cycles later. After presetn it reads 1 until the slave has seen the
 core's load engine idle through its synchronizer, so a load that started before presetn keeps it
 at 1 until that load is done. CORE_READY is 0 while the core is in reset and for 32 clk cycles
-after, as seen through a two-flop synchronizer. A core reset clears POOL_OVERFLOW, BAD_WORD and
-OVERFLOW_TILE.
+after, as seen through a two-flop synchronizer. A core reset clears POOL_OVERFLOW, BAD_WORD,
+OVERFLOW_TILE and SATURATED.
+
+SATURATED (revision 0x02)
+-------------------------
+
+SATURATED tells the comparator that an intensity was clamped, since a clamped pixel and a true
+65535 read alike on pix_data. The sum's stage 3 computes each lane's rounded intensity, the sum of
+the eight weighted magnitudes plus 2^23, shifted right by 24, and clamps it to 65535 when it is
+larger. SATURATED is a sticky bit in the core, set at the rising clk edge that loads a clamped
+intensity of a valid lane group into stage 3. A rounded intensity of exactly 65535 is not a clamp
+and leaves the bit alone, so a sum of at most 65535 x 2^24 + 2^23 - 1 never sets it. The bit
+covers the intensity only. The amplitude clamp inside the tiles is not reported, and the
+integration notes give the check on a kernel set that rules it out.
+
+At the output, the edge that sets SATURATED comes at least two clk cycles before the word with the
+clamped pixel is first presented on pix_data. It is exactly two cycles when the clamped pixel is in
+the word's upper lane group (pixels 2 and 3), the output FIFO is empty and pix_valid is low or
+pix_ready high. A clamp in the lower lane group (pixels 0 and 1) sets the bit at least one more
+cycle ahead of its word.
+
+The APB side reads SATURATED through its own two-flop synchronizer on pclk. A STATUS read returns
+the value that SATURATED had at the pclk rising edge one period before the edge that registers the
+read's setup phase (psel high, penable low). A read whose setup phase is registered two or more
+pclk edges after the word with the clamped pixel left pix_data therefore reads bit 4 as 1. The bit
+stays 1 until CLEAR or a core reset. CLEAR takes effect at the same clk edge as it does for
+POOL_OVERFLOW, at or before the acknowledge that completes the CLEAR transfer, so a STATUS read
+that starts after that transfer has completed reads 0 unless another clamp has happened since.
+presetn does not clear SATURATED.
 
 Where requests meet
 ===================
@@ -243,6 +272,11 @@ Where requests meet
      - each bin's entry is kept or dropped on its own by the page rule
    * - CLEAR and a pool overflow in the same cycle
      - the overflow wins, so the status bit stays set
+   * - CLEAR and a clamped intensity in the same cycle (revision 0x02)
+     - the clamp wins, so SATURATED stays set
+   * - core reset and a clamped intensity (revision 0x02)
+     - the reset wins. SATURATED is 0 while the core is in reset, and the reset empties the sum's
+       pipeline, so a lane group in flight at the reset sets nothing
    * - LOAD and CLEAR written together
      - both happen
 
@@ -269,7 +303,7 @@ Resets
        stays 1 until it is done
    * - presetn low
      - apb_pready and apb_pslverr are 0 from the third rising pclk edge after presetn falls, and
-       while presetn is low. The core keeps running.
+       while presetn is low. The core keeps running. SATURATED (revision 0x02) keeps its value.
    * - presetn during a kernel write
      - the word may or may not reach the SRAM
    * - presetn during a load

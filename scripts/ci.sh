@@ -32,11 +32,26 @@ function_lane() {
   step function model python3 -m unittest discover -s model
   step function spare-cases make check-spare-cases
   step function eco-test make eco-test
+  step function fingerprint-cases make check-fingerprint-cases
   step function tile-function signoff run signoff/rir_tile.toml --only lock,design,bench,coverage,mutants \
     -j "$FUNCTION_JOBS" --out "$OUT/tile-function" &
   step function top-function signoff run signoff/rir_top.toml --only lock,design,bench,coverage,mutants \
     -j "$FUNCTION_JOBS" --out "$OUT/top-function" &
+  eco_function &
   wait
+}
+
+# The release's change of the top: its patched sources in a folder of their own, since
+# the layout lane builds the change itself
+eco_function() {
+  local eco
+  eco=$(make -s --no-print-directory print-release-eco DESIGN=rir_top)
+  [ -n "$eco" ] || return 0
+  step function top-eco-source make eco-source DESIGN=rir_top ECO="$eco" BUILD=build/ci-function/rir_top
+  if passed top-eco-source; then
+    step function top-eco-function signoff run "eco/$eco/signoff.toml" -D build=build/ci-function/rir_top \
+      --only lock,design,bench,coverage,mutants -j "$FUNCTION_JOBS" --out "$OUT/top-eco-function"
+  fi
 }
 
 layout_level() {
@@ -54,6 +69,26 @@ layout_level() {
   step layout "$design-reset" make check-reset DESIGN="$design"
   step layout "$design-vt" make check-vt DESIGN="$design"
   step layout "$design-clock" make check-clock DESIGN="$design"
+  if [ "$design" = rir_top ]; then
+    layout_eco
+  fi
+}
+
+# The release's change of the top, built from the base after checking that the base is
+# the signed-off layout
+layout_eco() {
+  local eco
+  eco=$(make -s --no-print-directory print-release-eco DESIGN=rir_top)
+  [ -n "$eco" ] || return 0
+  step layout base-fingerprint make check-base
+  step layout top-eco make eco DESIGN=rir_top ECO="$eco" THREADS="$LAYOUT_THREADS"
+  if ! passed top-eco; then
+    return
+  fi
+  step layout top-eco-floorplan make check DESIGN=rir_top ECO="$eco"
+  step layout top-eco-equivalence make equivalence DESIGN=rir_top ECO="$eco"
+  step layout top-eco-scan make check-scan DESIGN=rir_top ECO="$eco"
+  step layout top-eco-signoff make eco-signoff DESIGN=rir_top ECO="$eco" THREADS="$LAYOUT_THREADS"
 }
 
 layout_lane() {

@@ -255,9 +255,21 @@ def main():
     parser.add_argument("--macro-libs", nargs="*", default=[], help="SS views of the macros of every level but the block")
     parser.add_argument("--sessions", required=True, help="folder for the resolution sessions' logs")
     parser.add_argument("--timeout", type=int, default=600, help="seconds for each session")
+    parser.add_argument("--level-files", nargs="*", default=[], metavar="LEVEL=FOLDER",
+                        help="a level's final files from a change's folder in place of its build folder")
+    parser.add_argument("--level-flow", nargs="*", default=[], metavar="LEVEL=FOLDER",
+                        help="folder holding a level's constraints folder, for a change's patched copy")
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
+    files_of = {level: build / level for level in args.levels}
+    flow_of = {level: pathlib.Path(args.flow) / level for level in args.levels}
+    for pairs, found in ((args.level_files, files_of), (args.level_flow, flow_of)):
+        for pair in pairs:
+            level, _, folder = pair.partition("=")
+            if level not in found or not folder:
+                parser.error(f"cannot read '{pair}' as LEVEL=FOLDER for one of {', '.join(args.levels)}")
+            found[level] = pathlib.Path(folder) / (level if found is flow_of else "")
     out = pathlib.Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
     sessions = pathlib.Path(args.sessions)
@@ -269,7 +281,7 @@ def main():
     levels = {}
 
     for level in args.levels:
-        folder = build / level
+        folder = files_of[level]
         target = out / level
         target.mkdir(parents=True, exist_ok=True)
         entries = []
@@ -278,8 +290,15 @@ def main():
         # The hand-off takes the build as it is. A level without its final and views
         # stamps was never completed, or failed in one of those stages.
         for stamp in STAMPS:
-            if not (folder / "stamps" / stamp).is_file():
-                problems.append(f"{level}: stage stamp {folder / 'stamps' / stamp} is missing")
+            if not (build / level / "stamps" / stamp).is_file():
+                problems.append(f"{level}: stage stamp {build / level / 'stamps' / stamp} is missing")
+        if folder != build / level:
+            change = folder / "eco.json"
+            if not present(change):
+                problems.append(f"{level}: the change's record {change} is missing")
+            else:
+                entries.append(("change record", "eco.json", change))
+                shutil.copyfile(change, target / "eco.json")
 
         # Views, netlist and parasitics
         for what, source, name in LEVEL_FILES:
@@ -304,7 +323,7 @@ def main():
 
         # Mode constraints, with what they source
         (target / "sdc").mkdir(exist_ok=True)
-        sdcs, outside = mode_constraints(level, pathlib.Path(args.flow) / level, problems)
+        sdcs, outside = mode_constraints(level, flow_of[level], problems)
         for name, path in sorted(sdcs.items()):
             shutil.copyfile(path, target / "sdc" / name)
             what = f"SDC, {path.stem} mode as written" if path.stem in MODES else "SDC, sourced by the modes"
@@ -322,7 +341,7 @@ def main():
         if missing_libs:
             problems.append(f"{level}: libraries for the resolved constraints are missing: {', '.join(missing_libs)}")
         for mode in MODES:
-            sdc = pathlib.Path(args.flow) / level / f"{mode}.sdc"
+            sdc = flow_of[level] / f"{mode}.sdc"
             if missing_libs or not all(present(path) for path in (paths["odb"], paths["spef"], sdc)):
                 problems.append(f"{level}: {mode} constraints not resolved")
                 continue
@@ -359,8 +378,8 @@ def main():
     for level in args.levels:
         if level == args.block:
             continue
-        level_gds = build / level / f"{level}.gds"
-        block_gds = build / args.block / f"{args.block}.gds"
+        level_gds = files_of[level] / f"{level}.gds"
+        block_gds = files_of[args.block] / f"{args.block}.gds"
         if present(level_gds) and present(block_gds):
             merged[level] = merged_block(level_gds, args.block, block_gds, problems)
 
@@ -386,11 +405,11 @@ def main():
     # Figures that rest on the SRAM's typical view
     estimates = []
     for level in args.levels:
-        netlist = build / level / f"{level}.v"
+        netlist = files_of[level] / f"{level}.v"
         srams = len(re.findall(rf"^\s*{SRAM}\s", netlist.read_text(), re.M))
         if not srams:
             continue
-        listed, through_sram = sram_paths(build / level / "routed_timing.rpt.paths")
+        listed, through_sram = sram_paths(files_of[level] / "routed_timing.rpt.paths")
         estimates += [
             f"{level}_ss.lib, {level}_tt.lib, {level}_ff.lib: every arc whose path passes one of the {srams} "
             f"{SRAM} instances is timed with the SRAM's typical view, derated by 10% at every corner",
@@ -412,7 +431,8 @@ def main():
         "changes": changes,
         "written": written,
         "build": str(build.resolve()),
-        "levels": {level: {"vt_report": found["verdict"], "stage_inputs_checked": found["stage_inputs"],
+        "levels": {level: {"files_from": str(files_of[level]), "constraints_from": str(flow_of[level]),
+                           "vt_report": found["verdict"], "stage_inputs_checked": found["stage_inputs"],
                            "constraints_need": found["outside"],
                            "resolved_constraints": found["resolved"],
                            "merged_block_shapes": merged[level][0] if merged.get(level) else None}
@@ -433,6 +453,9 @@ def main():
     for level, found in levels.items():
         lines.append(f"{level}: {found['stage_inputs']} input files recorded by the stage hashes equal the "
                      "checkout's")
+        if files_of[level] != build / level:
+            lines.append(f"{level}: final files and views from the change in {files_of[level]}, on the stages "
+                         f"of {build / level}, with the constraints of {flow_of[level]}")
         lines.append(f"{level}: Vt report {found['verdict']}")
         as_written = " and ".join(f"sdc/{mode}.sdc" for mode in MODES)
         sourced = ", ".join(f"sdc/{name}" for name in found["sourced"])

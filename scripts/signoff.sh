@@ -25,29 +25,62 @@ run() {
   fi
 }
 
-# Layout of every level
+# The release's change of the top, applied to the signed-off layout
+TOP_ECO=$(make -s --no-print-directory print-release-eco DESIGN=rir_top)
+if [ -n "$TOP_ECO" ]; then
+  TOP_CONFIG=eco/$TOP_ECO/signoff.toml
+  TOP_CHECKS=("ECO=$TOP_ECO")
+else
+  TOP_CONFIG=signoff/rir_top.toml
+  TOP_CHECKS=()
+fi
+
+# Layout of every level, as signed off before the change
 run tile-flow make final views picture DESIGN=rir_tile THREADS="$THREADS"
 run top-flow make final views picture DESIGN=rir_top THREADS="$THREADS"
 
+# The change starts only from the layouts that were signed off.
+if [ -n "$TOP_ECO" ]; then
+  run base-fingerprint make check-base
+  if [ ${#failed[@]} -eq 0 ]; then
+    run top-eco make eco DESIGN=rir_top ECO="$TOP_ECO" THREADS="$THREADS"
+  else
+    echo "   the change is not applied to a layout that differs from the signed-off one"
+    failed+=("top-eco")
+  fi
+fi
+
 # The sign-off command, one level at a time
 run tile-signoff signoff run signoff/rir_tile.toml $SIGNOFF_FLAGS -j "$THREADS" --out build/signoff/rir_tile
-run top-signoff signoff run signoff/rir_top.toml $SIGNOFF_FLAGS -j "$THREADS" --out build/signoff/rir_top
+run top-signoff signoff run "$TOP_CONFIG" $SIGNOFF_FLAGS -j "$THREADS" --out build/signoff/rir_top
 grep -h '^SIGNOFF' "$OUT/tile-signoff.log" "$OUT/top-signoff.log"
 
 # The project's own checks
 for design in rir_tile rir_top; do
-  run "$design-floorplan" make check DESIGN="$design"
-  run "$design-scan" make check-scan DESIGN="$design"
-  run "$design-reset" make check-reset DESIGN="$design"
-  run "$design-vt" make check-vt DESIGN="$design"
-  run "$design-equivalence" make equivalence DESIGN="$design"
-  run "$design-clock" make check-clock DESIGN="$design"
+  if [ "$design" = rir_top ]; then
+    extra=("${TOP_CHECKS[@]}")
+  else
+    extra=()
+  fi
+  run "$design-floorplan" make check DESIGN="$design" "${extra[@]}"
+  run "$design-scan" make check-scan DESIGN="$design" "${extra[@]}"
+  run "$design-reset" make check-reset DESIGN="$design" "${extra[@]}"
+  run "$design-vt" make check-vt DESIGN="$design" "${extra[@]}"
+  run "$design-equivalence" make equivalence DESIGN="$design" "${extra[@]}"
+  run "$design-clock" make check-clock DESIGN="$design" "${extra[@]}"
 done
 run flat-timing make check-flat DESIGN=rir_top
 run liberty make check-liberty
 for design in rir_tile rir_top; do
   run "$design-vt-report" make check-vt-report DESIGN="$design"
 done
+
+# What the change did to the masks, and the sign-off's DRC windows over its wiring
+if [ -n "$TOP_ECO" ]; then
+  run top-masks make compare-masks BEFORE_GDS=build/rir_top/rir_top.gds \
+    AFTER_GDS="build/rir_top/eco/$TOP_ECO/rir_top.gds" OUT="build/rir_top/eco/$TOP_ECO/masks"
+  run top-drc-windows make drc-windows DESIGN=rir_top ECO="$TOP_ECO"
+fi
 
 for name in "${failed[@]}"; do
   echo "failed: $name"

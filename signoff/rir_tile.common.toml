@@ -1,13 +1,6 @@
-# Sign-off settings shared by the level and its ECOs
+# Sign-off settings shared by the level and its ECOs. The modes stand in each
+# configuration, since a change may patch the constraints.
 include = "signoff/rir_tile.limits.toml"
-
-[[mode]]
-name = "func"
-sdc = ["flow/rir_tile/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/rir_tile/shift.sdc"]
 
 # Port budgets of the tile: each side of its edge gets 40% of the period in both
 # modes. The top launches the inputs from its broadcast registers and captures the

@@ -1,18 +1,11 @@
-# Sign-off settings shared by the level and its ECOs
+# Sign-off settings shared by the level and its ECOs. The modes stand in each
+# configuration, since a change may patch the constraints.
 include = "signoff/rir_top.limits.toml"
 
 [vars]
 tile_views = "build/rir_tile/views"
 tile_layout = "build/rir_tile/rir_tile.gds"
 tile_report = "build/signoff/rir_tile/report.json"
-
-[[mode]]
-name = "func"
-sdc = ["flow/rir_top/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/rir_top/shift.sdc"]
 
 [[timing.port]]
 name = "*"

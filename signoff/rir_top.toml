@@ -5,3 +5,12 @@ design = "design.json"
 synth = "build/rir_top/synth/rir_top.v"
 def = "build/rir_top/rir_top.def"
 gds = "build/rir_top/rir_top.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["flow/rir_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/rir_top/shift.sdc"]

@@ -1,6 +1,6 @@
 include = "signoff/rir_top.common.toml"
 name = "rir_top-eco-trial-id-revision"
-design = "eco/trial-id-revision/design.json"
+design = "$build/eco/trial-id-revision/design.json"
 
 [vars]
 build = "build/rir_top"
@@ -14,3 +14,12 @@ gds = "$build/eco/trial-id-revision/rir_top.gds"
 [frozen]
 start = "$build/eco/trial-id-revision/start.def"
 keep = ["base_layers", "pins", "outline"]
+
+# Modes, from the change's copy of the constraints
+[[mode]]
+name = "func"
+sdc = ["$build/eco/trial-id-revision/src/flow/rir_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$build/eco/trial-id-revision/src/flow/rir_top/shift.sdc"]

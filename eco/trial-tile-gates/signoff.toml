@@ -1,6 +1,6 @@
 include = "signoff/rir_tile.common.toml"
 name = "rir_tile-eco-trial-tile-gates"
-design = "eco/trial-tile-gates/design.json"
+design = "$build/eco/trial-tile-gates/design.json"
 
 [vars]
 build = "build/rir_tile"
@@ -14,3 +14,12 @@ gds = "$build/eco/trial-tile-gates/rir_tile.gds"
 [frozen]
 start = "$build/eco/trial-tile-gates/start.def"
 keep = ["placement", "pins", "outline"]
+
+# Modes, from the change's copy of the constraints
+[[mode]]
+name = "func"
+sdc = ["$build/eco/trial-tile-gates/src/flow/rir_tile/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["$build/eco/trial-tile-gates/src/flow/rir_tile/shift.sdc"]

@@ -6,6 +6,7 @@ ECO_DIR     = $(BUILD)/eco/$(ECO)
 ECO_WORK    = $(abspath $(ECO_DIR))/flow
 ECO_RESULTS = $(ECO_WORK)/results/asap7/$(DESIGN)/base
 ECO_TAG     = $(subst -,_,$(ECO))
+ECO_SDC     = $(ECO_DIR)/src/$(SDC)
 ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_DIR)/config.mk WORK_HOME=$(ECO_WORK) FLOW_VARIANT=base \
 	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" PROJECT_ROOT=$(CURDIR) $(LAYOUT_FLOW_ARGS)
@@ -32,14 +33,20 @@ ECO_MIN_CLK_LAYER = $(call level_setting,MIN_CLK_ROUTING_LAYER)
 ECO_START_FILES = $(BUILD)/$(DESIGN).odb $(BUILD)/$(DESIGN).def $(BUILD)/$(DESIGN).v \
                   $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).sdc $(WORK)/floorplan.mk
 
-ECO_TIMING = LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" SDC=$(SDC) \
+ECO_TIMING = LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	openroad -no_init -threads $(THREADS) -exit flow/common/routed_report.tcl
 
-.PHONY: eco eco-signoff eco-test eco-check-name
+.PHONY: eco eco-source eco-signoff eco-test eco-check-name
 eco-check-name:
 	@test -n "$(ECO)" || { echo "eco: name the change with ECO=<name>"; exit 1; }
 	@test -d $(ECO_SRC) || { echo "eco: no change folder $(ECO_SRC)"; exit 1; }
+
+# The change's patched copy of the sources alone, for its function checks
+eco-source: eco-check-name
+	mkdir -p $(ECO_DIR)
+	python3 scripts/eco/eco_config.py --eco $(ECO_SRC) --design $(DESIGN) --rtl $(RTL_FILES) \
+	  --design-json $(DESIGN_JSON) --copy $(ECO_DIR)/src --out $(ECO_DIR)/change.json
 
 eco: eco-check-name
 	@for file in $(ECO_START_FILES); do \
@@ -48,15 +55,17 @@ eco: eco-check-name
 	rm -rf $(ECO_DIR)
 	mkdir -p $(ECO_DIR) $(ECO_RESULTS)
 	date +%s > $(ECO_DIR)/started
+
+# Patched copy of the sources, the RTL list and the design JSON in it
 	python3 scripts/eco/eco_config.py --eco $(ECO_SRC) --design $(DESIGN) --rtl $(RTL_FILES) \
-	  --design-json $(ECO_SRC)/design.json --out $(ECO_DIR)/change.json
+	  --design-json $(DESIGN_JSON) --copy $(ECO_DIR)/src --out $(ECO_DIR)/change.json
 
 # Start copy, kept for the frozen check
 	cp $(BUILD)/$(DESIGN).odb $(ECO_DIR)/start.odb
 	cp $(BUILD)/$(DESIGN).def $(ECO_DIR)/start.def
 
 # Synthesis of the changed RTL
-	$(call synthesize,$(DESIGN),$$(cat $(ECO_DIR)/change.rtl),$(SDC),$(ECO_DIR)/synth) > $(ECO_DIR)/synth.log 2>&1
+	$(call synthesize,$(DESIGN),$$(cat $(ECO_DIR)/change.rtl),$(ECO_SDC),$(ECO_DIR)/synth) > $(ECO_DIR)/synth.log 2>&1
 
 # Patch
 	python3 scripts/eco/eco_patch.py --final $(BUILD)/$(DESIGN).v --new $(ECO_DIR)/synth/$(DESIGN).v \
@@ -73,7 +82,7 @@ eco: eco-check-name
 	  ECO_ROUTE=$(ECO_ROUTE) PATCHED_DEF=$(abspath $(ECO_DIR))/patched.def \
 	  FASTROUTE_TCL=$(KIT_DIR)/fastroute.tcl MIN_ROUTING_LAYER=$(ECO_MIN_LAYER) \
 	  MAX_ROUTING_LAYER=$(ECO_MAX_LAYER) MIN_CLK_ROUTING_LAYER=$(ECO_MIN_CLK_LAYER) \
-	  ECO_HOLD_MARGIN=$(call level_setting,HOLD_SLACK_MARGIN) LAYOUT_SDC=$(SDC) \
+	  ECO_HOLD_MARGIN=$(call level_setting,HOLD_SLACK_MARGIN) LAYOUT_SDC=$(ECO_SDC) \
 	  SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" LAYER_PARASITICS_FILE=flow/common/wire_rc.tcl \
 	  $(call layout_script,flow/common/eco_apply.tcl) > $(ECO_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/layout.log; exit 1; }
@@ -96,9 +105,12 @@ endif
 	test "$(ECO_MOVE_TEST)" = 1 -o ! -s $(ECO_DIR)/route_drc.rpt \
 	  || { echo "eco: the router left violations in route_drc.rpt"; exit 1; }
 
-# Final stage of the stock flow on the patched database: DEF, netlist, SPEF, GDS
-	cp $(BUILD)/$(DESIGN).sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(BUILD)/$(DESIGN).sdc $(ECO_RESULTS)/6_1_fill.sdc
+# Final stage of the stock flow on the patched database: DEF, netlist, SPEF, GDS. Its
+# constraints are the change's, written out on the patched database with the tree built.
+	ODB=$(ECO_RESULTS)/6_1_fill.odb LIBS="$(SLOW_LIBS)" SPEF=$(BUILD)/$(DESIGN).spef SDC=$(ECO_SDC) \
+	  RESOLVED=$(ECO_RESULTS)/6_1_fill.sdc SLACK=$(ECO_DIR)/route_sdc_slack.txt \
+	  $(call layout_script,flow/common/write_sdc.tcl) > $(ECO_DIR)/route_sdc.log 2>&1
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
 	cp $(WORK)/floorplan.mk $(ECO_WORK)/
 	$(if $(wildcard $(WORK)/floorplan.tcl),cp $(WORK)/floorplan.tcl $(ECO_WORK)/)
 	$(ECO_ORFS) do-6_final.sdc do-6_report > $(ECO_DIR)/final.log 2>&1
@@ -119,8 +131,8 @@ endif
 	  --ignore-pin '$(ECO_IGNORE_PINS)' --json $(ECO_DIR)/check.json --tcl /dev/null | tee $(ECO_DIR)/check.log
 
 # Timing before and after, from the level's routed report
-	DEF=$(BUILD)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_before.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_before.log 2>&1
-	DEF=$(ECO_DIR)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_after.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_after.log 2>&1
+	SDC=$(SDC) DEF=$(BUILD)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_before.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_before.log 2>&1
+	SDC=$(ECO_SDC) DEF=$(ECO_DIR)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_after.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_after.log 2>&1
 
 # Views of a block for the level above, one corner a session
 	$(if $(ECO_VIEWS),mkdir -p $(ECO_DIR)/views)

@@ -18,6 +18,10 @@ HANDOFF_BLOCK   = rir_tile
 HANDOFF_STAMPS  = $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,final views,$(HANDOFF_BUILD)/$(level)/stamps/$(stage).done))
 HANDOFF_FLAT   ?= $(FLAT_OUT)/summary.txt
 
+# A level with a release change hands off the change's final files and constraints.
+level_files = $(HANDOFF_BUILD)/$(1)$(if $(RELEASE_ECO_$(1)),/eco/$(RELEASE_ECO_$(1)))
+level_flow  = $(if $(RELEASE_ECO_$(1)),$(HANDOFF_BUILD)/$(1)/eco/$(RELEASE_ECO_$(1))/src/flow,flow)
+
 ifneq ($(filter handoff check-liberty,$(MAKECMDGOALS)),)
 ifneq ($(filter $(HANDOFF_STAMPS),$(STAMPS)/final.done $(STAMPS)/views.done),)
 $(error BUILD is the absolute path of a level that the hand-off reads, so its stage rules would run: give BUILD relative to the checkout)
@@ -28,8 +32,8 @@ endif
 
 # Vt mix of a level, the top also flat with its eight tiles
 # $(1) level
-vt_report = python3 scripts/vt_report.py --name $(1) --layout $(HANDOFF_BUILD)/$(1)/$(1).def \
-	--timing $(HANDOFF_BUILD)/$(1)/routed_timing.rpt \
+vt_report = python3 scripts/vt_report.py --name $(1) --layout $(call level_files,$(1))/$(1).def \
+	--timing $(call level_files,$(1))/routed_timing.rpt \
 	--lefs $(CHECK_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK).lef \
 	--slvt-max $(SLVT_MAX_PCT) --rvt-min $(RVT_MIN_PCT) \
 	$(if $(filter-out $(HANDOFF_BLOCK),$(1)),--block $(HANDOFF_BLOCK) --copies 8 \
@@ -56,13 +60,15 @@ handoff: $(HANDOFF_STAMPS)
 	  --levels $(HANDOFF_LEVELS) --block $(HANDOFF_BLOCK) \
 	  --session "$(call layout_script,{script})" --sessions $(HANDOFF_SESSIONS) \
 	  --sdc-libs $(call kit_libs,SS,$(FLAT_VT_FLAVOURS)) \
-	  --macro-libs $(FLAT_SRAM_LIB) $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ss.lib
+	  --macro-libs $(FLAT_SRAM_LIB) $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ss.lib \
+	  $(foreach level,$(HANDOFF_LEVELS),$(if $(RELEASE_ECO_$(level)),--level-files $(level)=$(call level_files,$(level)) \
+	  --level-flow $(level)=$(call level_flow,$(level))))
 
 # The tile's Liberty views against flat timing of the same databases
 LIBERTY_THREADS   ?= 4
 LIBERTY_TIMEOUT   ?= 900
 LIBERTY_LIMIT     ?= 2
-LIBERTY_OUT       ?= $(HANDOFF_BUILD)/rir_top/liberty
+LIBERTY_OUT       ?= $(call level_files,rir_top)/liberty
 LIBERTY_SLOW_VIEW ?= $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ss.lib
 LIBERTY_FAST_VIEW ?= $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ff.lib
 LIBERTY_MISSES    ?= flow/rir_top/liberty_misses.json
@@ -71,11 +77,11 @@ check-liberty: THREADS = $(LIBERTY_THREADS)
 check-liberty: $(HANDOFF_STAMPS)
 	python3 scripts/liberty_check.py --session "$(call layout_script,{script})" \
 	  --top rir_top --block $(HANDOFF_BLOCK) --copies 8 \
-	  --top-netlist $(HANDOFF_BUILD)/rir_top/rir_top.v --top-spef $(HANDOFF_BUILD)/rir_top/rir_top.spef \
+	  --top-netlist $(call level_files,rir_top)/rir_top.v --top-spef $(call level_files,rir_top)/rir_top.spef \
 	  --block-netlist $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).v \
 	  --block-spef $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).spef \
 	  --slow-libs $(call kit_libs,SS,$(FLAT_VT_FLAVOURS)) $(FLAT_SRAM_LIB) \
 	  --fast-libs $(call kit_libs,FF,$(FLAT_VT_FLAVOURS)) $(FLAT_SRAM_LIB) \
 	  --slow-view $(LIBERTY_SLOW_VIEW) --fast-view $(LIBERTY_FAST_VIEW) \
-	  --sdc-dir flow/rir_top --modes func shift --limit $(LIBERTY_LIMIT) --misses $(LIBERTY_MISSES) \
+	  --sdc-dir $(call level_flow,rir_top)/rir_top --modes func shift --limit $(LIBERTY_LIMIT) --misses $(LIBERTY_MISSES) \
 	  --out $(LIBERTY_OUT) --timeout $(LIBERTY_TIMEOUT)

@@ -82,6 +82,20 @@ def read_nets(path):
     return pins
 
 
+def read_used(path):
+    """{old name: (kind, new name)} of the spares that an ECO took"""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) not in (2, 3) or not NAME.match(words[0]):
+                raise SystemExit(f"spare_check.py: {path}:{number}: cannot read '{line.strip()}'")
+            used[words[0]] = (words[1], words[2] if len(words) == 3 else words[0])
+    return used
+
+
 def base(master):
     return re.sub(r"_ASAP7_75t_[RLS]L?$", "", master)
 
@@ -94,21 +108,34 @@ def main():
     parser.add_argument("--groups", type=int, nargs=2, required=True, help="fewest and most groups")
     parser.add_argument("--max-distance", type=float, required=True, help="um, Manhattan, cell to group centre")
     parser.add_argument("--share", type=float, nargs=2, default=(1.0, 2.0), help="percent of cells")
+    parser.add_argument("--used", help="spares that an ECO has used: old name, kind, new name")
     args = parser.parse_args()
 
     cells = read_def(args.def_file)
     nets = read_nets(args.def_file)
     failures = []
+    used = read_used(args.used) if args.used else {}
 
     def check(condition, text):
         print(("PASS  " if condition else "FAIL  ") + text)
         if not condition:
             failures.append(text)
 
+    # Spares that an ECO used keep their cell and place under their new names.
+    renamed = {}
+    for old, (kind, new) in sorted(used.items()):
+        renamed[new] = old
+        check(new in cells and (new == old or old not in cells),
+              f"used spare {old} is in the layout as {new}")
+    if used:
+        print(f"      {len(used)} spares used by ECOs, counted apart from here on")
+
     # Groups and their mix
     groups = {}
     unknown = []
     for name, (master, at) in cells.items():
+        if name in renamed:
+            name = renamed[name]
         if name.startswith("spare_"):
             match = NAME.match(name)
             if not match or at is None:
@@ -131,8 +158,13 @@ def main():
         elif mixed == group:
             print(f"      group {group}: {kinds}, wrong masters {wrong[:3]}")
     check(mixed == len(groups), f"{mixed} groups with the planned mix and one tie cell")
-    spares = [member for members in groups.values() for member in members]
-    check(all(master.endswith("_ASAP7_75t_R") for _, _, master, _ in spares), f"{len(spares)} spares, all RVT")
+    planted = [member for members in groups.values() for member in members]
+    check(all(master.endswith("_ASAP7_75t_R") for _, _, master, _ in planted), f"{len(planted)} spares, all RVT")
+    spares = [member for member in planted if member[1] not in used]
+    for old, (kind, _) in sorted(used.items()):
+        member = next((m for m in planted if m[1] == old), None)
+        check(member is not None and kind in (member[0], base(member[2])),
+              f"used spare {old} is a {kind} ({member[2] if member else 'missing'})")
 
     # Ties, open outputs
     tied = 0
@@ -140,6 +172,8 @@ def main():
         tie_name = f"spare_g{group:02d}_tie"
         tie_net = nets.get((tie_name, "L"))
         for kind, name, master, _ in members:
+            if name in used:
+                continue
             cell = base(master)
             inputs = [nets.get((name, pin)) for pin in INPUTS.get(cell, [])]
             outputs = [nets.get((name, pin)) for pin in OUTPUTS.get(cell, [])]
@@ -151,7 +185,8 @@ def main():
                 tied += 1
             else:
                 check(False, f"{name} inputs on {tie_name}/L and outputs open (inputs {inputs}, outputs {outputs})")
-    check(tied == len(spares), f"{tied} spares with every input on their group's tie cell and outputs open")
+    check(tied == len(spares), f"{tied} spares with every input on their group's tie cell and outputs open"
+          + (f", {len(used)} used" if used else ""))
 
     # Scan chains and clock tree
     chained = set()
@@ -168,12 +203,13 @@ def main():
     # Share of the cells
     logic = {name for name, (master, _) in cells.items() if not master.startswith(PHYSICAL)
              and master.endswith(("_R", "_L", "_SL"))}
-    counted = [name for name in logic if not name.startswith("spare_")
+    counted = [name for name in logic if not name.startswith("spare_") and name not in renamed
                and not base(cells[name][0]).startswith(BUFFERS)]
-    share = 100.0 * len(spares) / (len(counted) + len(spares))
+    share = 100.0 * len(planted) / (len(counted) + len(planted))
     low, high = args.share
-    check(low <= share <= high, f"spares are {share:.2f}% of {len(counted) + len(spares)} logic cells "
-          f"with them, buffers aside ({low}% to {high}%)")
+    check(low <= share <= high, f"spares are {share:.2f}% of {len(counted) + len(planted)} logic cells "
+          f"with them, buffers aside ({low}% to {high}%)"
+          + (f", {100.0 * len(spares) / (len(counted) + len(planted)):.2f}% still free" if used else ""))
 
     # Distance from every cell to its nearest group
     dbu = 1000.0
@@ -190,7 +226,7 @@ def main():
     worst = 0.0
     worst_cell = None
     for name, (master, at) in cells.items():
-        if at is None or name.startswith("spare_") or name not in logic:
+        if at is None or name.startswith("spare_") or name in renamed or name not in logic:
             continue
         distance = min(abs(at[0] - cx) + abs(at[1] - cy) for cx, cy in centres) / dbu if centres else float("inf")
         if distance > worst:
@@ -201,7 +237,7 @@ def main():
     # Places kept since placement
     if args.placed:
         placed = read_def(args.placed)
-        moved = [name for _, name, _, at in spares if placed.get(name, (None, None))[1] != at]
+        moved = [name for _, name, _, at in planted if placed.get(name, (None, None))[1] != at]
         check(not moved, f"spares where placement left them ({len(moved)} moved or missing)")
 
     sys.exit(1 if failures else 0)

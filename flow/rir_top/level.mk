@@ -40,5 +40,5 @@ VIEWS_POST  = python3 $(DESIGN_DIR)/open_reserved_tracks.py --lef $(BUILD)/views
               --def $(BUILD)/routed.def --layer M7
 
 # The chip's M7 bands in the final DEF, which is written from the final database
-CHECK_FINAL = python3 $(DESIGN_DIR)/check_reserved.py --def $(BUILD)/$(DESIGN).def --floorplan $(WORK)/floorplan.tcl
+CHECK_FINAL = python3 $(DESIGN_DIR)/check_reserved.py --def $(SPARE_DEF) --floorplan $(WORK)/floorplan.tcl
 check: $(STAMPS)/final.done

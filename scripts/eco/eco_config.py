@@ -1,19 +1,28 @@
 #!/usr/bin/env python3
-"""Reads a change folder (eco/NAME) and gives the level's RTL list with its files in place."""
+"""Reads a change folder (eco/NAME), applies its patches to a copy of the sources and gives
+the level's RTL list and design JSON in that copy."""
 
 import argparse
+import filecmp
+import glob
 import json
 import os
+import shutil
+import subprocess
 import sys
 
 KINDS = ('metal-only', 'all-layer')
+SETTINGS = {'level', 'kind', 'registers'}
+
+# What a change may patch: the level's sources, benches, vectors, model and constraints
+COPIED = ('rtl', 'tb', 'tests', 'model', 'sim', 'designs', 'design.json')
 
 
 class ConfigError(Exception):
     pass
 
 
-def read_change(folder, level, rtl_files, design_json=None):
+def read_settings(folder, level):
     if not os.path.isdir(folder):
         raise ConfigError(f'no change folder {folder}')
     settings_path = os.path.join(folder, 'settings.json')
@@ -21,7 +30,7 @@ def read_change(folder, level, rtl_files, design_json=None):
         raise ConfigError(f'{settings_path} is missing')
     with open(settings_path) as handle:
         settings = json.load(handle)
-    unknown = set(settings) - {'level', 'kind'}
+    unknown = set(settings) - SETTINGS
     if unknown:
         raise ConfigError(f'{settings_path}: unknown keys {sorted(unknown)}')
     kind = settings.get('kind')
@@ -31,33 +40,85 @@ def read_change(folder, level, rtl_files, design_json=None):
         raise ConfigError(f'{settings_path}: the change is for level {settings.get("level")!r}, not {level}')
     if not os.path.isfile(os.path.join(folder, 'README.rst')):
         raise ConfigError(f'{folder}/README.rst is missing')
+    return settings
 
+
+def make_copy(copy, level):
+    if os.path.exists(copy):
+        shutil.rmtree(copy)
+    os.makedirs(copy)
+    for item in COPIED + (os.path.join('flow', level),):
+        if os.path.isdir(item):
+            shutil.copytree(item, os.path.join(copy, item))
+        elif os.path.isfile(item):
+            shutil.copy2(item, os.path.join(copy, item))
+        else:
+            raise ConfigError(f'{item} is missing from the checkout')
+
+
+def apply_patches(folder, copy):
+    patches = sorted(glob.glob(os.path.join(folder, '*.patch')))
+    if not patches:
+        raise ConfigError(f'{folder} holds no patch')
+    for path in patches:
+        with open(path) as handle:
+            result = subprocess.run(['patch', '-p1', '--batch', '--forward', '--no-backup-if-mismatch', '--fuzz=0',
+                                     '-d', copy], stdin=handle, capture_output=True, text=True)
+        if result.returncode != 0 or glob.glob(os.path.join(copy, '**', '*.rej'), recursive=True):
+            raise ConfigError(f'{path} does not apply:\n{result.stdout}{result.stderr}')
+    return patches
+
+
+def changed_files(copy, level):
     changed = []
-    rtl_root = os.path.join(folder, 'rtl')
-    for root, _, files in os.walk(rtl_root):
-        for name in sorted(files):
-            changed.append(os.path.join(root, name))
-    if not changed:
-        raise ConfigError(f'{rtl_root} holds no changed RTL file')
-    substituted = list(rtl_files)
-    for path in sorted(changed):
-        original = os.path.join('rtl', os.path.relpath(path, rtl_root))
-        if original not in substituted:
-            raise ConfigError(f'{path} replaces {original}, which is not among the level\'s RTL files')
-        substituted[substituted.index(original)] = path
+    for item in COPIED + (os.path.join('flow', level),):
+        paths = [item] if os.path.isfile(item) else []
+        if os.path.isdir(os.path.join(copy, item)):
+            for root, _, files in os.walk(os.path.join(copy, item)):
+                paths += [os.path.relpath(os.path.join(root, name), copy) for name in files]
+        for path in sorted(set(paths)):
+            if not os.path.isfile(path) or not filecmp.cmp(path, os.path.join(copy, path), shallow=False):
+                changed.append(path)
+    return changed
 
-    if design_json:
-        if not os.path.isfile(design_json):
-            raise ConfigError(f'{design_json} is missing')
-        with open(design_json) as handle:
-            listed = json.load(handle)['files']
-        for path in changed:
-            if path not in listed:
-                raise ConfigError(f'{design_json} does not list {path}')
-        for original in (os.path.join('rtl', os.path.relpath(p, rtl_root)) for p in changed):
-            if original in listed:
-                raise ConfigError(f'{design_json} still lists {original}')
-    return {'level': level, 'kind': kind, 'changed': sorted(changed), 'rtl_files': substituted}
+
+def copied_design(copy, design_json):
+    """The level's design JSON as patched, with every source path in the copy."""
+    with open(os.path.join(copy, design_json)) as handle:
+        design = json.load(handle)
+
+    def moved(path):
+        if not os.path.isfile(os.path.join(copy, path)) and not os.path.isdir(os.path.join(copy, path)):
+            raise ConfigError(f'{design_json} names {path}, which the copy does not hold')
+        return os.path.join(copy, path)
+
+    design['files'] = [moved(path) for path in design['files']]
+    bench = design.get('bench')
+    if bench:
+        bench['files'] = [moved(path) for path in bench['files']]
+        bench['data'] = [moved(path) for path in bench.get('data', [])]
+    if design.get('model'):
+        design['model'] = moved(design['model'])
+    flow = design.get('flow')
+    if flow and flow.get('sdc'):
+        flow['sdc'] = [moved(path) for path in flow['sdc']]
+    return design
+
+
+def read_change(folder, level, rtl_files, design_json, copy):
+    settings = read_settings(folder, level)
+    make_copy(copy, level)
+    patches = apply_patches(folder, copy)
+    changed = changed_files(copy, level)
+    if not any(path.startswith('rtl/') for path in changed):
+        raise ConfigError(f'the patches of {folder} change no RTL file')
+    for path in rtl_files:
+        if not os.path.isfile(os.path.join(copy, path)):
+            raise ConfigError(f'the copy lost the level\'s RTL file {path}')
+    design = copied_design(copy, design_json)
+    return {'level': level, 'kind': settings['kind'], 'registers': settings.get('registers', {}),
+            'patches': patches, 'changed': changed, 'copy': copy,
+            'rtl_files': [os.path.join(copy, path) for path in rtl_files]}, design
 
 
 def main(argv=None):
@@ -65,16 +126,23 @@ def main(argv=None):
     parser.add_argument('--eco', required=True, help='change folder')
     parser.add_argument('--design', required=True, help='level')
     parser.add_argument('--rtl', nargs='+', required=True, help="the level's RTL files")
-    parser.add_argument('--design-json', help="the change's own design JSON, checked against the folder")
-    parser.add_argument('--out', required=True, help='JSON written')
+    parser.add_argument('--design-json', required=True, help="the level's design JSON")
+    parser.add_argument('--copy', required=True, help='folder of the patched copy, made afresh')
+    parser.add_argument('--out', required=True, help='JSON written; the RTL list and design JSON go beside it')
     args = parser.parse_args(argv)
-    change = read_change(os.path.normpath(args.eco), args.design, args.rtl, args.design_json)
-    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    change, design = read_change(os.path.normpath(args.eco), args.design, args.rtl, args.design_json,
+                                 os.path.normpath(args.copy))
+    folder = os.path.dirname(os.path.abspath(args.out))
+    os.makedirs(folder, exist_ok=True)
     with open(args.out, 'w') as handle:
         json.dump(change, handle, indent=1)
     with open(os.path.splitext(args.out)[0] + '.rtl', 'w') as handle:
         handle.write(' '.join(change['rtl_files']) + '\n')
-    print(f'{args.eco}: {change["kind"]} at {args.design}, changed {" ".join(change["changed"])}')
+    with open(os.path.join(folder, 'design.json'), 'w') as handle:
+        json.dump(design, handle, indent=2)
+        handle.write('\n')
+    print(f'{args.eco}: {change["kind"]} at {args.design}, {len(change["patches"])} patches, '
+          f'changed {" ".join(change["changed"])}')
     return 0
 
 

@@ -130,13 +130,24 @@ class Changes(unittest.TestCase):
 
     def config(self, folder):
         return run('eco_config.py', '--eco', folder, '--design', 'rir_tile', '--rtl', *self.RTL,
+                   '--design-json', 'designs/rir_tile.json', '--copy', os.path.join(WORK, 'src'),
                    '--out', os.path.join(WORK, 'change.json'))
 
     def test_good_folder(self):
         result = self.config('tests/cases/eco_good')
         self.assertEqual(result.returncode, 0, result.stderr)
         with open(os.path.join(WORK, 'change.rtl')) as handle:
-            self.assertIn('tests/cases/eco_good/rtl/tile/rir_tile_csa.sv', handle.read())
+            self.assertIn(os.path.join(WORK, 'src', 'rtl/tile/rir_tile_csa.sv'), handle.read())
+        with open(os.path.join(WORK, 'change.json')) as handle:
+            self.assertEqual(json.load(handle)['changed'], ['rtl/tile/rir_tile_csa.sv'])
+        with open(os.path.join(WORK, 'design.json')) as handle:
+            self.assertTrue(all(path.startswith(os.path.join(WORK, 'src'))
+                                for path in json.load(handle)['files']))
+
+    def test_patch_that_does_not_apply_fails(self):
+        result = self.config('tests/cases/eco_bad_patch')
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('does not apply', result.stderr)
 
     def test_missing_folder_fails(self):
         result = self.config('tests/cases/eco_missing')

@@ -1,0 +1,4 @@
+{
+  "level": "rir_top",
+  "kind": "metal-only"
+}
