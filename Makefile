@@ -85,6 +85,7 @@ FINAL_FILES     = $(DESIGN_DIR)/config.mk flow/common/gds_pins.py flow/common/ex
 # inputs in its own level.mk.
 FLOORPLAN_SIZE = python3 flow/common/floorplan_size.py --netlist $(BUILD)/synth/$(DESIGN).v --lef $(CELL_LEFS)
 -include $(DESIGN_DIR)/level.mk
+LEVEL_RTL_FILES := $(RTL_FILES)
 
 # Equivalence and flat timing need the level's build settings above.
 include tools/equivalence.mk

@@ -23,6 +23,7 @@ LEVEL_FILES = [
     ("Liberty FF", "views/{level}_ff.lib", "{level}_ff.lib"),
     ("netlist", "{level}.v", "{level}.v"),
     ("parasitics", "{level}.spef", "{level}.spef"),
+    ("scan chains", "flow/scan_chains.txt", "{level}_scan_chains.txt"),
 ]
 STAMPS = ["final.done", "views.done"]
 CORNERS = ["slow", "typical", "fast"]
@@ -302,6 +303,9 @@ def main():
 
         # Views, netlist and parasitics
         for what, source, name in LEVEL_FILES:
+            # A change keeps its own chain list beside its final files.
+            if folder != build / level and source.startswith("flow/"):
+                source = source[len("flow/"):]
             path = folder / source.format(level=level)
             if not present(path):
                 problems.append(f"{level}: {what} {path} is missing or empty")

@@ -45,8 +45,8 @@ eco-check-name:
 # The change's patched copy of the sources alone, for its function checks
 eco-source: eco-check-name
 	mkdir -p $(ECO_DIR)
-	python3 scripts/eco/eco_config.py --eco $(ECO_SRC) --design $(DESIGN) --rtl $(RTL_FILES) \
-	  --design-json $(DESIGN_JSON) --copy $(ECO_DIR)/src --out $(ECO_DIR)/change.json
+	python3 scripts/eco/eco_config.py --eco $(ECO_SRC) --design $(DESIGN) --rtl $(LEVEL_RTL_FILES) \
+	  --design-json $(DESIGN_JSON_$(DESIGN)) --copy $(ECO_DIR)/src --out $(ECO_DIR)/change.json
 
 eco: eco-check-name
 	@for file in $(ECO_START_FILES); do \
@@ -57,8 +57,8 @@ eco: eco-check-name
 	date +%s > $(ECO_DIR)/started
 
 # Patched copy of the sources, the RTL list and the design JSON in it
-	python3 scripts/eco/eco_config.py --eco $(ECO_SRC) --design $(DESIGN) --rtl $(RTL_FILES) \
-	  --design-json $(DESIGN_JSON) --copy $(ECO_DIR)/src --out $(ECO_DIR)/change.json
+	python3 scripts/eco/eco_config.py --eco $(ECO_SRC) --design $(DESIGN) --rtl $(LEVEL_RTL_FILES) \
+	  --design-json $(DESIGN_JSON_$(DESIGN)) --copy $(ECO_DIR)/src --out $(ECO_DIR)/change.json
 
 # Start copy, kept for the frozen check
 	cp $(BUILD)/$(DESIGN).odb $(ECO_DIR)/start.odb
