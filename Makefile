@@ -93,7 +93,7 @@ include tools/flat_timing.mk
 include flow/common/clock.mk
 include flow/common/handoff.mk
 include flow/common/eco.mk
--include flow/common/layout_compare.mk
+include flow/common/layout_compare.mk
 
 $(eval $(call stage_hash,synth,$(RTL_FILES) $(SDC) $(TOOL_FILES) flow/common/asap7.mk,$(DESIGN) $(RTL_FILES) $(THREADS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_FILES) $(TOOL_FILES),$(DONT_USE)))

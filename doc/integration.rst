@@ -309,6 +309,30 @@ has cleared. Kernel writes and a second LOAD are refused while LOAD_PENDING is 1
 writes, LOAD and CLEAR while CORE_READY is 0. A LOAD during traffic holds the feeder for about 260
 clk cycles between two tiles and changes no output word of the tile that is running.
 
+Clamped values
+--------------
+
+An intensity above 65535 is clamped, and from revision 0x02 (release 1.2) STATUS bit 4,
+SATURATED, records that it happened since the last CLEAR or core reset. Software reads it with
+the other status bits and clears it with CLEAR. A pixel that reads 65535 while SATURATED is 0 is
+a true value.
+
+The amplitude inside each tile is clamped to [-32768, 32767] as well, and no register reports
+that, because it would need a new tile pin. Software rules it out when it loads a kernel set. A
+pixel is at most 255, so the real part of kernel k's amplitude can only clamp if the kernel's
+positive or negative real taps are too large. No amplitude of a kernel set clamps when, for each
+kernel and for the real and the imaginary parts alike,
+
+- 255 x (sum of the positive taps) <= 8,388,479, and
+- 255 x (sum of the negative taps) >= -8,388,736.
+
+The bounds are those of the rounding with a shift of 8: a sum S rounds to at most 32767 exactly
+when S <= 8,388,479, and to at least -32768 exactly when S >= -8,388,736. For example, a kernel
+with all 81 real taps at +511 fails the first test (255 x 41,391 = 10,554,705). Over a fully
+covered region its amplitude rounds to 41,229 and is clamped to 32,767. With weight 1000 and the
+other weights 0 the intensity then reads 63,996 and SATURATED stays 0, although the value is not
+the true one.
+
 Supplies
 ========
 

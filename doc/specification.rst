@@ -254,6 +254,11 @@ tree, rounds with the shift of 24 and saturates to 65535. Two lane groups fill o
 word counter marks word 1023 of each tile with pix_last, so the comparator can find tile boundaries
 after any reset.
 
+From revision 0x02 the sum also keeps SATURATED, a sticky bit that rises at the clk edge that loads
+a clamped intensity of a valid lane group into stage 3 and falls on CLEAR or a core reset. It
+reaches the APB slave through a two-flop synchronizer, and the interface specification gives its
+timing (section APB registers, SATURATED).
+
 The output register loads from the FIFO when it is empty or when pix_ready is high. pix_ready
 drives that load enable directly, the one input that does not go straight into a register, because
 a registered ready would either send a word twice when ready rises or drop one when it falls. Its

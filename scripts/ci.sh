@@ -33,6 +33,7 @@ function_lane() {
   step function spare-cases make check-spare-cases
   step function eco-test make eco-test
   step function fingerprint-cases make check-fingerprint-cases
+  step function layout-compare-tests make test-layout-compare
   step function tile-function signoff run signoff/rir_tile.toml --only lock,design,bench,coverage,mutants \
     -j "$FUNCTION_JOBS" --out "$OUT/tile-function" &
   step function top-function signoff run signoff/rir_top.toml --only lock,design,bench,coverage,mutants \

@@ -79,7 +79,10 @@ done
 if [ -n "$TOP_ECO" ]; then
   run top-masks make compare-masks BEFORE_GDS=build/rir_top/rir_top.gds \
     AFTER_GDS="build/rir_top/eco/$TOP_ECO/rir_top.gds" OUT="build/rir_top/eco/$TOP_ECO/masks"
-  run top-drc-windows make drc-windows DESIGN=rir_top ECO="$TOP_ECO"
+  eco_dir="build/rir_top/eco/$TOP_ECO"
+  sed -n 's/^rerouted //p' "$eco_dir/layout.txt" > "$eco_dir/rerouted_nets.txt"
+  run top-drc-windows make drc-windows DRC_DEF="$eco_dir/rir_top.def" DRC_NETS="$eco_dir/rerouted_nets.txt" \
+    OUT="$eco_dir/windows"
 fi
 
 for name in "${failed[@]}"; do
