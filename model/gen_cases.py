@@ -280,7 +280,8 @@ def write_top_case(name, words, image, expect):
     write_hex(folder, "poly.hex", words, 16)
     write_hex(folder, "kernel.hex", image, 16)
     write_hex(folder, "exp.hex", [last << 64 | data for last, data in output], 17)
-    write_hex(folder, "counts.hex", [len(words), len(output), *status], 8)
+    # counts.hex keeps release 1.1's five lines, so SATURATED is left out of it
+    write_hex(folder, "counts.hex", [len(words), len(output), *status[:3]], 8)
     return top, output
 
 
@@ -295,7 +296,7 @@ def top_cases(kernels):
     words = []
     for count in (90, 140, 60):
         words += workload_tile(rng, count) + [end]
-    results["top_workload"] = write_top_case("top_workload", words, image, (0, 0, 0))
+    results["top_workload"] = write_top_case("top_workload", words, image, (0, 0, 0, 0))
 
     # dense bin 1 (raster rows 9 to 17)
     words = pixel_grid_rectangles(rng, range(9, 18), range(72), 150)
@@ -304,7 +305,7 @@ def top_cases(kernels):
     rng.shuffle(words)
     clipped = [rir.clip(word) for word in words]
     assert sum(1 in rir.bins_touched(entry) for entry in clipped if entry) > 64
-    results["top_dense"] = write_top_case("top_dense", words + [end], plain_image, (0, 0, 0))
+    results["top_dense"] = write_top_case("top_dense", words + [end], plain_image, (0, 0, 0, 0))
 
     # overflow in tiles 1 and 2
     words = workload_tile(rng, 30) + [end]
@@ -314,12 +315,12 @@ def top_cases(kernels):
     words += [rectangle(16 * (5 + 3 * n), 16 * 11, 24, 24) for n in range(6)]
     words += [end]
     words += [rectangle(16 * n + 4, 0, 8, rir.EXTENT) for n in range(65)] + [end]
-    results["top_overflow"] = write_top_case("top_overflow", words, plain_image, (1, 0, 1))
+    results["top_overflow"] = write_top_case("top_overflow", words, plain_image, (1, 0, 1, 0))
 
     # guaranteed capacity, seven single entries then 456 in bin 0
     words = [rectangle(16 * (8 * b + 3) + 2, 16 * (9 * b + 4) + 3, 40, 20) for b in range(1, 8)]
     words += pixel_grid_rectangles(rng, range(0, 9), range(72), 456)
-    top, _ = write_top_case("top_guaranteed", words + [end], plain_image, (0, 0, 0))
+    top, _ = write_top_case("top_guaranteed", words + [end], plain_image, (0, 0, 0, 0))
     assert top.rasters[0][:9].sum() > 0
 
     # rejected control words among trapezoids
@@ -330,10 +331,10 @@ def top_cases(kernels):
               rir.pack_trapezoid(500, 400, 100, 200)]
     for word in bad + silent:
         words.insert(rng.randint(1, len(words) - 1), word)
-    results["top_bad_word"] = write_top_case("top_bad_word", words + [end], plain_image, (0, 1, 0))
+    results["top_bad_word"] = write_top_case("top_bad_word", words + [end], plain_image, (0, 1, 0, 0))
 
     # blank tile
-    results["top_blank"] = write_top_case("top_blank", [end], image, (0, 0, 0))
+    results["top_blank"] = write_top_case("top_blank", [end], image, (0, 0, 0, 0))
 
     # saturation
     strong = [saturating_kernel(1, 4095), rir.Kernel(np.full((9, 9), -512), np.full((9, 9), 511), 300)]
@@ -342,7 +343,7 @@ def top_cases(kernels):
     words += [rectangle(16 * (2 * n) + 600, 500, n + 1, 250) for n in range(16)]
     words += [rectangle(100, 16 * 40 + n * 20, 400, 3 + n // 2) for n in range(15)]
     words += workload_tile(rng, 20)
-    top, output = write_top_case("top_saturate", words + [end], rir.kernel_sram_image(strong), (0, 0, 0))
+    top, output = write_top_case("top_saturate", words + [end], rir.kernel_sram_image(strong), (0, 0, 0, 1))
     values = [(data >> (16 * k)) & 0xFFFF for _, data in output for k in range(4)]
     assert 0.1 < values.count(0xFFFF) / len(values) < 0.8
 
@@ -356,7 +357,7 @@ def top_cases(kernels):
         width, height = sizes[index % len(sizes)]
         words.append(rectangle(16 * c + (16 - width) // 2, 16 * r, width, height))
     results["top_single_tap"] = write_top_case(
-        "top_single_tap", words + [end], rir.kernel_sram_image(taps), (0, 0, 0))
+        "top_single_tap", words + [end], rir.kernel_sram_image(taps), (0, 0, 0, 0))
 
     return results
 

@@ -61,6 +61,11 @@ def intensity(total):
     return np.minimum(round_shift(np.asarray(total, dtype=np.int64), INTENSITY_SHIFT), INTENSITY_MAX)
 
 
+def clamped(total):
+    """True where the rounded intensity exceeds 65535, which is what sets SATURATED."""
+    return round_shift(np.asarray(total, dtype=np.int64), INTENSITY_SHIFT) > INTENSITY_MAX
+
+
 def weighted_magnitude(real, imag, weight):
     real = np.asarray(real, dtype=np.int64)
     imag = np.asarray(imag, dtype=np.int64)
@@ -296,12 +301,17 @@ def correlate(raster, kernel):
     return real, imag
 
 
-def tile_intensity(raster, kernels):
+def tile_sum(raster, kernels):
+    """Exact sum of the weighted magnitudes, 64x64, before rounding."""
     total = np.zeros((TILE, TILE), dtype=np.int64)
     for kernel in kernels:
         real, imag = correlate(raster, kernel)
         total += weighted_magnitude(amplitude(real), amplitude(imag), kernel.weight)
-    return intensity(total)
+    return total
+
+
+def tile_intensity(raster, kernels):
+    return intensity(tile_sum(raster, kernels))
 
 
 def pack_output(image):
@@ -315,6 +325,18 @@ def pack_output(image):
                 data |= int(image[y, 4 * quad + k]) << (16 * k)
             words.append((int(len(words) == WORDS_PER_TILE - 1), data))
     return words
+
+
+def pack_clamps(mask):
+    """Per output word: bit 0 when pixel 0 or 1 clamps, bit 1 when pixel 2 or 3 clamps."""
+    mask = np.asarray(mask, dtype=bool)
+    flags = []
+    for y in range(TILE):
+        for quad in range(WORDS_PER_ROW):
+            lower = mask[y, 4 * quad] or mask[y, 4 * quad + 1]
+            upper = mask[y, 4 * quad + 2] or mask[y, 4 * quad + 3]
+            flags.append(int(lower) | int(upper) << 1)
+    return flags
 
 
 # ---------------------------------------------------------------- top
@@ -338,19 +360,26 @@ class BinPool:
 
 
 class Status:
+    """Sticky status since the core reset or the last CLEAR. SATURATED is revision 0x02."""
+
     def __init__(self):
         self.pool_overflow = 0
         self.bad_word = 0
         self.overflow_tile = 0
+        self.saturated = 0
+
+    def clear(self):
+        self.__init__()
 
     def as_tuple(self):
-        return self.pool_overflow, self.bad_word, self.overflow_tile
+        return self.pool_overflow, self.bad_word, self.overflow_tile, self.saturated
 
 
 class Top:
     """rir_top from the polygon stream to the output words, with the APB status.
 
-    kernel_image is the 256-word kernel SRAM image as loaded into the tiles.
+    kernel_image is the 256-word kernel SRAM image as loaded into the tiles. clamps holds
+    one 64x64 mask per tile of the pixels whose intensity was clamped.
     """
 
     def __init__(self, kernel_image):
@@ -360,6 +389,7 @@ class Top:
         self.pool = BinPool()
         self.output = []
         self.rasters = []
+        self.clamps = []
 
     def push(self, word):
         word &= MASK64
@@ -381,7 +411,11 @@ class Top:
     def end_of_tile(self):
         raster = coverage(self.pool.bins)
         self.rasters.append(raster)
-        self.output.extend(pack_output(tile_intensity(raster, self.kernels)))
+        total = tile_sum(raster, self.kernels)
+        self.clamps.append(clamped(total))
+        if self.clamps[-1].any():
+            self.status.saturated = 1
+        self.output.extend(pack_output(intensity(total)))
         self.pool = BinPool()
         self.tile_number = (self.tile_number + 1) & 0xFFFF
 

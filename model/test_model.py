@@ -82,14 +82,14 @@ class Clipping(unittest.TestCase):
         self.assertEqual(raster[0, 0], 128)
         self.assertEqual(raster[71, 71], 64)
         self.assertEqual(raster.sum(), 192)
-        self.assertEqual(top.status.as_tuple(), (0, 0, 0))
+        self.assertEqual(top.status.as_tuple(), (0, 0, 0, 0))
 
     def test_outside_dropped_silently(self):
         words = [rectangle(1152, 0, 100, 100), rectangle(-200, 0, 200, 50), rectangle(0, -50, 16, 50),
                  rir.pack_trapezoid(500, 400, 100, 200), 0x7FFF_FFFF_FFFF_FFFF]
         raster, top = render(words)
         self.assertEqual(raster.sum(), 0)
-        self.assertEqual(top.status.as_tuple(), (0, 0, 0))
+        self.assertEqual(top.status.as_tuple(), (0, 0, 0, 0))
 
 
 class ControlWords(unittest.TestCase):
@@ -98,14 +98,14 @@ class ControlWords(unittest.TestCase):
         output, status = top.run([END, END])
         self.assertEqual(len(output), 2 * rir.WORDS_PER_TILE)
         self.assertEqual([n for n, (last, _) in enumerate(output) if last], [1023, 2047])
-        self.assertEqual(status, (0, 0, 0))
+        self.assertEqual(status, (0, 0, 0, 0))
         self.assertEqual(top.tile_number, 2)
 
     def test_rejected(self):
         for word in (rir.pack_trapezoid(10, 200, 300, 300), rir.pack_trapezoid(10, 200, 400, 300),
                      0xFFFF_FFFF_FFFF_FFFE, 0, 0xFFFF_FFFF_0000_0000):
             raster, top = render([rectangle(160, 160, 16, 16), word, rectangle(176, 160, 16, 16)])
-            self.assertEqual(top.status.as_tuple(), (0, 1, 0))
+            self.assertEqual(top.status.as_tuple(), (0, 1, 0, 0))
             self.assertEqual(raster.sum(), 510)
             self.assertEqual(len(top.output), rir.WORDS_PER_TILE)
 
@@ -124,14 +124,14 @@ class PagePool(unittest.TestCase):
         self.assertEqual(rir.GUARANTEED_ENTRIES, 463)
         top = self.fill(456)
         self.assertEqual(top.pool.pages_taken, 64)
-        self.assertEqual(top.status.as_tuple(), (0, 0, 0))
+        self.assertEqual(top.status.as_tuple(), (0, 0, 0, 0))
         top.push(END)
         self.assertEqual(top.rasters[-1][:9].sum(), 456 * 255)
 
     def test_457th_dropped(self):
         top = self.fill(457)
         self.assertEqual(len(top.pool.bins[0]), 456)
-        self.assertEqual(top.status.as_tuple(), (1, 0, 1))
+        self.assertEqual(top.status.as_tuple(), (1, 0, 1, 0))
         top.push(END)
         self.assertEqual(top.rasters[-1][6, 24], 0)
         self.assertEqual(top.rasters[-1][6, 23], 255)
@@ -140,7 +140,7 @@ class PagePool(unittest.TestCase):
         top = self.fill(456, [rectangle(16 * 30, 16 * 8, 16, 32), rectangle(16 * 31, 16 * 8, 16, 32)])
         self.assertEqual(len(top.pool.bins[0]), 456)
         self.assertEqual(len(top.pool.bins[1]), 3)
-        self.assertEqual(top.status.as_tuple(), (1, 0, 1))
+        self.assertEqual(top.status.as_tuple(), (1, 0, 1, 0))
 
     def test_overflow_tile_latches_first(self):
         top = self.fill(470)
@@ -148,7 +148,7 @@ class PagePool(unittest.TestCase):
         for n in range(520):
             top.push(rectangle(16 * (n % 72), 16 * (n // 72), 16, 16))
         top.push(END)
-        self.assertEqual(top.status.as_tuple(), (1, 0, 1))
+        self.assertEqual(top.status.as_tuple(), (1, 0, 1, 0))
         self.assertEqual(top.tile_number, 3)
 
     def test_full_height_lines(self):
@@ -163,7 +163,7 @@ class PagePool(unittest.TestCase):
         top.push(END)
         for word in [rectangle(0, 0, 16, 16)] * 463:
             top.push(word)
-        self.assertEqual(top.status.as_tuple(), (0, 0, 0))
+        self.assertEqual(top.status.as_tuple(), (0, 0, 0, 0))
 
 
 class Rounding(unittest.TestCase):
@@ -222,8 +222,89 @@ class Saturation(unittest.TestCase):
 
     def test_top_saturates(self):
         kernels = [rir.Kernel(np.full(81, 511), np.full(81, 511), 4095)] * rir.KERNELS
-        output, _ = rir.Top(rir.kernel_sram_image(kernels)).run([rectangle(0, 0, rir.EXTENT, rir.EXTENT), END])
+        output, status = rir.Top(rir.kernel_sram_image(kernels)).run([rectangle(0, 0, rir.EXTENT, rir.EXTENT), END])
         self.assertTrue((unpack_intensities(output) == 65535).all())
+        self.assertEqual(status, (0, 0, 0, 1))
+
+
+def spread(total):
+    """80 coefficients adding up to total, tap (8, 8) left at 0."""
+    values = np.full(81, total // 80, dtype=np.int64)
+    values[:total % 80] += 1
+    values[80] = 0
+    return values.reshape(9, 9)
+
+
+def full_coverage_sum(amplitude):
+    """Smallest coefficient sum whose amplitude over fully covered pixels rounds to amplitude."""
+    total = -(-(256 * amplitude - 128) // 255)
+    assert rir.round_shift(255 * total, rir.AMPLITUDE_SHIFT) == amplitude
+    return total
+
+
+def largest_sum_kernels():
+    """Kernel 0 gives 4091 x (12478^2 + 10627^2) and kernel 1 gives 22872^2 over a 9x9 block
+    that leaves tap (8, 8) uncovered, 65535 x 2^24 + 2^23 - 1 together. Covering that tap
+    makes kernel 1's imaginary amplitude 1, which adds one.
+    """
+    zero = np.zeros((9, 9), dtype=np.int64)
+    corner = zero.copy()
+    corner[8, 8] = 1
+    first = rir.Kernel(spread(full_coverage_sum(12478)), spread(full_coverage_sum(10627)), 4091)
+    second = rir.Kernel(spread(full_coverage_sum(22872)), corner, 1)
+    return [first, second] + [rir.Kernel.zero()] * 6
+
+
+class Saturated(unittest.TestCase):
+    LARGEST = 65535 * 2 ** 24 + 2 ** 23 - 1
+
+    def test_clamp_points(self):
+        self.assertFalse(rir.clamped(self.LARGEST))
+        self.assertEqual(rir.intensity(self.LARGEST), 65535)
+        self.assertTrue(rir.clamped(self.LARGEST + 1))
+        self.assertEqual(rir.intensity(self.LARGEST + 1), 65535)
+        self.assertFalse(rir.clamped(0))
+        self.assertTrue(rir.clamped(8 * (2 ** 31) * 4095))
+
+    def test_largest_sum_not_flagged(self):
+        top = rir.Top(rir.kernel_sram_image(largest_sum_kernels()))
+        output, status = top.run([rectangle(160, 160, 144, 128), rectangle(160, 288, 128, 16), END])
+        image = unpack_intensities(output)[0]
+        self.assertEqual(rir.tile_sum(top.rasters[0], top.kernels)[10, 10], self.LARGEST)
+        self.assertEqual(image[10, 10], 65535)
+        self.assertEqual(np.count_nonzero(image == 65535), 1)
+        self.assertEqual(status, (0, 0, 0, 0))
+
+    def test_one_more_flagged(self):
+        top = rir.Top(rir.kernel_sram_image(largest_sum_kernels()))
+        output, status = top.run([rectangle(160, 160, 144, 144), END])
+        self.assertEqual(rir.tile_sum(top.rasters[0], top.kernels)[10, 10], self.LARGEST + 1)
+        self.assertEqual(unpack_intensities(output)[0][10, 10], 65535)
+        self.assertEqual(np.argwhere(top.clamps[0]).tolist(), [[10, 10]])
+        self.assertEqual(status, (0, 0, 0, 1))
+        self.assertEqual(rir.pack_clamps(top.clamps[0])[10 * 16 + 2], 2)
+
+    def test_amplitude_clamp_not_flagged(self):
+        kernels = [rir.Kernel(np.full(81, 511), np.zeros(81), 1000)] + [rir.Kernel.zero()] * 7
+        self.assertEqual(rir.round_shift(81 * 511 * 255, rir.AMPLITUDE_SHIFT), 41229)
+        self.assertEqual(rir.amplitude(81 * 511 * 255), 32767)
+        top = rir.Top(rir.kernel_sram_image(kernels))
+        output, status = top.run([rectangle(0, 0, 480, 480), END])
+        image = unpack_intensities(output)[0]
+        self.assertEqual(image[10, 10], 63996)
+        self.assertEqual(image.max(), 63996)
+        self.assertEqual(status, (0, 0, 0, 0))
+
+    def test_sticky_until_clear(self):
+        top = rir.Top(rir.kernel_sram_image(largest_sum_kernels()))
+        top.run([rectangle(160, 160, 144, 144), END, END])
+        self.assertFalse(top.clamps[1].any())
+        self.assertEqual(top.status.saturated, 1)
+        top.status.clear()
+        top.run([rectangle(0, 0, 16, 16), END])
+        self.assertEqual(top.status.as_tuple(), (0, 0, 0, 0))
+        top.run([rectangle(400, 400, 144, 144), END])
+        self.assertEqual(top.status.saturated, 1)
 
 
 class Packing(unittest.TestCase):
