@@ -232,6 +232,10 @@ check-spare-cases:
 	  --chains tests/cases/spares_chains.txt --groups 1 1 --max-distance 70
 	! python3 flow/common/spare_check.py --def tests/cases/spares_flop_on_clock.def \
 	  --chains tests/cases/spares_chains.txt --groups 1 1 --max-distance 70
+	python3 flow/common/spare_check.py --def tests/cases/spares_one_group_used.def \
+	  --chains tests/cases/spares_chains.txt --groups 1 1 --max-distance 70 --used tests/cases/spares_used.txt
+	! python3 flow/common/spare_check.py --def tests/cases/spares_one_group_used.def \
+	  --chains tests/cases/spares_chains.txt --groups 1 1 --max-distance 70
 
 # Constraints and taps against the sign-off limits
 early: $(STAMPS)/place.done

@@ -3,12 +3,14 @@ Top testbench for SATURATED
 
 The change's top testbench is release 1.1's, with ``tests.patch`` applied to a copy of the
 repository (``patch -p1`` from its root). The patch changes ``tb/top/rir_top_tb.sv`` and the
-bench's ``data`` and ``plusargs`` in ``design.json``, adds ``model/gen_saturated.py`` and adds the
-vector folders that it writes. Release 1.1's bench and vectors stay as they are. Running
-``python3 model/gen_saturated.py`` in the patched copy writes the new folders again,
-byte for byte. It takes the clamps from the reference model, whose self-test covers SATURATED
-(the largest sum that rounds to 65535, one more, and the amplitude clamp), and
-``model/gen_cases.py`` still writes release 1.1's vectors unchanged.
+bench's ``data`` and ``plusargs`` in ``design.json``. Release 1.1's bench and vectors stay as they
+are. The new vectors are new folders in ``tests/cases`` (``top_sat_edge``, ``top_sat_race``,
+``top_sat_amplitude``, ``top_clamps`` and the two deliberately wrong ones), because a bench runs
+from the project's root. Release 1.1's bench reads none of them. ``python3
+model/gen_saturated.py`` writes them again, byte for byte. It takes the clamps from the
+reference model, whose self-test covers SATURATED (the largest sum that rounds to 65535, one
+more, and the amplitude clamp), and ``model/gen_cases.py`` still writes release 1.1's vectors
+unchanged.
 
 How the bench follows SATURATED
 -------------------------------

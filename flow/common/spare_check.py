@@ -83,7 +83,7 @@ def read_nets(path):
 
 
 def read_used(path):
-    """{old name: (kind, new name)} of the spares that an ECO took"""
+    """{old name: (kind, new name)} of the spares that an ECO took; '-' keeps the name"""
     used = {}
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -92,7 +92,8 @@ def read_used(path):
                 continue
             if len(words) not in (2, 3) or not NAME.match(words[0]):
                 raise SystemExit(f"spare_check.py: {path}:{number}: cannot read '{line.strip()}'")
-            used[words[0]] = (words[1], words[2] if len(words) == 3 else words[0])
+            renamed = len(words) == 3 and words[2] != "-"
+            used[words[0]] = (words[1], words[2] if renamed else words[0])
     return used
 
 
@@ -122,13 +123,12 @@ def main():
             failures.append(text)
 
     # Spares that an ECO used keep their cell and place under their new names.
-    renamed = {}
-    for old, (kind, new) in sorted(used.items()):
-        renamed[new] = old
-        check(new in cells and (new == old or old not in cells),
-              f"used spare {old} is in the layout as {new}")
+    renamed = {new: old for old, (_, new) in used.items()}
+    lost = [f"{old} as {new}" for old, (_, new) in sorted(used.items())
+            if new not in cells or (new != old and old in cells)]
     if used:
-        print(f"      {len(used)} spares used by ECOs, counted apart from here on")
+        check(not lost, f"{len(used)} spares used by ECOs are in the layout under their listed names "
+              f"({len(lost)} not, such as {lost[:3]}), counted apart from here on")
 
     # Groups and their mix
     groups = {}
@@ -161,10 +161,11 @@ def main():
     planted = [member for members in groups.values() for member in members]
     check(all(master.endswith("_ASAP7_75t_R") for _, _, master, _ in planted), f"{len(planted)} spares, all RVT")
     spares = [member for member in planted if member[1] not in used]
-    for old, (kind, _) in sorted(used.items()):
-        member = next((m for m in planted if m[1] == old), None)
-        check(member is not None and kind in (member[0], base(member[2])),
-              f"used spare {old} is a {kind} ({member[2] if member else 'missing'})")
+    members = {member[1]: member for member in planted}
+    wrong = [old for old, (kind, _) in sorted(used.items())
+             if old not in members or kind not in (members[old][0], base(members[old][2]))]
+    if used:
+        check(not wrong, f"used spares of the listed kinds ({len(wrong)} not, such as {wrong[:3]})")
 
     # Ties, open outputs
     tied = 0
