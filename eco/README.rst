@@ -26,12 +26,11 @@ The change folder
    * - ``README.rst``
      - what changes and why
    * - ``settings.json``
-     - ``level`` (``rir_tile`` or ``rir_top``) and ``kind`` (``metal-only`` or ``all-layer``)
-   * - ``rtl/...``
-     - each changed RTL file whole, at the path it has under ``rtl/`` (``rtl/top/rir_apb.sv``
-       becomes ``eco/<name>/rtl/top/rir_apb.sv``)
-   * - ``design.json``
-     - a copy of the level's design JSON with the changed files in place of the originals
+     - ``level`` (``rir_tile`` or ``rir_top``), ``kind`` (``metal-only`` or ``all-layer``) and,
+       optionally, ``registers``, place hints for new registers (see below)
+   * - ``*.patch``
+     - patches against the checkout (RTL, constraints, benches), applied in name order to a
+       copy of the sources in ``src/`` of the ECO's folder
    * - ``signoff.toml``
      - the change's sign-off configuration (see below)
 
@@ -67,7 +66,12 @@ other patterns and must match the new netlist at every endpoint.
 In the layout, the patch is wired in, only the touched nets are routed again, and the
 final stage of the flow writes the DEF, netlist, SPEF and GDS. An all-layer patch also gets
 a hold repair that may buffer only the patch's own nets. The routed netlist is then
-compared with the new one once more, and ``eco.json`` records the figures:
+compared with the new one once more. Then the patched paths are timed for hold at the fast
+corner on the final database and SPEF: every register pin that the patch drives (D pins, the
+new flops' SI and the SI of the flops they were stitched before). A miss stops the flow, since
+a metal-only patch has no repair round yet. The same session marks every unused spare and its
+tie net dont_touch again, since the database was read back from DEF, and saves the ECO's
+database. ``eco.json`` records the figures:
 
 .. list-table::
    :header-rows: 1
@@ -86,6 +90,81 @@ compared with the new one once more, and ``eco.json`` records the figures:
      - setup WNS at SS and hold WNS at FF, before and after, from the routed timing report
    * - ``unproved_endpoints``
      - quiet endpoints too wide to compare exactly (in ``patch.json``)
+   * - ``spares_by_kind``, ``repeaters``
+     - spares used by kind, and which of them carry long nets
+   * - ``new_registers``, ``spares_renamed``
+     - each new register with its spare, place, clock leaf and the clock wire added
+   * - ``scan``
+     - where the new flops joined and how each chain's length and end polarity changed
+   * - ``long_nets``
+     - length, stages, slew, delay and path estimate of each long patch net
+   * - ``hold_patched_ff``
+     - hold slack at FF of every register pin that the patch drives, and whether repair is needed
+   * - ``spares_dont_touch``
+     - unused spares marked dont_touch again in the ECO's database
+
+New registers, places and long wires
+------------------------------------
+
+A register that only the new netlist has is built from a spare SDFHx1 of a metal-only
+change. For the patch it first stands in the layout as a flop of its own name, clocked from
+its clock port, so that its D cone is patched like any changed register's and its QN is a cut
+point for the logic that reads it. SDFHx1 has only QN, and a reader that needs the true value
+gets an inverter like any other complemented cut. A new register must have an ungated clock
+that comes straight from a clock port; anything else stops the patch.
+
+The register then takes the free spare flop nearest its place. The place comes from a hint in
+``settings.json``, the mean place of the cells that match its ``near`` pattern::
+
+    "registers": {
+      "u_sum.saturated*": {"near": "u_sum.valid_2*"},
+      "u_control.u_apb.u_saturated_sync.*": {"near": "u_control.u_apb.u_status_sync.*"}
+    }
+
+Without a hint it is the mean place of the cells of the innermost module in its name that has
+placed cells (``u_sum`` for ``u_sum.saturated``). Its CLK pin joins the nearest leaf net of its
+clock, that is a net that reaches the port through buffers alone, with no clock gate and an even
+number of inverters, so no new branch of the tree is built. The spare is renamed to the
+register's name in the database (same cell, same place), so constraints, equivalence, the next
+ECO and the spare check find it by that name. ``spares_used.txt`` lists every spare used, its
+kind and its new name.
+
+Patch gates are placed from the endpoints back. Each takes the free spare nearest the mean
+place of its loads (the endpoint pins, or the patch gates placed before it), and a stand-in
+form (a NAND2 used as an inverter, for example) counts as 20 um farther than the cell kind
+itself. Every net of the patch is then estimated as one stage from its driver to its loads,
+from the Liberty tables of the slow corner and the signal wire values of ``wire_rc.tcl``
+(Elmore delay of the wire, its slew combined with the driver's). Where the far-end slew
+exceeds the target (``ECO_MAX_SLEW``, 240 ps), the far loads of the patch get a chain of
+spare repeaters, a BUFx4 or a pair of INVx2 from one group, chosen for the least delay with
+every hop under the target. The longest nets pick first. Where no chain meets the target, the
+library's limit of 320 ps is taken, and above that the patch stops.
+
+``patch.log`` and ``eco.json`` list every net longer than 100 um with its length, stages, slew
+and delay, the flop it starts from (through buffers), and the path it ends in: the stages, the
+patch gates after it and the capture flop's setup, against the capture clock's period from
+``ECO_PERIODS``. A path estimated within 100 ps of its period stops the patch. The estimate
+counts from the net's driver, so the launch flop's clock-to-output, any logic in front of the
+driver and the clock skew are left out, and the routed timing report has the last word.
+
+Where several layout nets carry the value that a cut needs (the buffered copies of a reset, for
+example), a metal-only patch takes one near its endpoint, in steps of 25 um, before the rules
+above. The first run of ``saturated`` took a copy of the core reset from the west edge for the
+sticky flop in the east and missed setup by 160 ps.
+
+Scan
+----
+
+Each new flop joins a chain of its own clock domain, before the nearest flop of such a chain:
+the new flop's SI takes the net that fed that flop's SI, and that flop's SI takes the new QN.
+SE comes from the same flop. The two stages of a synchronizer go in together, first stage first,
+and never before a second stage that follows its own first, so no chain ends on a first stage.
+The new list is written as ``scan_chains.txt`` in the ECO's folder, in the format of the level's
+list, with positions renumbered and polarities updated (an entry is ``inverted`` when an odd
+number of the level's flops stand before it). A chain that gains an odd number of flops now
+inverts from scan input to scan output. The end buffer cannot become an inverter in a
+metal-only change, so ``patch.log`` and ``eco.json`` (``scan``) record the flip. A flop for
+which no chain of its clock is found stays out of scan and is listed as left out.
 
 Routing of the touched nets
 ---------------------------
@@ -134,15 +213,23 @@ layout, so violations in ``route_drc.rpt`` do not stop it.
 Limits
 ------
 
-- A change that adds or removes a register, or changes a clock pin, stops with an error.
-  So does an endpoint or a register that only one netlist has.
+- A change that removes a register, or changes a clock pin, stops with an error. So does a
+  new register of an all-layer change, or one on a gated or derived clock.
+- A patch that misses hold at the fast corner stops the flow. Repair with spare buffers in a
+  second round is not built.
+- Gates are placed near their loads, but spares are few: a patch of 30 gates round the APB
+  slave takes groups up to 100 um away, and the nets between them need repeaters. The wire
+  estimates are one stage per net and ignore the router's detours.
+- The clock leaf of a new flop is taken however far it is. Its added wire is reported but not
+  checked against the tree's skew.
+- A chain that gains an odd number of flops inverts at its scan output, and the test program
+  must follow the new list.
 - The touched nets must find room around wiring that stays exactly as it was. Where the
   router cannot clear its violations that way, the ECO stops on ``route_drc.rpt``.
   ``ECO_ROUTE=router`` may then pass by rewiring neighbours, and the sign-off's count of
-  rerouted nets grows accordingly.
-- The ECO's database is read back from DEF, so marks that only the database holds (such
-  as dont_touch on the spares) are not carried into it.
-- A metal-only patch gets no hold repair, since it can add no buffer.
+  rerouted nets grows accordingly. A short at the pins of one spare is usually cured by
+  leaving that spare out, with ``ECO_AVOID_SPARES=<name>`` (``saturated`` needed
+  ``spare_g11_nand2_1``).
 - Random simulation cannot prove an endpoint unchanged when it hardly moves and its
   support is wide (a read data register behind a full address decode changes on about one
   pattern in 8,000). Such endpoints are counted in ``patch.json``, and the sign-off's

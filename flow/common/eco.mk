@@ -17,6 +17,15 @@ ECO_IGNORE_PORTS ?= scan_out*
 ECO_IGNORE_PINS  ?= */scan_in*
 ECO_MOVE_TEST    ?= 0
 
+# Spare flops for new registers join the level's scan chains. Long patch nets get spare
+# repeaters under the slew target, and their paths are estimated against these periods.
+ECO_CHAINS   ?= $(wildcard $(WORK)/scan_chains.txt)
+ECO_PERIODS  ?= clk=678 pclk=10000
+ECO_MAX_SLEW ?= 240
+
+# Spares left out of the patch, for one whose pins the router could not reach
+ECO_AVOID_SPARES ?=
+
 # Routing of the touched nets: held (every other wire kept exactly) or router
 ECO_ROUTE ?= held
 
@@ -68,11 +77,16 @@ eco: eco-check-name
 	$(call synthesize,$(DESIGN),$$(cat $(ECO_DIR)/change.rtl),$(ECO_SDC),$(ECO_DIR)/synth) > $(ECO_DIR)/synth.log 2>&1
 
 # Patch
-	python3 scripts/eco/eco_patch.py --final $(BUILD)/$(DESIGN).v --new $(ECO_DIR)/synth/$(DESIGN).v \
-	  --top $(DESIGN) --lib $(SLOW_LIBS) --lib-cache $(ECO_DIR)/cells.json \
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/eco/eco_patch.py --final $(BUILD)/$(DESIGN).v \
+	  --new $(ECO_DIR)/synth/$(DESIGN).v --top $(DESIGN) --lib $(SLOW_LIBS) --lib-cache $(ECO_DIR)/cells.json \
 	  --kind $$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["kind"])' $(ECO_DIR)/change.json) \
 	  --tag $(ECO_TAG) --def $(ECO_DIR)/start.def --hold $(ECO_HOLD) \
 	  --ignore-port '$(ECO_IGNORE_PORTS)' --ignore-pin '$(ECO_IGNORE_PINS)' \
+	  --settings $(ECO_SRC)/settings.json $(if $(ECO_CHAINS),--chains $(ECO_CHAINS)) \
+	  --chains-out $(ECO_DIR)/scan_chains.txt --spares-out $(ECO_DIR)/spares_used.txt \
+	  --hold-pins $(ECO_DIR)/hold_pins.txt --timing-cache $(ECO_DIR)/timing.json \
+	  --wire-rc flow/common/wire_rc.tcl --periods $(ECO_PERIODS) --max-slew $(ECO_MAX_SLEW) \
+	  $(if $(ECO_AVOID_SPARES),--avoid $(ECO_AVOID_SPARES)) \
 	  --json $(ECO_DIR)/patch.json --tcl $(ECO_DIR)/patch.tcl | tee $(ECO_DIR)/patch.log
 
 # Layout: the patch, its nets routed again, fill
@@ -129,6 +143,13 @@ endif
 	  --new $(ECO_DIR)/synth/$(DESIGN).v --top $(DESIGN) --lib $(SLOW_LIBS) --lib-cache $(ECO_DIR)/cells.json \
 	  --kind all-layer --tag check --hold $(ECO_HOLD) --ignore-port '$(ECO_IGNORE_PORTS)' \
 	  --ignore-pin '$(ECO_IGNORE_PINS)' --json $(ECO_DIR)/check.json --tcl /dev/null | tee $(ECO_DIR)/check.log
+
+# Hold of the patched paths at the fast corner, and dont_touch again on the unused spares
+	ODB=$(ECO_DIR)/$(DESIGN).odb SPEF=$(ECO_DIR)/$(DESIGN).spef SDC=$(ECO_SDC) LIBS="$(FAST_LIBS)" \
+	  PINS=$(ECO_DIR)/hold_pins.txt REPORT=$(ECO_DIR)/hold.txt \
+	  $(call layout_script,flow/common/eco_finish.tcl) > $(ECO_DIR)/finish.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/finish.log; exit 1; }
+	cat $(ECO_DIR)/hold.txt
 
 # Timing before and after, from the level's routed report
 	SDC=$(SDC) DEF=$(BUILD)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_before.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_before.log 2>&1

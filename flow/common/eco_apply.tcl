@@ -110,8 +110,9 @@ proc eco_connect {inst pin net_name} {
 
 set added {}
 set spares_used {}
+set renamed {}
 foreach cell $eco_cells {
-  lassign $cell name master_name new pins
+  lassign $cell name master_name new pins rename
   if {$new} {
     if {$eco_kind ne "all-layer"} {
       error "ECO: a metal-only change cannot add $name"
@@ -132,7 +133,17 @@ foreach cell $eco_cells {
   foreach {pin net_name} $pins {
     eco_connect $inst $pin $net_name
   }
+
+  # A spare flop that becomes a register takes the register's name.
+  if {$rename ne ""} {
+    if {[$block findInst $rename] ne "NULL"} {
+      error "ECO: an instance $rename exists already"
+    }
+    $inst rename $rename
+    lappend renamed $name $rename
+  }
 }
+puts "ECO: [expr {[llength $renamed] / 2}] spares renamed"
 
 foreach item $eco_reconnect {
   lassign $item inst_name pin net_name

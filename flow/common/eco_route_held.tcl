@@ -61,4 +61,12 @@ global_route -verbose
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
 
+# A call that ends with violations left is taken up by a second one, which starts from its
+# wires and usually clears a last short or two between the patch's own nets.
+if {[file size $::env(ECO_DIR)/route_drc.rpt] > 0} {
+  puts "ECO: violations left after the first routing call, routing again"
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $::env(ECO_DIR)/route_drc.rpt -droute_end_iter 64 -verbose 1
+}
+
 write_def $::env(ROUTED_DEF)

@@ -48,14 +48,54 @@ def read_layout(path):
     return figures
 
 
-def compare_placement(start, final):
-    """Start cells that moved or went, fillers counted apart, and cells that came."""
+def read_renames(path):
+    """Old name -> new name of the spares that became registers."""
+    renames = {}
+    if not os.path.isfile(path):
+        return renames
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words or words[0].startswith('#'):
+                continue
+            if len(words) != 3:
+                raise ReportError(f'{path}: cannot read "{line.strip()}"')
+            if words[2] != '-':
+                renames[words[0]] = words[2]
+    return renames
+
+
+def read_hold(path):
+    if not os.path.isfile(path):
+        raise ReportError(f'{path} is missing')
+    figures = {'pins': {}}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == 'hold_pin' and len(words) == 3:
+                figures['pins'][words[1]] = None if words[2] == 'untimed' else float(words[2])
+            elif words[0] in ('hold_patched_worst', 'hold_patched_misses', 'spares_dont_touch') and len(words) == 2:
+                figures[words[0]] = None if words[1] == 'none' else float(words[1])
+            else:
+                raise ReportError(f'{path}: cannot read "{line.strip()}"')
+    for key in ('hold_patched_misses', 'spares_dont_touch'):
+        if key not in figures:
+            raise ReportError(f'{path}: no {key}')
+    return figures
+
+
+def compare_placement(start, final, renames=None):
+    """Start cells that moved or went, fillers counted apart, and cells that came. A spare
+    that became a register is looked up by its new name."""
+    renames = renames or {}
     moved = []
     removed = []
     fillers_removed = 0
     for name, (master, x, y, status, orient) in start.items():
         filler = master.startswith(FILLER_PREFIXES)
-        other = final.get(name)
+        other = final.get(renames.get(name, name))
         if other is None:
             if filler:
                 fillers_removed += 1
@@ -63,8 +103,9 @@ def compare_placement(start, final):
                 removed.append(name)
         elif not filler and (other[0] != master or other[1:3] != (x, y) or other[4] != orient):
             moved.append(name)
+    came = set(renames.values())
     added = [name for name, item in final.items()
-             if name not in start and not item[0].startswith(FILLER_PREFIXES)]
+             if name not in start and name not in came and not item[0].startswith(FILLER_PREFIXES)]
     return moved, removed, added, fillers_removed
 
 
@@ -88,8 +129,10 @@ def main(argv=None):
     layout = read_layout(os.path.join(folder, 'layout.txt'))
     before = read_timing(os.path.join(folder, 'timing_before.rpt'))
     after = read_timing(os.path.join(folder, 'timing_after.rpt'))
+    renames = read_renames(os.path.join(folder, 'spares_used.txt'))
     moved, removed, added, fillers_removed = compare_placement(
-        read_def_components(args.start_def), read_def_components(args.final_def))
+        read_def_components(args.start_def), read_def_components(args.final_def), renames)
+    hold = read_hold(os.path.join(folder, 'hold.txt'))
     with open(os.path.join(folder, 'started')) as handle:
         started = int(handle.read().strip())
 
@@ -107,6 +150,20 @@ def main(argv=None):
         'cells_removed': removed,
         'fillers_replaced': fillers_removed,
         'pins_moved': len(patch['reconnect']) + len(patch['port_moves']),
+        'spares_by_kind': patch.get('spares_by_kind', {}),
+        'repeaters': patch.get('repeaters', []),
+        'spares_renamed': renames,
+        'new_registers': patch.get('registers', []),
+        'scan': patch.get('scan', {}),
+        'long_nets': [{key: item.get(key) for key in ('net', 'driver', 'origin', 'length_um', 'stages', 'slew_ps',
+                                                       'delay_ps', 'unrepeated_slew_ps', 'over_target',
+                                                       'repeaters', 'path')}
+                      for item in patch.get('long_nets', [])],
+        'hold_patched_ff': {'worst_ps': hold.get('hold_patched_worst'),
+                            'misses': int(hold['hold_patched_misses']), 'pins': hold['pins'],
+                            'repair': 'none needed' if not hold['hold_patched_misses'] else 'needed'},
+        'spares_dont_touch': int(hold['spares_dont_touch']),
+        'nets_rerouted_count': len(layout['rerouted']),
         'nets_rerouted': layout['rerouted'],
         'timing_ps': {
             'setup_wns_ss': {'before': before['setup_wns'], 'after': after['setup_wns']},
@@ -123,6 +180,9 @@ def main(argv=None):
     print(f'{args.name}: {len(patch["changed"])} endpoints changed, {len(added)} cells added, '
           f'{len(spares)} spares used, {len(moved)} start cells moved, {len(removed)} removed, '
           f'{len(layout["rerouted"])} nets rerouted')
+    print(f'spares by kind {report["spares_by_kind"]}, {len(report["repeaters"])} of them repeaters; '
+          f'{report["spares_dont_touch"]} unused spares dont_touch again; hold of the patched paths at FF: '
+          f'worst {hold.get("hold_patched_worst")} ps, {int(hold["hold_patched_misses"])} misses')
     print(f'setup WNS (SS) {before["setup_wns"]} -> {after["setup_wns"]} ps, '
           f'hold WNS (FF) {before["hold_wns"]} -> {after["hold_wns"]} ps, run {report["run_seconds"]} s')
     if moved or removed:

@@ -253,3 +253,129 @@ def evaluate(text, values):
     """Value of a Liberty expression for single-bit values in a dict."""
     tree = parse_expression(text)
     return eval(python_source(tree, lambda name: str(values[name])), {'M': 1})
+
+
+# Timing tables, for placement estimates
+TABLES = ('cell_rise', 'cell_fall', 'rise_transition', 'fall_transition', 'rise_constraint', 'fall_constraint')
+NUMBERS = re.compile(r'"([^"]*)"')
+
+
+def _cell_blocks(path, wanted):
+    """Text of each wanted cell's group, as one string without line continuations."""
+    found = {}
+    name = None
+    depth = 0
+    lines = []
+    with _open(path) as handle:
+        for line in handle:
+            if name is None:
+                match = re.match(r'\s*cell\s*\(\s*"?([^")]+)"?\s*\)\s*\{', line)
+                if not match or match.group(1) not in wanted:
+                    continue
+                name = match.group(1)
+                depth = 0
+                lines = []
+            lines.append(line)
+            bare = STRING.sub('""', line)
+            depth += bare.count('{') - bare.count('}')
+            if depth == 0:
+                found[name] = ''.join(lines).replace('\\\n', ' ')
+                name = None
+                if len(found) == len(wanted):
+                    break
+    return found
+
+
+def _groups(text, kind):
+    """(argument, body) of each group of one kind at any depth."""
+    result = []
+    for match in re.finditer(r'\b' + kind + r'\s*\(([^)]*)\)\s*\{', text):
+        depth = 1
+        position = match.end()
+        while depth and position < len(text):
+            character = text[position]
+            depth += character == '{'
+            depth -= character == '}'
+            position += 1
+        result.append((match.group(1).strip().strip('"'), text[match.end():position - 1]))
+    return result
+
+
+def _table(body):
+    def numbers(key):
+        match = re.search(key + r'\s*\(([^;]*)\)\s*;', body)
+        if not match:
+            return None
+        return [[float(x) for x in row.replace(',', ' ').split()] for row in NUMBERS.findall(match.group(1))]
+
+    values = numbers('values')
+    if values is None:
+        return None
+    first = numbers('index_1')
+    second = numbers('index_2')
+    return {'index_1': first[0] if first else [0.0], 'index_2': second[0] if second else [0.0], 'values': values}
+
+
+def _attribute(body, key):
+    match = re.search(r'\b' + key + r'\s*:\s*"?([^";]*)"?\s*;', body)
+    return match.group(1).strip() if match else None
+
+
+def read_timing(paths, wanted, cache=None):
+    """Input pin caps and output arcs of the wanted cells: {cell: {'caps': {pin: fF},
+    'arcs': [{'from', 'to', 'type', tables...}]}}, the first file naming a cell winning."""
+    saved = {}
+    if cache and os.path.exists(cache):
+        with open(cache) as handle:
+            saved = json.load(handle)
+    missing = sorted(set(wanted) - set(saved))
+    for path in paths:
+        if not missing:
+            break
+        for name, text in _cell_blocks(path, set(missing)).items():
+            cell = {'caps': {}, 'arcs': []}
+            for pin, body in _groups(text, 'pin'):
+                direction = _attribute(body, 'direction')
+                if direction == 'input':
+                    cap = _attribute(body, 'capacitance')
+                    cell['caps'][pin] = float(cap) if cap else 0.0
+                for _, arc in _groups(body, 'timing'):
+                    item = {'from': _attribute(arc, 'related_pin'), 'to': pin,
+                            'type': _attribute(arc, 'timing_type') or 'combinational'}
+                    for table in TABLES:
+                        found = _groups(arc, table)
+                        if found:
+                            item[table] = _table(found[0][1])
+                    cell['arcs'].append(item)
+            saved[name] = cell
+        missing = sorted(set(wanted) - set(saved))
+    if missing:
+        raise LibertyError(f'no timing for cells {missing}')
+    if cache:
+        with open(cache, 'w') as handle:
+            json.dump(saved, handle)
+    return saved
+
+
+def lookup(table, first, second):
+    """Bilinear value of a table, extrapolated linearly at its edges."""
+    def bracket(axis, value):
+        if len(axis) == 1:
+            return 0, 0, 0.0
+        index = 0
+        while index < len(axis) - 2 and value > axis[index + 1]:
+            index += 1
+        span = axis[index + 1] - axis[index]
+        return index, index + 1, (value - axis[index]) / span if span else 0.0
+
+    values = table['values']
+    i0, i1, u = bracket(table['index_1'], first)
+    j0, j1, v = bracket(table['index_2'], second)
+
+    def at(i, j):
+        row = values[min(i, len(values) - 1)]
+        return row[min(j, len(row) - 1)]
+
+    low = at(i0, j0) + (at(i0, j1) - at(i0, j0)) * v
+    high = at(i1, j0) + (at(i1, j1) - at(i1, j0)) * v
+    return low + (high - low) * u

@@ -19,21 +19,26 @@ class DesignError(Exception):
 
 
 def _words(name, rounds, seed):
-    """Boundary value: round 0 unbiased, later rounds leaning to 0 or 1 by the name's hash."""
+    """Boundary value by round: unbiased, leaning to 0 or 1 by the name's hash, then every
+    signal leaning hard to 0 and every signal leaning hard to 1. The hard rounds reach
+    functions that random values hold nearly constant, such as the OR of a sum's upper bits."""
     total = 0
+    size = ROUND_BITS // 8
     for index in range(rounds):
-        digest = hashlib.shake_128(f'{seed}:{index}:{name}'.encode()).digest(ROUND_BITS // 8 * 3)
-        size = ROUND_BITS // 8
-        first = int.from_bytes(digest[:size], 'little')
-        second = int.from_bytes(digest[size:2 * size], 'little')
-        third = int.from_bytes(digest[2 * size:], 'little')
-        lean = digest[0] % 3 if index else 0
-        if lean == 1:
-            word = first & second & third
+        digest = hashlib.shake_128(f'{seed}:{index}:{name}'.encode()).digest(size * 6)
+        words = [int.from_bytes(digest[k * size:(k + 1) * size], 'little') for k in range(6)]
+        kind = index % 4
+        lean = digest[0] % 3 if kind == 1 else 0
+        if kind == 2:
+            word = words[0] & words[1] & words[2] & words[3] & words[4] & words[5]
+        elif kind == 3:
+            word = words[0] | words[1] | words[2] | words[3] | words[4] | words[5]
+        elif lean == 1:
+            word = words[0] & words[1] & words[2]
         elif lean == 2:
-            word = first | second | third
+            word = words[0] | words[1] | words[2]
         else:
-            word = first
+            word = words[0]
         total |= word << (index * ROUND_BITS)
     return total
 

@@ -241,6 +241,84 @@ class Reports(unittest.TestCase):
             eco_report.read_timing(os.path.join(CASES, 'eco_timing_no_hold.rpt'))
 
 
+FLOP = os.path.join(CASES, 'eco_flop')
+
+
+def flop_patch(settings, *extra):
+    out = os.path.join(WORK, 'flop_' + settings)
+    result = run('eco_patch.py', '--final', os.path.join(FLOP, 'layout.v'), '--new', os.path.join(FLOP, 'new.v'),
+                 '--lib', *LIBS, '--lib-cache', CACHE, '--kind', 'metal-only', '--tag', 't',
+                 '--def', os.path.join(FLOP, 'layout.def'), '--hold', 'scan_en=0', '--ignore-port', 'scan_out*',
+                 '--settings', os.path.join(FLOP, settings + '.json'), '--chains', os.path.join(FLOP, 'chains.txt'),
+                 '--chains-out', out + '.chains', '--spares-out', out + '.spares', '--hold-pins', out + '.pins',
+                 '--timing-cache', os.path.join(WORK, 'timing.json'), '--json', out + '.json', '--tcl', out + '.tcl',
+                 *extra)
+    return result, out
+
+
+class NewRegisters(unittest.TestCase):
+    def test_spare_flop_takes_the_register(self):
+        result, out = flop_patch('near')
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(out + '.json') as handle:
+            found = json.load(handle)
+        flop = next(cell for cell in found['cells'] if cell.get('rename'))
+        self.assertEqual((flop['name'], flop['rename']), ('spare_g00_flop_0', 's$_DFF_P_'))
+        self.assertEqual(flop['pins']['CLK'], 'ckl')
+        self.assertEqual((flop['pins']['SI'], flop['pins']['SE']), ('q1', 'scan_en'))
+        self.assertIn({'instance': 'r2$_DFF_P_', 'pin': 'SI', 'net': flop['pins']['QN']}, found['reconnect'])
+        with open(out + '.spares') as handle:
+            self.assertIn('spare_g00_flop_0 flop s$_DFF_P_\n', handle.read())
+        with open(out + '.tcl') as handle:
+            self.assertIn('{s$_DFF_P_}] \\', handle.read())
+
+    def test_avoided_spare_is_left_alone(self):
+        result, out = flop_patch('near', '--avoid', 'spare_g00_flop_0')
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(out + '.json') as handle:
+            names = [cell['name'] for cell in json.load(handle)['cells']]
+        self.assertIn('spare_g00_flop_1', names)
+        self.assertNotIn('spare_g00_flop_0', names)
+
+    def test_chain_list_renumbered(self):
+        result, out = flop_patch('near')
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(out + '.chains') as handle:
+            lines = [line.split() for line in handle if not line.startswith('#')]
+        self.assertEqual(lines, [['0', '0', 'r1$_DFF_P_', 'true'], ['0', '1', 's$_DFF_P_', 'inverted'],
+                                 ['0', '2', 'r2$_DFF_P_', 'true']])
+        with open(out + '.json') as handle:
+            chain = json.load(handle)['scan']['chains']['0']
+        self.assertTrue(chain['scan_out_polarity_flips'])
+
+    def test_far_register_gets_repeaters(self):
+        result, out = flop_patch('far')
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(out + '.json') as handle:
+            found = json.load(handle)
+        self.assertEqual(found['registers'][0]['spare'], 'spare_g01_flop_0')
+        self.assertTrue(found['repeaters'])
+        for item in found['long_nets']:
+            self.assertLessEqual(item['slew_ps'], 240.0)
+
+    def test_unreachable_slew_fails(self):
+        result, _ = flop_patch('far', '--max-slew', '20', '--slew-limit', '30')
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('above the limit', result.stderr)
+
+    def test_register_without_place_fails(self):
+        result, _ = flop_patch('noplace')
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('give it a hint', result.stderr)
+
+
+class HoldReports(unittest.TestCase):
+    def test_hold_report_without_count_fails(self):
+        import eco_report
+        with self.assertRaises(eco_report.ReportError):
+            eco_report.read_hold(os.path.join(CASES, 'eco_hold_no_count.txt'))
+
+
 if __name__ == '__main__':
     missing = [path for path in LIBS if not os.path.isfile(path)]
     if missing:
