@@ -237,10 +237,11 @@ The APB side reads SATURATED through its own two-flop synchronizer on pclk. A ST
 the value that SATURATED had at the pclk rising edge one period before the edge that registers the
 read's setup phase (psel high, penable low). A read whose setup phase is registered two or more
 pclk edges after the word with the clamped pixel left pix_data therefore reads bit 4 as 1. The bit
-stays 1 until CLEAR or a core reset. CLEAR takes effect at the same clk edge as it does for
-POOL_OVERFLOW, at or before the acknowledge that completes the CLEAR transfer, so a STATUS read
-that starts after that transfer has completed reads 0 unless another clamp has happened since.
-presetn does not clear SATURATED.
+stays 1 until CLEAR or a core reset. CLEAR reaches the sum through one more register, so it
+clears SATURATED at the clk edge after the one at which it clears POOL_OVERFLOW and raises the
+acknowledge. That is one clk period, against at least one pclk period before the acknowledge is
+seen through its synchronizer, so a STATUS read that starts after the CLEAR transfer has
+completed reads 0 unless another clamp has happened since. presetn does not clear SATURATED.
 
 Where requests meet
 ===================
@@ -273,7 +274,8 @@ Where requests meet
    * - CLEAR and a pool overflow in the same cycle
      - the overflow wins, so the status bit stays set
    * - CLEAR and a clamped intensity in the same cycle (revision 0x02)
-     - the clamp wins, so SATURATED stays set
+     - the clamp wins, so SATURATED stays set. The cycle is the one in which CLEAR acts on
+       SATURATED, one clk cycle after it acts on POOL_OVERFLOW
    * - core reset and a clamped intensity (revision 0x02)
      - the reset wins. SATURATED is 0 while the core is in reset, and the reset empties the sum's
        pipeline, so a lane group in flight at the reset sets nothing

@@ -1,4 +1,3 @@
-diff -ruN a/rtl/top/rir_apb.sv b/rtl/top/rir_apb.sv
 --- a/rtl/top/rir_apb.sv
 +++ b/rtl/top/rir_apb.sv
 @@ -34,10 +34,11 @@
@@ -46,7 +45,6 @@ diff -ruN a/rtl/top/rir_apb.sv b/rtl/top/rir_apb.sv
      end
      if (select_overflow && overflow_seen) begin
        read_value[15:0] = overflow_tile_held;
-diff -ruN a/rtl/top/rir_control.sv b/rtl/top/rir_control.sv
 --- a/rtl/top/rir_control.sv
 +++ b/rtl/top/rir_control.sv
 @@ -1,8 +1,9 @@
@@ -89,7 +87,6 @@ diff -ruN a/rtl/top/rir_control.sv b/rtl/top/rir_control.sv
 +  assign core_clear = clear_pulse;
 +
  endmodule
-diff -ruN a/rtl/top/rir_sum.sv b/rtl/top/rir_sum.sv
 --- a/rtl/top/rir_sum.sv
 +++ b/rtl/top/rir_sum.sv
 @@ -2,7 +2,8 @@
@@ -126,7 +123,7 @@ diff -ruN a/rtl/top/rir_sum.sv b/rtl/top/rir_sum.sv
    logic        valid_3;
    logic        odd_3;
    logic        stage_3_clk;
-@@ -113,9 +117,20 @@
+@@ -113,9 +117,27 @@
      logic [HALF-1:0] rounded;
  
      assign rounded = high_sum[l] + high_carry[l] + HALF'(low_carry[l]);
@@ -138,17 +135,23 @@ diff -ruN a/rtl/top/rir_sum.sv b/rtl/top/rir_sum.sv
 +    end
 +  end
 +
-+  // SATURATED rises at the edge that loads a clamped intensity into stage 3. A clamp in the
-+  // same cycle as CLEAR counts as after it.
++  // SATURATED rises at the edge that loads a clamped intensity into stage 3. CLEAR comes
++  // from the far side of the die, so it is registered here first and acts one cycle after it
++  // does on the other status bits. A clamp in the cycle that CLEAR acts counts as after it.
++  logic clear_delayed;
++
++  always_ff @(posedge clk) begin
++    clear_delayed <= clear;
++  end
++
 +  always_ff @(posedge clk) begin
 +    if (reset) begin
 +      saturated <= 1'b0;
 +    end else begin
-+      saturated <= (valid_2 && |clamped) || (saturated && !clear);
++      saturated <= (valid_2 && |clamped) || (saturated && !clear_delayed);
      end
    end
  
-diff -ruN a/rtl/top/rir_top.sv b/rtl/top/rir_top.sv
 --- a/rtl/top/rir_top.sv
 +++ b/rtl/top/rir_top.sv
 @@ -157,6 +157,9 @@
