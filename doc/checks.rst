@@ -40,8 +40,23 @@ a whole, with the eight tiles in the top. Each is a make target.
    * - Hand-off
      - ``handoff``
      - both levels together
+   * - Base of a change
+     - ``check-base``, ``check-fingerprint-cases``
+     - the release's tile and top
+   * - Masks of a change
+     - ``compare-masks``
+     - any two GDS files of one top cell
+   * - DRC windows under a change
+     - ``drc-windows``
+     - a change's rerouted wiring and the sign-off's sample
 
-A target for one level takes ``DESIGN=rir_tile`` or ``DESIGN=rir_top``. Every check states its
+A target for one level takes ``DESIGN=rir_tile`` or ``DESIGN=rir_top``. With ``ECO=<name>`` the
+level checks read a change's final files, its patched copy of the RTL and constraints and its
+chain list (``flow/common/eco_checks.mk``). The floorplan check then still reads the level's own
+placed DEF, since a change moves no cell, and the spare check reads the change's final DEF with
+the change's list of used spares (``eco/<name>/spares_used.txt``). The flat timing, Liberty and
+hand-off targets read the change of the top that the release names (``RELEASE_ECO_rir_top`` in the
+Makefile). Every check states its
 result with the reason and exits non-zero when the design misses or when the check cannot run, for
 example on a missing input file or tool, a result line that it cannot read or a run past its time
 limit. The scan, reset and Vt mix checks share the settings below, and the simulator runs of the
@@ -514,6 +529,12 @@ three bands removed and a signal wire in that band, while ``tests/cases/m7_bands
 
 On the final DEF of run top-008 all 76 bands are present and none of its 13,097 M7 shapes lies in
 a band.
+
+With ``--used FILE`` the check reads the spares that a change took, one line each with the
+spare's name, its kind and its new name (``-`` where it kept its name). Each must be in the layout
+under that name, of that kind and where placement left it, and the rest are held to the plan as
+above. ``make check-spare-cases`` also runs a group with one flop and one inverter used, which
+passes with its list and fails without it.
 
 Clock trees
 ===========
@@ -1025,3 +1046,50 @@ it failed on that pin in both modes::
 
   MISS (listed, beyond +2.50 ps) func hold at fast, u_tile_1/coef_data[43] (top to tile): Liberty 162.55 ps, flat 159.82 ps, +2.73 ps
   FAIL: 0 unlisted misses, 2 listed misses beyond their figures, 0 listed misses within them (tests/cases/liberty_misses_low.json)
+
+Base of a change
+================
+
+A change is made on the layout that was signed off, not only on one rebuilt in the same run.
+``eco/release-1.1.fingerprint.json`` holds the fingerprints of release 1.1's tile and top
+(run release-3), written by ``scripts/layout_fingerprint.py`` from the final DEFs. A fingerprint
+covers the cells with their masters, places and orientations, the pins, every net with its
+connections and every wire and via of regular and special nets, fill, blockages and rows, and
+leaves out headers, dates and the order of statements. ``make check-base`` compares the built
+tile and top with it section by section and names the first cells or nets that differ.
+
+The release run and CI run it before the change starts. A rebuild of release 1.1 at 4 threads
+gives DEFs identical to release-3's and passes. The tile and top of release 1.0 (commit 37859ba,
+built at 4 threads) fail::
+
+  rir_tile: FAIL
+    cells: differs (35747 items in the reference, 35264 here)
+    nets: differs (23838 items in the reference, 23172 here)
+  rir_top: FAIL
+    cells: differs (959259 items in the reference, 960928 here)
+    nets: differs (36898 items in the reference, 37665 here)
+
+``make check-fingerprint-cases`` runs it on two hand-written DEFs, one with a cell moved by a
+site, which must fail and name that cell.
+
+Masks of a change
+=================
+
+``make compare-masks BEFORE_GDS=... AFTER_GDS=... OUT=...`` compares two GDS files of one top
+cell layer by layer with KLayout's XOR in deep mode, and lists each layer as unchanged or changed
+with the changed area. The base layers are those drawn inside the standard cells and macros below
+the first routing layer of the technology LEF (M1): well, fin, gate, gate cut, active, select,
+LIG, LISD, V0, SDT, the Vt layers and the cell boundary. The comparison fails when any of them
+changes, since a metal-only change must leave them as made. Dates and text labels are not
+compared. It passed on the top's metal-only trial (twelve metal and via layers changed, M2 to M7)
+and failed on the tile's all-layer trial, where GCut, Active, LIG, LISD, V0, SDT and LVT changed.
+
+DRC windows under a change
+==========================
+
+The sign-off's drc check runs the kit's deck on a sample of the die's windows. ``make
+drc-windows DRC_DEF=... DRC_NETS=... OUT=...`` counts the windows that a change's rerouted nets
+cross and how many of those the sign-off run drew. The run's report gives only the number of
+windows drawn, so the script places each drawn window file on the window grid by the via cuts
+that it holds and fails when a file does not fit exactly one window or the counts disagree. It
+fails on a report without the window note (``tests/cases/drc_windows_no_note``).

@@ -4,7 +4,8 @@ Design review
 
 The plan went through two design reviews, which worked concrete cases through the requirements
 and the plan and reported the faults that they could show. The tables keep each case, what was
-changed and what now covers it, and the last one lists the changes made after the RTL freeze. Bench runs are named by their
+changed and what now covers it. The third lists the changes made after the RTL freeze, and the
+last one the findings on the metal-only change of revision 0x02. Bench runs are named by their
 plusargs (top bench: rir_top_tb, tile bench: rir_tile_tb).
 
 First review
@@ -173,3 +174,92 @@ Changes after RTL freeze
        draws no obstructions
      - the floorplan check reads the final DEF and fails on a missing band or any M7 shape in a band
        (76 of 76 bands, no shape inside, run top-008)
+
+Revision 0x02
+=============
+
+Release 1.2 is a metal-only change of release 1.1's top layout (specification, Revision 0x02).
+The findings below come from working the change's plan through release 1.1's layout, and each
+shaped how the change was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A clamped intensity reads 65535 like a true one, so the comparator cannot tell a pixel that
+       is wrong.
+     - function
+     - STATUS bit 4, SATURATED, sticky, cleared by CLEAR and the core reset, read through a
+       two-flop synchronizer; ID revision 0x02
+     - the change's top bench: saturated, amplitude and clear_race runs, STATUS bit 4 on every
+       read (eco/saturated/bench.rst)
+   * - E2
+     - The ECO flow refused a change that adds a register, and SATURATED needs three (four with
+       E3).
+     - serious
+     - a new register takes a free spare SDFHx1 near the place that the change's settings give,
+       its clock pin goes to the nearest ungated leaf of its clock, its ties are released and the
+       spare takes the register's name
+     - the sign-off's equiv, frozen and clocks checks of the change; spare check with the used
+       list
+   * - E3
+     - CLEAR starts in the north-west and the clamp test ends a 24-bit add in the east, about
+       350 um apart; carried straight into the sticky register's logic it missed setup by 5.5 ps.
+     - timing
+     - a fourth spare flop registers CLEAR beside the sum, and SATURATED clears one cycle after
+       POOL_OVERFLOW; every wire across the die starts at a flop and runs on spare repeaters
+       checked against the slew limit before the patch is built
+     - the sign-off's slack and electrical checks of the change
+   * - E4
+     - clk and pclk have no clock group, so a new crossing that no constraint names is timed as a
+       plain path or left out of the crossings check.
+     - timing
+     - the change's constraint patch bounds the crossing to u_saturated_sync.stage1 at 678 ps with
+       no hold check, and its sign-off configuration lists it as a synchronizer
+     - the sign-off's crossings, exceptions and constrained checks of the change
+   * - E5
+     - New flops outside the chains lower the coverage, and a flop shifting through QN flips the
+       rest of its chain.
+     - test
+     - each new flop joins a chain of its clock beside a flop of that chain near it; the change
+       writes its own chain list with the new lengths and polarities
+     - the scan shift check of the change (every chain flushed)
+   * - E6
+     - A metal-only change has no hold repair, and a patched path that misses hold at FF cannot
+       be buffered by the router's repair.
+     - timing
+     - after the ECO's route every register pin that the patch drives is timed for hold at FF;
+       a miss stops the flow (repair with spare buffers remains a listed limit)
+     - the flow's hold report of the change
+   * - E7
+     - The trial of the ID revision took 18 spares for a two-bit constant that a hand patch does
+       in about four.
+     - cost
+     - the patch may add one gate of two layout nets, or of a layout net and a new register, on
+       an endpoint's old net
+     - eco.json of the change against the hand count in its README
+   * - E8
+     - The ECO's database is read back from DEF and loses dont_touch on the unused spares, so the
+       next ECO could find them resized or removed.
+     - serious
+     - the final step sets dont_touch again on every unused spare by query
+     - the flow's finish log of the change
+   * - E9
+     - The base of a change must be the layout that was signed off, not a rebuild that may differ.
+     - serious
+     - a committed fingerprint of release 1.1's tile and top layouts; the release run checks the
+       rebuilt base against it before the change starts
+     - make check-base (fails on release 1.0's layouts); the release run
+   * - E10
+     - A metal-only claim needs the masks shown unchanged, and the sign-off's DRC draws only a
+       sample of windows.
+     - integration
+     - the GDS of both releases compared layer by layer; the windows under the new wiring
+       counted against the sample
+     - make compare-masks (fails on the tile's all-layer trial); make drc-windows

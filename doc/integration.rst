@@ -509,7 +509,8 @@ places, so the chip team can find the nearest group to a net.
 
 A fix is made with the project's ECO flow from the signed-off database of a level
 (``make eco DESIGN=<level> ECO=<name>``, described in ``eco/README.rst``). The change is a folder
-with the changed RTL files and its kind. A metal-only change rewires spares, so no cell is added,
+with its kind and its RTL, constraint and test changes as patches, which the flow applies to a
+copy of the sources, so the signed-off sources stay as they are. A metal-only change rewires spares, so no cell is added,
 removed or moved and the base layers, fill included, stay as they are. An all-layer change places
 new cells in free sites and moves no start cell. In both, the flow synthesizes the changed RTL,
 finds the changed registers and ports by name, patches only their logic, routes the touched nets

@@ -596,6 +596,56 @@ raster words, which the two-bank read cannot serve. One lane would halve both th
 throughput. The planned sizes are therefore about 17,000 cells a tile and 16,000 for the top, and
 the locked cell limits (34,000 and 32,000) are twice these.
 
+Revision 0x02
+=============
+
+Release 1.1 is revision 0x01. Revision 0x02, release 1.2, adds STATUS bit 4, SATURATED, because
+the comparator could not tell a clamped intensity from a true 65535, and its ID reads
+0x5249_5202. Parts of release 1.1 are taken to have their base layers made, so the change is a
+metal-only ECO of release 1.1's top layout, made with the top's spare cells (the change
+``saturated`` in ``eco/``). The tile does not change. The amplitude clamp inside the tiles is not
+reported, since that would need a new tile pin, and the integration notes give software the
+check on a kernel set that rules it out.
+
+The change needs four registers, all from spare SDFHx1 flops, each named as the RTL names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - place
+     - function
+   * - u_sum.clear_delayed
+     - clk
+     - beside stage 3
+     - CLEAR, registered near the sum
+   * - u_sum.saturated
+     - clk
+     - beside stage 3
+     - the sticky bit, set by a clamp in a valid lane group, cleared by clear_delayed and the
+       core reset
+   * - u_control.u_apb.u_saturated_sync.stage1, stage2
+     - pclk
+     - at the APB slave
+     - the two-flop synchronizer, reset by the APB reset
+
+The clamp test ends the 24-bit carry-propagate add of stage 3 in the east strip, so the sticky
+register stands beside it. CLEAR starts at the handshake's clear register in the north-west,
+about 350 um away. On the first layout of the change that wire, carried on two spare BUFx4 over
+266 um into the sticky register's set and clear logic, missed setup by 5.5 ps at SS, so a fourth
+flop registers CLEAR beside the sum. SATURATED therefore clears one clk cycle after POOL_OVERFLOW,
+which the interface specification gives. Each wire across the die starts at a flop and is carried
+by spare buffers and inverter pairs of the groups along the spine, checked against the slew limit
+by a placement query before the patch is built. The crossing from the sticky register to the
+synchronizer is bounded by one core period with no hold check, like the other status bits, by the
+synchronizer's new name.
+
+The new clk flops join scan chain 2 and the pclk flops chain 8, each beside a flop of that chain
+near it. A flop shifts through its inverting output, so a chain that gains an odd number of flops
+inverts at its scan output from this revision on. The integration notes give the new lengths and
+polarities.
+
 Verification
 ============
 
