@@ -27,7 +27,8 @@ The change folder
      - what changes and why
    * - ``settings.json``
      - ``level`` (``rir_tile`` or ``rir_top``), ``kind`` (``metal-only`` or ``all-layer``) and,
-       optionally, ``registers``, place hints for new registers (see below)
+       optionally, ``registers``, place hints for new registers, and ``avoid``, spares that
+       the patch must leave out (see below)
    * - ``*.patch``
      - patches against the checkout (RTL, constraints, benches), applied in name order to a
        copy of the sources in ``src/`` of the ECO's folder
@@ -48,20 +49,43 @@ value from a hash of its name, so a port, a register (by its RTL name, without t
 enable is held at 0, and the scan outputs and the tiles' scan inputs are left out. An
 endpoint whose values differ has changed. An endpoint whose values hardly move (fewer than
 24 ones or zeros, an address decode for example) is compared exactly over all values of
-its support when that support is 20 signals or fewer.
+its support when that support is 24 signals or fewer. The truth table is evaluated in
+slices of 2\ :sup:`20` rows, so a wide support costs time rather than memory. The ID bits of
+``saturated`` have a support of 21 and never read 1 in the random values.
 
-For each changed endpoint we first try a single gate, an AND or OR of the endpoint's old
-net with one other layout net of either polarity, since that keeps the old cone and its
-hold buffers. Where no such net exists (or the difference is too rare in the random values
-to trust), we walk back through the new netlist. A net whose values equal
+For each changed endpoint we first try to keep its old net and combine it with a term, since
+that keeps the old cone and its hold buffers. The new value must be the old net AND or OR
+the term, and the term is one layout net of either polarity, or two of them inside the
+same spare gate: a NAND of two in an AND (one AOI21 on the old net) or an AND of two in an
+OR (one AOI21 and an inverter). Where a new register gates such a pair, as a status bit
+behind its read decode does, the term may also be the AND of the pair and that register.
+
+The terms come from the nets of the endpoint's old cone, the nets driven within 40 um of
+the endpoint and the outputs of the change's new registers. A new register stands in the
+layout as its spare flop's QN, so the search sees its complement. Where the joint support
+of the old and new nets has 22 signals or fewer, the search runs on their full truth
+tables, with only terms whose support lies inside, so every match is a proof. Otherwise it
+runs on the random values and accepts a match only where the difference is not rare in
+them, and only if the exact check does not refute it. Among several matches we take the
+fewest spare gates, then the nearest nets, then those behind the most buffers.
+
+Where no term is found, we walk back through the new netlist. A net whose values equal
 those of a layout net, or their complement, is a cut point and reuses that net (through an
 inverter for a complement). We prefer the nets of the endpoint's old cone, and among equal
 nets the one behind the most buffers, so that hold buffers in front of inputs stay in the
 path. The gates above the cut points are the patch. For a metal-only change the patch is
-broken into NAND2, NOR2, XOR2 and inverters and mapped onto the nearest free spares, with
-AOI21 and OAI21 standing in for NOR2 and NAND2 (both A inputs on one net) when those run
-out. Before anything reaches the layout, the patched layout netlist is simulated again on
+broken into NAND2, NOR2, XOR2, AOI21, OAI21 and inverters and mapped onto the nearest free
+spares. An AND with a NAND inside takes one AOI21 or OAI21, whichever needs fewer
+inverters, and each gate's form is chosen with the polarity that its reader needs. AOI21
+and OAI21 also stand in for NOR2 and NAND2 (both A inputs on one net) when those run out. Before anything reaches the layout, the patched layout netlist is simulated again on
 other patterns and must match the new netlist at every endpoint.
+
+Spares that the router cannot reach are left out of a change in its ``settings.json``,
+with the reason, so that a release run needs no setting on the command line::
+
+    "avoid": {"names": ["spare_g11_nand2_1"], "reason": "the router shorts its pins"}
+
+``ECO_AVOID_SPARES`` adds names for one run.
 
 In the layout, the patch is wired in, only the touched nets are routed again, and the
 final stage of the flow writes the DEF, netlist, SPEF and GDS. An all-layer patch also gets
@@ -88,6 +112,7 @@ database. ``eco.json`` records the figures:
      - nets whose wires were destroyed and routed again by the ECO
    * - ``timing_ps``
      - setup WNS at SS and hold WNS at FF, before and after, from the routed timing report
+       (``timing_after.rpt``, also copied to ``routed_timing.rpt`` as a level's build has it)
    * - ``unproved_endpoints``
      - quiet endpoints too wide to compare exactly (in ``patch.json``)
    * - ``spares_by_kind``, ``repeaters``
@@ -117,7 +142,7 @@ The register then takes the free spare flop nearest its place. The place comes f
 ``settings.json``, the mean place of the cells that match its ``near`` pattern::
 
     "registers": {
-      "u_sum.saturated*": {"near": "u_sum.valid_2*"},
+      "u_sum.*": {"near": "u_sum.intensity*"},
       "u_control.u_apb.u_saturated_sync.*": {"near": "u_control.u_apb.u_status_sync.*"}
     }
 
@@ -134,7 +159,11 @@ place of its loads (the endpoint pins, or the patch gates placed before it), and
 form (a NAND2 used as an inverter, for example) counts as 20 um farther than the cell kind
 itself. Every net of the patch is then estimated as one stage from its driver to its loads,
 from the Liberty tables of the slow corner and the signal wire values of ``wire_rc.tcl``
-(Elmore delay of the wire, its slew combined with the driver's). Where the far-end slew
+(Elmore delay of the wire, its slew combined with the driver's). Every length is taken
+``ECO_DETOUR`` (1.3) times its Manhattan value, because the first layout of ``saturated``
+routed its APB nets with slews 25 to 45 % above the estimates and 19 pins over the
+library's limit. A layout net that the patch loads from afar counts the wire to its own
+loads on the driver's side of the chain. Where the far-end slew
 exceeds the target (``ECO_MAX_SLEW``, 240 ps), the far loads of the patch get a chain of
 spare repeaters, a BUFx4 or a pair of INVx2 from one group, chosen for the least delay with
 every hop under the target. The longest nets pick first. Where no chain meets the target, the
@@ -151,6 +180,11 @@ Where several layout nets carry the value that a cut needs (the buffered copies 
 example), a metal-only patch takes one near its endpoint, in steps of 25 um, before the rules
 above. The first run of ``saturated`` took a copy of the core reset from the west edge for the
 sticky flop in the east and missed setup by 160 ps.
+
+Like a level's own build, the ECO then writes the changed level's timing views to
+``views/`` (LEF and a Liberty view per corner, one corner a session with its log, such as
+``views/slow.log``), and runs the level's ``views_post`` step on them where it has one (the
+top opens its reserved M7 tracks in the LEF).
 
 Scan
 ----
@@ -219,7 +253,9 @@ Limits
   second round is not built.
 - Gates are placed near their loads, but spares are few: a patch of 30 gates round the APB
   slave takes groups up to 100 um away, and the nets between them need repeaters. The wire
-  estimates are one stage per net and ignore the router's detours.
+  estimates are one stage per net, and the router's detours are one factor for the die.
+- A term of three layout nets, or of two with no new register, is not searched. Such an
+  endpoint is rebuilt from the new netlist down to its cut points.
 - The clock leaf of a new flop is taken however far it is. Its added wire is reported but not
   checked against the tree's skew.
 - A chain that gains an odd number of flops inverts at its scan output, and the test program
@@ -228,9 +264,8 @@ Limits
   router cannot clear its violations that way, the ECO stops on ``route_drc.rpt``.
   ``ECO_ROUTE=router`` may then pass by rewiring neighbours, and the sign-off's count of
   rerouted nets grows accordingly. A short at the pins of one spare is usually cured by
-  leaving that spare out, with ``ECO_AVOID_SPARES=<name>`` (``saturated`` needed
-  ``spare_g11_nand2_1``).
+  leaving that spare out in the change's ``avoid`` list.
 - Random simulation cannot prove an endpoint unchanged when it hardly moves and its
-  support is wide (a read data register behind a full address decode changes on about one
+  support is over 24 signals (a read data register behind a full address decode changes on about one
   pattern in 8,000). Such endpoints are counted in ``patch.json``, and the sign-off's
   equivalence check decides.

@@ -23,14 +23,17 @@ ECO_CHAINS   ?= $(wildcard $(WORK)/scan_chains.txt)
 ECO_PERIODS  ?= clk=678 pclk=10000
 ECO_MAX_SLEW ?= 240
 
+# Routed length over Manhattan length in the wire estimates. The first layout of saturated
+# routed its APB nets with slews 25 to 45 % above the estimates, and 1.3 on the length
+# raises a wire's own slew by 69 %.
+ECO_DETOUR ?= 1.3
+
 # Spares left out of the patch, for one whose pins the router could not reach
 ECO_AVOID_SPARES ?=
 
 # Routing of the touched nets: held (every other wire kept exactly) or router
 ECO_ROUTE ?= held
 
-# Levels whose views the level above reads
-ECO_VIEWS ?= $(filter rir_tile,$(DESIGN))
 
 # Level settings read from its layout configuration
 level_setting = $(or $(shell sed -n 's/^export $(1) *= *//p' $(DESIGN_DIR)/config.mk),\
@@ -85,7 +88,7 @@ eco: eco-check-name
 	  --settings $(ECO_SRC)/settings.json $(if $(ECO_CHAINS),--chains $(ECO_CHAINS)) \
 	  --chains-out $(ECO_DIR)/scan_chains.txt --spares-out $(ECO_DIR)/spares_used.txt \
 	  --hold-pins $(ECO_DIR)/hold_pins.txt --timing-cache $(ECO_DIR)/timing.json \
-	  --wire-rc flow/common/wire_rc.tcl --periods $(ECO_PERIODS) --max-slew $(ECO_MAX_SLEW) \
+	  --wire-rc flow/common/wire_rc.tcl --periods $(ECO_PERIODS) --max-slew $(ECO_MAX_SLEW) --detour $(ECO_DETOUR) \
 	  $(if $(ECO_AVOID_SPARES),--avoid $(ECO_AVOID_SPARES)) \
 	  --json $(ECO_DIR)/patch.json --tcl $(ECO_DIR)/patch.tcl | tee $(ECO_DIR)/patch.log
 
@@ -154,14 +157,18 @@ endif
 # Timing before and after, from the level's routed report
 	SDC=$(SDC) DEF=$(BUILD)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_before.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_before.log 2>&1
 	SDC=$(ECO_SDC) DEF=$(ECO_DIR)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_after.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_after.log 2>&1
+	cp $(ECO_DIR)/timing_after.rpt $(ECO_DIR)/routed_timing.rpt
+	if [ -f $(ECO_DIR)/timing_after.rpt.paths ]; then cp $(ECO_DIR)/timing_after.rpt.paths $(ECO_DIR)/routed_timing.rpt.paths; fi
 
-# Views of a block for the level above, one corner a session
-	$(if $(ECO_VIEWS),mkdir -p $(ECO_DIR)/views)
-	$(if $(ECO_VIEWS),grep -v '^set_driving_cell' $(ECO_DIR)/$(DESIGN).sdc > $(ECO_DIR)/views/view.sdc)
-	$(if $(ECO_VIEWS),$(foreach corner,slow typical fast,\
+# Timing views of the changed level, one corner a session, as its own build writes them
+	mkdir -p $(ECO_DIR)/views
+	grep -v '^set_driving_cell' $(ECO_DIR)/$(DESIGN).sdc > $(ECO_DIR)/views/view.sdc
+	$(foreach corner,slow typical fast,\
 	  ODB=$(ECO_DIR)/$(DESIGN).odb SPEF=$(ECO_DIR)/$(DESIGN).spef DESIGN=$(DESIGN) VIEWS=$(ECO_DIR)/views \
 	  CORNER=$(corner) SDC=$(ECO_DIR)/views/view.sdc LIBS="$(call corner_libs,$(corner))" \
-	  $(call layout_script,flow/common/write_views.tcl) > $(ECO_DIR)/views/$(corner).log 2>&1;))
+	  $(call layout_script,flow/common/write_views.tcl) > $(ECO_DIR)/views/$(corner).log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/views/$(corner).log; exit 1; };)
+	$(if $(views_post),$(call views_post,$(ECO_DIR)/views,$(ECO_DIR)/$(DESIGN).def))
 
 	python3 scripts/eco/eco_report.py --eco-dir $(ECO_DIR) --design $(DESIGN) --name $(ECO) \
 	  --start-def $(ECO_DIR)/start.def --final-def $(ECO_DIR)/$(DESIGN).def --out $(ECO_DIR)/eco.json

@@ -36,8 +36,8 @@ FINAL_FILES += $(wildcard $(TILE_GDS))
 
 # The abstract blocks the whole of M7, so the chip's reserved bands are opened again.
 VIEWS_FILES = $(DESIGN_DIR)/open_reserved_tracks.py
-VIEWS_POST  = python3 $(DESIGN_DIR)/open_reserved_tracks.py --lef $(BUILD)/views/$(DESIGN).lef \
-              --def $(BUILD)/routed.def --layer M7
+views_post  = python3 $(DESIGN_DIR)/open_reserved_tracks.py --lef $(1)/$(DESIGN).lef --def $(2) --layer M7
+VIEWS_POST  = $(call views_post,$(BUILD)/views,$(BUILD)/routed.def)
 
 # The chip's M7 bands in the final DEF, which is written from the final database
 CHECK_FINAL = python3 $(DESIGN_DIR)/check_reserved.py --def $(SPARE_DEF) --floorplan $(WORK)/floorplan.tcl

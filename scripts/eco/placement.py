@@ -168,12 +168,14 @@ class Estimator:
 
     A stage is a driver, a wire of the given length and lumped pin loads at its far end.
     The wire adds its Elmore delay, and its slew is combined with the driver's as the
-    root of the sum of squares, with ln 9 for a single pole."""
+    root of the sum of squares, with ln 9 for a single pole. The routed wire is longer than
+    the Manhattan distance by the detour factor."""
 
-    def __init__(self, timing, resistance, capacitance):
+    def __init__(self, timing, resistance, capacitance, detour=1.0):
         self.timing = timing
         self.r = resistance
         self.c = capacitance
+        self.detour = detour
 
     def cap(self, cell, pin):
         info = self.timing.get(cell)
@@ -192,6 +194,7 @@ class Estimator:
         return found
 
     def stage(self, cell, pin, slew_in, length, load):
+        length *= self.detour
         wire_cap = self.c * length
         total = wire_cap + load
         delay = slew = 0.0

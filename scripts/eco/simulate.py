@@ -13,6 +13,10 @@ from netlist import CONST0, CONST1
 
 ROUND_BITS = 2048
 
+# Widest support compared exactly, and the rows of one slice of its truth table
+PROOF_LIMIT = 24
+SLICE = 20
+
 
 class DesignError(Exception):
     pass
@@ -373,14 +377,29 @@ class Cone:
         return values[self.net]
 
 
-def exactly_equal(cone_a, cone_b, limit=20, inverted=False):
+def truth_tables(support):
+    """Every value of the support as truth-table columns, in slices of at most 2**SLICE rows.
+    The first SLICE signals run through all their values in each slice and the rest are
+    held, so a wide support costs time, not memory."""
+    count = min(len(support), SLICE)
+    mask = (1 << (1 << count)) - 1
+    inner = {source: _pattern(i, count) for i, source in enumerate(support[:count])}
+    outer = support[count:]
+    for row in range(1 << len(outer)):
+        patterns = dict(inner)
+        for bit, source in enumerate(outer):
+            patterns[source] = mask if row >> bit & 1 else 0
+        yield patterns, mask
+
+
+def exactly_equal(cone_a, cone_b, limit=None, inverted=False):
     """True or False when the two cones' joint support has at most limit sources, else None."""
     support = sorted(cone_a.support | cone_b.support)
-    if len(support) > limit:
+    if len(support) > (limit or PROOF_LIMIT):
         return None
-    count = len(support)
-    mask = (1 << (1 << count)) - 1
-    patterns = {source: _pattern(i, count) for i, source in enumerate(support)}
-    left = cone_a.evaluate(patterns, mask)
-    right = cone_b.evaluate(patterns, mask)
-    return left == (right ^ mask if inverted else right)
+    for patterns, mask in truth_tables(support):
+        left = cone_a.evaluate(patterns, mask)
+        right = cone_b.evaluate(patterns, mask)
+        if left != (right ^ mask if inverted else right):
+            return False
+    return True

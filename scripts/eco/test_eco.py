@@ -125,6 +125,53 @@ class Patches(unittest.TestCase):
         self.assertEqual(result.returncode, 1)
 
 
+class Resubstitution(unittest.TestCase):
+    CASE = os.path.join(CASES, 'eco_resub')
+
+    def run_case(self, *extra):
+        out = os.path.join(WORK, 'resub')
+        result = run('eco_patch.py', '--final', os.path.join(self.CASE, 'layout.v'),
+                     '--new', os.path.join(self.CASE, 'new.v'), '--lib', *LIBS, '--lib-cache', CACHE,
+                     '--kind', 'metal-only', '--tag', 't', '--def', os.path.join(self.CASE, 'layout.def'),
+                     '--hold', 'scan_en=0', '--json', out + '.json', '--tcl', out + '.tcl', *extra)
+        found = None
+        if result.returncode == 0:
+            with open(out + '.json') as handle:
+                found = json.load(handle)
+        return result, found
+
+    def test_pair_term_keeps_old_net(self):
+        result, found = self.run_case()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn('or of the old net n2 with and(cn, dn)', result.stdout)
+        cells = {cell['name']: cell['pins'] for cell in found['cells']}
+        self.assertEqual(sorted(cells), ['spare_g00_aoi21_0', 'spare_g00_inv_1'])
+        self.assertEqual(cells['spare_g00_aoi21_0']['B'], 'n2')
+
+    def test_avoided_spares_from_settings(self):
+        result, found = self.run_case('--settings', os.path.join(self.CASE, 'avoid.json'))
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertNotIn('spare_g00_aoi21_0', [cell['name'] for cell in found['cells']])
+        self.assertEqual(found['avoided_spares'], ['spare_g00_aoi21_*'])
+
+    def test_avoid_without_reason_fails(self):
+        result, _ = self.run_case('--settings', os.path.join(self.CASE, 'avoid_no_reason.json'))
+        self.assertEqual(result.returncode, 1)
+        self.assertIn('needs a reason', result.stderr)
+
+    def test_wide_support_proved_in_slices(self):
+        cells = liberty.read_libraries(LIBS, cache=CACHE)
+        cones = []
+        for name in ('and.v', 'and_inverted.v', 'and.v'):
+            design = simulate.Design(netlist.read(os.path.join(CASES, 'eco_wide', name)), cells)
+            design.run(rounds=1)
+            self.assertEqual(bin(design.values['y']).count('1'), 0)
+            cones.append(simulate.Cone(design, 'y'))
+        self.assertIsNone(simulate.exactly_equal(cones[0], cones[1], limit=20))
+        self.assertIs(simulate.exactly_equal(cones[0], cones[1], limit=24), False)
+        self.assertIs(simulate.exactly_equal(cones[0], cones[2], limit=24), True)
+
+
 class Changes(unittest.TestCase):
     RTL = ['rtl/tile/rir_tile.sv', 'rtl/tile/rir_tile_csa.sv']
 

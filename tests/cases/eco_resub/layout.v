@@ -1,0 +1,31 @@
+// Layout netlist of a small block: a register behind a hold buffer, a decode nearby, one spare group
+module resub (clk, a, b, c, d, scan_en, y, w);
+  input clk;
+  input a;
+  input b;
+  input c;
+  input d;
+  input scan_en;
+  output y;
+  output w;
+  wire n1;
+  wire n2;
+  wire cn;
+  wire dn;
+  wire q1n;
+  wire spare_g00_lo;
+  OR2x2_ASAP7_75t_R g1 (.A(a), .B(b), .Y(n1));
+  BUFx2_ASAP7_75t_R hold1 (.A(n1), .Y(n2));
+  SDFHx1_ASAP7_75t_R \r1$_DFF_P_  (.CLK(clk), .D(n2), .SE(scan_en), .SI(c), .QN(q1n));
+  INVx1_ASAP7_75t_R g2 (.A(q1n), .Y(y));
+  INVx1_ASAP7_75t_R g3 (.A(c), .Y(cn));
+  INVx1_ASAP7_75t_R g4 (.A(d), .Y(dn));
+  XOR2x2_ASAP7_75t_R g5 (.A(cn), .B(dn), .Y(w));
+  TIELOx1_ASAP7_75t_R spare_g00_tie (.L(spare_g00_lo));
+  INVx2_ASAP7_75t_R spare_g00_inv_0 (.A(spare_g00_lo), .Y());
+  INVx2_ASAP7_75t_R spare_g00_inv_1 (.A(spare_g00_lo), .Y());
+  NAND2x1_ASAP7_75t_R spare_g00_nand2_0 (.A(spare_g00_lo), .B(spare_g00_lo), .Y());
+  NOR2x1_ASAP7_75t_R spare_g00_nor2_0 (.A(spare_g00_lo), .B(spare_g00_lo), .Y());
+  AOI21x1_ASAP7_75t_R spare_g00_aoi21_0 (.A1(spare_g00_lo), .A2(spare_g00_lo), .B(spare_g00_lo), .Y());
+  OAI21x1_ASAP7_75t_R spare_g00_oai21_0 (.A1(spare_g00_lo), .A2(spare_g00_lo), .B(spare_g00_lo), .Y());
+endmodule
