@@ -94,7 +94,7 @@
  // add is split over two stages at bit 24, and the upper half, saturated to 16 bits, is the
  // intensity. Two lane groups are packed into one output word, and a word counter marks the
 -// last word of each tile.
-+// last word of each tile. SATURATED is a sticky bit, set when stage 3 clamps the intensity of
++// last word of each tile. SATURATED is a sticky bit, set after stage 3 clamps the intensity of
 +// a lane in a valid lane group, cleared by CLEAR and by the core reset.
  module rir_sum #(
    parameter int unsigned TILES = 8,
@@ -123,7 +123,7 @@
    logic        valid_3;
    logic        odd_3;
    logic        stage_3_clk;
-@@ -113,9 +117,27 @@
+@@ -113,12 +117,30 @@
      logic [HALF-1:0] rounded;
  
      assign rounded = high_sum[l] + high_carry[l] + HALF'(low_carry[l]);
@@ -132,26 +132,29 @@
      always_ff @(posedge stage_3_clk) begin
 -      intensity[l] <= (|rounded[HALF-1:16]) ? 16'hFFFF : rounded[15:0];
 +      intensity[l] <= clamped[l] ? 16'hFFFF : rounded[15:0];
-+    end
-+  end
-+
-+  // SATURATED rises at the edge that loads a clamped intensity into stage 3. CLEAR comes
-+  // from the far side of the die, so it is registered here first and acts one cycle after it
-+  // does on the other status bits. A clamp in the cycle that CLEAR acts counts as after it.
-+  logic clear_delayed;
-+
-+  always_ff @(posedge clk) begin
-+    clear_delayed <= clear;
-+  end
-+
-+  always_ff @(posedge clk) begin
-+    if (reset) begin
-+      saturated <= 1'b0;
-+    end else begin
-+      saturated <= (valid_2 && |clamped) || (saturated && !clear_delayed);
      end
    end
  
++  // SATURATED. The clamp ends the add above, so each lane's clamp in a valid lane group is
++  // registered beside it and sets SATURATED one cycle later. CLEAR comes from the far side of
++  // the die and is registered on its way, so it acts one cycle after it does on the other
++  // status bits, and the core reset takes the same register. A clamp in the cycle that CLEAR
++  // acts counts as after it.
++  logic [LANES-1:0] clamp_flag;
++  logic             clear_delayed;
++
++  always_ff @(posedge clk) begin
++    clamp_flag <= {LANES{valid_2}} & clamped;
++    clear_delayed <= clear || reset;
++  end
++
++  always_ff @(posedge clk) begin
++    saturated <= (|clamp_flag) || (saturated && !clear_delayed);
++  end
++
+   // The first lane group of a word is even, so odd_3 starts at one.
+   always_ff @(posedge clk) begin
+     if (reset) begin
 --- a/rtl/top/rir_top.sv
 +++ b/rtl/top/rir_top.sv
 @@ -157,6 +157,9 @@

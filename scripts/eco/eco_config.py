@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 KINDS = ('metal-only', 'all-layer')
-SETTINGS = {'level', 'kind', 'registers', 'avoid'}
+SETTINGS = {'level', 'kind', 'registers', 'avoid', 'untapped'}
 
 # What a change may patch: the level's sources, benches, vectors, model and constraints
 COPIED = ('rtl', 'tb', 'tests', 'model', 'sim', 'designs', 'design.json')
