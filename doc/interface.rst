@@ -221,14 +221,16 @@ SATURATED (revision 0x02)
 SATURATED tells the comparator that an intensity was clamped, since a clamped pixel and a true
 65535 read alike on pix_data. The sum's stage 3 computes each lane's rounded intensity, the sum of
 the eight weighted magnitudes plus 2^23, shifted right by 24, and clamps it to 65535 when it is
-larger. SATURATED is a sticky bit in the core, set at the rising clk edge that loads a clamped
-intensity of a valid lane group into stage 3. A rounded intensity of exactly 65535 is not a clamp
+larger. SATURATED is a sticky bit in the core. Each lane's clamp is registered beside stage 3,
+so the bit is set at the rising clk edge after the one that loads a clamped intensity of a valid
+lane group into stage 3. A core reset clears it from the third clk edge of the reset on, and it
+stays 0 while the reset lasts. A rounded intensity of exactly 65535 is not a clamp
 and leaves the bit alone, so a sum of at most 65535 x 2^24 + 2^23 - 1 never sets it. The bit
 covers the intensity only. The amplitude clamp inside the tiles is not reported, and the
 integration notes give the check on a kernel set that rules it out.
 
-At the output, the edge that sets SATURATED comes at least two clk cycles before the word with the
-clamped pixel is first presented on pix_data. It is exactly two cycles when the clamped pixel is in
+At the output, the edge that sets SATURATED comes at least one clk cycle before the word with the
+clamped pixel is first presented on pix_data. It is exactly one cycle when the clamped pixel is in
 the word's upper lane group (pixels 2 and 3), the output FIFO is empty and pix_valid is low or
 pix_ready high. A clamp in the lower lane group (pixels 0 and 1) sets the bit at least one more
 cycle ahead of its word.
@@ -237,9 +239,10 @@ The APB side reads SATURATED through its own two-flop synchronizer on pclk. A ST
 the value that SATURATED had at the pclk rising edge one period before the edge that registers the
 read's setup phase (psel high, penable low). A read whose setup phase is registered two or more
 pclk edges after the word with the clamped pixel left pix_data therefore reads bit 4 as 1. The bit
-stays 1 until CLEAR or a core reset. CLEAR reaches the sum through one more register, so it
-clears SATURATED at the clk edge after the one at which it clears POOL_OVERFLOW and raises the
-acknowledge. That is one clk period, against at least one pclk period before the acknowledge is
+stays 1 until CLEAR or a core reset. CLEAR reaches the sum through one more register as well, so
+it clears SATURATED at the clk edge after the one at which it clears POOL_OVERFLOW and raises the
+acknowledge. A clamp loaded into stage 3 at the edge where CLEAR clears POOL_OVERFLOW therefore
+sets SATURATED at the same edge where CLEAR would clear it, and the bit stays set. That is one clk period, against at least one pclk period before the acknowledge is
 seen through its synchronizer, so a STATUS read that starts after the CLEAR transfer has
 completed reads 0 unless another clamp has happened since. presetn does not clear SATURATED.
 
@@ -274,8 +277,8 @@ Where requests meet
    * - CLEAR and a pool overflow in the same cycle
      - the overflow wins, so the status bit stays set
    * - CLEAR and a clamped intensity in the same cycle (revision 0x02)
-     - the clamp wins, so SATURATED stays set. The cycle is the one in which CLEAR acts on
-       SATURATED, one clk cycle after it acts on POOL_OVERFLOW
+     - the clamp wins, so SATURATED stays set. Both reach SATURATED one clk cycle later than a
+       clamp reaches stage 3 and CLEAR reaches POOL_OVERFLOW
    * - core reset and a clamped intensity (revision 0x02)
      - the reset wins. SATURATED is 0 while the core is in reset, and the reset empties the sum's
        pipeline, so a lane group in flight at the reset sets nothing

@@ -254,8 +254,9 @@ tree, rounds with the shift of 24 and saturates to 65535. Two lane groups fill o
 word counter marks word 1023 of each tile with pix_last, so the comparator can find tile boundaries
 after any reset.
 
-From revision 0x02 the sum also keeps SATURATED, a sticky bit that rises at the clk edge that loads
-a clamped intensity of a valid lane group into stage 3 and falls on CLEAR or a core reset. It
+From revision 0x02 the sum also keeps SATURATED, a sticky bit that rises one clk edge after the
+edge that loads a clamped intensity of a valid lane group into stage 3 and falls on CLEAR or a
+core reset. It
 reaches the APB slave through a two-flop synchronizer, and the interface specification gives its
 timing (section APB registers, SATURATED).
 
@@ -607,7 +608,7 @@ metal-only ECO of release 1.1's top layout, made with the top's spare cells (the
 reported, since that would need a new tile pin, and the integration notes give software the
 check on a kernel set that rules it out.
 
-The change needs four registers, all from spare SDFHx1 flops, each named as the RTL names it.
+The change needs six registers, all from spare SDFHx1 flops, each named as the RTL names it.
 
 .. list-table::
    :header-rows: 1
@@ -616,34 +617,43 @@ The change needs four registers, all from spare SDFHx1 flops, each named as the 
      - clock
      - place
      - function
+   * - u_sum.clamp_flag[1:0]
+     - clk
+     - the spare group nearest stage 3
+     - each lane's clamp in a valid lane group, registered
    * - u_sum.clear_delayed
      - clk
-     - beside stage 3
-     - CLEAR, registered near the sum
+     - in the spine, on CLEAR's way east
+     - CLEAR or the core reset, registered
    * - u_sum.saturated
      - clk
-     - beside stage 3
-     - the sticky bit, set by a clamp in a valid lane group, cleared by clear_delayed and the
-       core reset
+     - in the spine, on the way to the APB slave
+     - the sticky bit, set by either clamp flag and cleared by clear_delayed
    * - u_control.u_apb.u_saturated_sync.stage1, stage2
      - pclk
      - at the APB slave
      - the two-flop synchronizer, reset by the APB reset
 
-The clamp test ends the 24-bit carry-propagate add of stage 3 in the east strip, so the sticky
-register stands beside it. CLEAR starts at the handshake's clear register in the north-west,
-about 350 um away. On the first layout of the change that wire, carried on two spare BUFx4 over
-266 um into the sticky register's set and clear logic, missed setup by 5.5 ps at SS, so a fourth
-flop registers CLEAR beside the sum. SATURATED therefore clears one clk cycle after POOL_OVERFLOW,
+The clamp test ends the 24-bit carry-propagate add of stage 3 in the east strip, whose registers
+keep about 44 ps of setup slack at SS, and CLEAR starts at the handshake's clear register in the
+north-west, about 350 um away. On the first layouts of the change the sticky register's set path
+ran from the clamp through about 200 ps of spare gates and wire and missed setup by 103.5 ps, and
+CLEAR, carried on two spare BUFx4 over 266 um into the set and clear logic, missed by 5.5 ps. No
+spare group lies within 40 um of the clamp, so each lane's clamp, qualified by the valid bit in
+one gate, goes straight into a flop of the nearest group, CLEAR into a flop on its way east, and
+the sticky register sits between them and the APB slave, which keeps the crossing short. Seen
+from the ports SATURATED then follows a clamp and a CLEAR exactly as it would one cycle earlier,
 which the interface specification gives. Each wire across the die starts at a flop and is carried
 by spare buffers and inverter pairs of the groups along the spine, checked against the slew limit
 by a placement query before the patch is built. The crossing from the sticky register to the
 synchronizer is bounded by one core period with no hold check, like the other status bits, by the
 synchronizer's new name.
 
-The new clk flops join scan chain 2 and the pclk flops chain 8, each beside a flop of that chain
-near it. A flop shifts through its inverting output, so a chain that gains an odd number of flops
-inverts at its scan output from this revision on. The integration notes give the new lengths and
+Each new flop joins a scan chain of its clock beside a flop of that chain near it on an ungated
+leaf of the same clock, so the new scan links see the skew of the old ones: the clamp flags join
+chains 7 and 6, clear_delayed chain 1, the sticky register chain 2 and the synchronizer chain 8. A
+flop shifts through its inverting output, so a chain that gains an odd number of flops inverts at
+its scan output from this revision on. The integration notes give the new lengths and
 polarities.
 
 Verification

@@ -31,17 +31,24 @@ reason = "sticky status level SATURATED"
 start = "$build/eco/saturated/start.def"
 keep = ["base_layers", "pins", "outline"]
 
-# The change's own targets
+# The change's own targets. The frozen check's figures count a renamed cell as one removed
+# and one added, so the six spare flops that take their registers' names (the same cells in
+# the same places, which base_layers proves) give 6 and 6; nothing else may be added, removed,
+# moved or resized.
 [[goal]]
 figure = "cells_added"
-max = 0
+max = 6
 
 [[goal]]
 figure = "cells_removed"
-max = 0
+max = 6
 
 [[goal]]
 figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
 max = 0
 
 [[goal]]
