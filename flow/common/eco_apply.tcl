@@ -136,6 +136,9 @@ foreach cell $eco_cells {
 
   # A spare flop that becomes a register takes the register's name.
   if {$rename ne ""} {
+    # The database keeps the brackets of a name escaped, as it reads them from Verilog, so
+    # the netlist, DEF and parasitics all name the register alike.
+    set rename [string map {[ \\[ ] \\]} $rename]
     if {[$block findInst $rename] ne "NULL"} {
       error "ECO: an instance $rename exists already"
     }
