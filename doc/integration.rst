@@ -518,6 +518,75 @@ again and writes the final database, DEF, GDS, SPEF, netlist and, for the tile, 
 Each change has its own sign-off configuration, whose frozen check compares the result with the
 signed-off start. A tile change also needs the top to take the tile's new views and GDS.
 
+Release 1.2
+-----------
+
+Release 1.2 is the metal-only change ``saturated`` on release 1.1's top (specification, Revision
+0x02): STATUS bit 4, SATURATED, and the ID revision 0x02. The tile and its views do not change.
+The top's GDS, netlist, SPEF, Liberty views and scan chain list change, and its LEF does not.
+
+Only the masks of the metal revision change. Compared with release 1.1's top layer by layer, M2,
+V1, V2, M3, V3, M4, V4, M5, V5, M6, V6 and M7 changed, and every layer that the cells and
+macros are built from (well, fin, gate, gate cut, active, select, LIG, LISD, V0, SDT, LVT and the
+cell boundary) and M1 are unchanged. No cell was added, removed or moved.
+
+The change took 35 of the top's 285 spares: six SDFHx1, nine INVx2, six BUFx4, six NOR2x1,
+four NAND2x1, two AOI21x1 and two OAI21x1, from groups g00, g01, g02, g11, g12, g16 and g17.
+The used flops carry their registers' names (``u_sum.clamp_flag[0]``, ``u_sum.clamp_flag[1]``,
+``u_sum.clear_delayed``, ``u_sum.saturated``, ``u_control.u_apb.u_saturated_sync.stage1`` and
+``stage2``), and ``eco/saturated/spares_used.txt`` lists every used spare. 250 spares remain,
+with dont_touch set again on each of them in the final database.
+
+The new flops joined five chains, so the chain lengths and polarities change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flops, release 1.1
+     - flops, release 1.2
+     - scan_out against scan_in
+   * - 0
+     - clk
+     - 4538
+     - 4538
+     - true
+   * - 1
+     - clk
+     - 4538
+     - 4539 (u_sum.clear_delayed)
+     - inverted
+   * - 2
+     - clk
+     - 4538
+     - 4539 (u_sum.saturated)
+     - inverted
+   * - 3 to 5
+     - clk
+     - 4536
+     - 4536
+     - true
+   * - 6
+     - clk
+     - 4536
+     - 4537 (u_sum.clamp_flag[1])
+     - inverted
+   * - 7
+     - clk
+     - 4536
+     - 4537 (u_sum.clamp_flag[0])
+     - inverted
+   * - 8
+     - pclk
+     - 191
+     - 193 (both synchronizer stages)
+     - true
+
+A flop shifts through its inverting output, and a metal-only change cannot add the inverter
+that the stitching put at the end of a chain, so a chain that gained one flop now inverts. The
+hand-off's chain list gives each flop's position and polarity.
+
 What was not checked
 ====================
 

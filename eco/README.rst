@@ -85,7 +85,11 @@ with the reason, so that a release run needs no setting on the command line::
 
     "avoid": {"names": ["spare_g11_nand2_1"], "reason": "the router shorts its pins"}
 
-``ECO_AVOID_SPARES`` adds names for one run.
+``ECO_AVOID_SPARES`` adds names for one run. In the same way ``untapped`` names layout nets
+that the patch must not load, such as a weak copy of a critical net, and the patch then takes
+another net of the same value::
+
+    "untapped": {"names": ["_08480_"], "reason": "an INVx1 copy of a clamp on four critical bits"}
 
 In the layout, the patch is wired in, only the touched nets are routed again, and the
 final stage of the flow writes the DEF, netlist, SPEF and GDS. An all-layer patch also gets
@@ -142,14 +146,17 @@ The register then takes the free spare flop nearest its place. The place comes f
 ``settings.json``, the mean place of the cells that match its ``near`` pattern::
 
     "registers": {
-      "u_sum.*": {"near": "u_sum.intensity*"},
+      "u_sum.clamp_flag*": {"near": "u_sum.intensity*"},
       "u_control.u_apb.u_saturated_sync.*": {"near": "u_control.u_apb.u_status_sync.*"}
     }
 
 Without a hint it is the mean place of the cells of the innermost module in its name that has
 placed cells (``u_sum`` for ``u_sum.saturated``). Its CLK pin joins the nearest leaf net of its
 clock, that is a net that reaches the port through buffers alone, with no clock gate and an even
-number of inverters, so no new branch of the tree is built. The spare is renamed to the
+number of inverters, so no new branch of the tree is built. Where it joins a scan chain beside a
+flop on such a leaf, it takes that flop's leaf, so the new scan links see the skew of the old
+link (on ``saturated`` a leaf taken by distance alone came 44 ps after the scan neighbour's and
+left 0.0 ps of hold). The spare is renamed to the
 register's name in the database (same cell, same place), so constraints, equivalence, the next
 ECO and the spare check find it by that name. ``spares_used.txt`` lists every spare used, its
 kind and its new name.
@@ -258,6 +265,11 @@ Limits
   endpoint is rebuilt from the new netlist down to its cut points.
 - The clock leaf of a new flop is taken however far it is. Its added wire is reported but not
   checked against the tree's skew.
+- A patch net that taps a critical layout net adds its wire's load there, and nothing times
+  that before the route. The routed report and the sign-off show it, and ``untapped`` steers
+  the next round.
+- The mapper breaks the logic into two-input gates and does not merge levels, so a register's
+  logic can take twice the spares that a hand patch needs (eco/saturated/README.rst).
 - A chain that gains an odd number of flops inverts at its scan output, and the test program
   must follow the new list.
 - The touched nets must find room around wiring that stays exactly as it was. Where the

@@ -33,3 +33,9 @@ eco-tile,rir_tile,a9e27f7,ECO,12.4,0.0,7.9,0,0,,"trial-tile-gates, all-layer on 
 release-2,both,960b57c,signoff,11.1,0.0,10.7,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone: SIGNOFF PASS at rir_tile and rir_top, every own check passed but the Liberty check (u_tile_7/coef_data[45] hold +2.36 ps, unlisted)"
 release-3,both,7a44639,signoff,11.1,0.0,10.7,,0,,"release 1.1: make signoff SIGNOFF_FLAGS=--release from a clean clone, 40.5 min on 8 threads: SIGNOFF PASS at rir_tile (+12.38/+10.12 ps, 0.53%, 16.18 mW) and rir_top (+11.05/+11.34 ps, 1.41%, 227.56 mW) with the release bars, all 16 own checks passed (flat +10.54/+10.16 ps), figures as tile-010 and top-011; make handoff RUN=release-3 passed"
 ci-005,both,0d2e787,GDS,11.1,0.0,10.7,,0,,"make ci from a clean clone with an empty HOME: 23 steps passed in 10 min 10 s (spare cases and the ECO tests added); tile +12.4/+7.9 ps and top +11.1/+10.7 ps as in release-3"
+base-1.0-rebuild,both,37859ba,GDS,,,,,,,"release 1.0 rebuilt at 4 threads in a build of its own, to show the base check failing: make check-base fails on both levels (cells and nets differ); a rebuild of release 1.1 at 4 threads gives release-3's DEFs and passes"
+saturated-1,rir_top,4f60968,ECO,-5.5,-5.5,10.8,0,0,,"change saturated, three new registers, CLEAR straight into the sticky register: 49 spares, 85 nets rerouted; sign-off slack -5.458 ps (CLEAR across 266 um), equiv failed on u_sum.saturated (a random-only match), 19 pins over the slew limit"
+saturated-2,rir_top,14d0520,ECO,-103.5,-113.6,-0.1,0,0,,"clear_delayed added, two-net resubstitution, detour 1.3: 29 spares, 56 nets rerouted, equiv, electrical, crossings, structure and frozen passed; setup -103.5 ps on the clamp into the sticky register"
+saturated-5,rir_top,33bf0a6,ECO,-2.0,-2.0,0.0,0,0,,"clamp flags per lane at g12, sticky and clear_delayed at g16 and g02: the tap on lane 0's INVx1 clamp copy took intensity[0][6] from +43.8 to -2.0 ps"
+saturated-6,rir_top,33bf0a6,ECO,10.0,0.0,0.0,0,0,,"that INVx1 copy left untapped: setup +10.0 ps, hold 0.0 ps on the scan link into clamp_flag[1] (its clock leaf 44 ps after its neighbour's)"
+saturated-7,rir_top,33bf0a6,ECO,10.3,0.0,10.9,0,0,,"new flops stitched beside a flop on an ungated leaf and sharing it: setup +10.3 ps, hold +10.9 ps (flow), sign-off +10.344/+11.212 ps; 35 spares, 70 nets rerouted, 390 s; the first whole sign-off failed parasitics, power and ir on escaped names, fixed in eco_apply.tcl"
