@@ -28,3 +28,19 @@ rir_top,setup_slack_ns,0.011054
 rir_top,synth_cells,15796
 rir_top,timed_endpoints,25494
 rir_top,wire_length_um,404593
+rir_top-saturated,bench_lanes,2
+rir_top-saturated,bench_tile_cycles,18432
+rir_top-saturated,cell_area_um2,4742.98
+rir_top-saturated,core_area_um2,82012.5
+rir_top-saturated,cycles_per_pixel_lane,9
+rir_top-saturated,die_area_um2,82012.5
+rir_top-saturated,excepted_endpoints,404
+rir_top-saturated,exceptions,16
+rir_top-saturated,hold_slack_ns,0.011212
+rir_top-saturated,max_delays_ns,0.678
+rir_top-saturated,period_ns,0.678
+rir_top-saturated,power_mw,227.579
+rir_top-saturated,setup_slack_ns,0.010344
+rir_top-saturated,synth_cells,15840
+rir_top-saturated,timed_endpoints,25518
+rir_top-saturated,wire_length_um,405955
