@@ -1083,6 +1083,9 @@ LIG, LISD, V0, SDT, the Vt layers and the cell boundary. The comparison fails wh
 changes, since a metal-only change must leave them as made. Dates and text labels are not
 compared. It passed on the top's metal-only trial (twelve metal and via layers changed, M2 to M7)
 and failed on the tile's all-layer trial, where GCut, Active, LIG, LISD, V0, SDT and LVT changed.
+In run release-4 it compared release 1.1's top with release 1.2's: M2, V1, V2, M3, V3, M4, V4, M5,
+V5, M6, V6 and M7 changed (M6 by 19.8 um2, M5 by 17.7 um2, M4 by 11.0 um2), and every base layer
+and M1 did not.
 
 DRC windows under a change
 ==========================
@@ -1092,4 +1095,8 @@ drc-windows DRC_DEF=... DRC_NETS=... OUT=...`` counts the windows that a change'
 cross and how many of those the sign-off run drew. The run's report gives only the number of
 windows drawn, so the script places each drawn window file on the window grid by the via cuts
 that it holds and fails when a file does not fit exactly one window or the counts disagree. It
-fails on a report without the window note (``tests/cases/drc_windows_no_note``).
+fails on a report without the window note (``tests/cases/drc_windows_no_note``). In run release-4
+the 70 rerouted nets of the change cross 79 windows, of which the sign-off drew 48.
+
+The release run also holds the top's spares with ``--used`` (``eco/saturated/spares_used.txt``):
+35 used, 250 with every input on their tie cell and their outputs open.

@@ -81,8 +81,12 @@ the clamp beside stage 3 and sets SATURATED one cycle later.
        sharing that leaf
      - setup +10.3 ps, hold +10.9 ps; patched hold at FF at least 27.3 ps
 
-Attempt 7 is the change as released. Its sign-off (frozen, equiv, slack, electrical,
-crossings and structure) passed: setup +10.344 ps at SS, hold +11.212 ps at FF, with the
+Attempt 7 is the change as released. Its first whole sign-off failed the parasitics, power and
+drop checks: the renamed flops u_sum.clamp_flag[0] and [1] carried unescaped brackets in the
+database, so the extraction's names did not match and ten nets had no parasitics. With the
+rename escaped as the database holds every other register, the whole sign-off of the same layout
+gave SIGNOFF PASS (runs/eco/saturated_signoff.txt, recorded in runs/signoff.csv), and release-4
+repeats it: setup +10.344 ps at SS, hold +11.212 ps at FF, with the
 intensity bits of lane 0 at 24 ps or more of setup slack (44 ps before). It took 35 spares
 (six SDFHx1, nine INVx2, six BUFx4, six NOR2, four NAND2, two AOI21, two OAI21), eight of
 them as repeaters, and rerouted 70 nets in 390 s; the router's own check on them was clean.
