@@ -17,8 +17,9 @@ SRAMs.*
 minutes on 8 threads) rebuilt release 1.1's layouts, checked them against release 1.1's
 fingerprint, applied the change `saturated` and gave SIGNOFF PASS at rir_tile and for the
 change's configuration at rir_top (rir_top-saturated) with the release bars, and every one of
-the project's own checks passed. The table below gives that run's figures, and later commits
-change only documents and run records. Release 1.1 remains at commit 7a44639 (run release-3),
+the project's own checks passed. The table below gives that run's figures. Later commits change
+the source of the changed top's LEF in the hand-off (bc2245f, release 1.1's LEF, since the pins
+are frozen), documents and run records. Release 1.1 remains at commit 7a44639 (run release-3),
 and release 1.0 at commit 37859ba (run release-1).
 
 Release 1.2 (revision 0x02) adds STATUS bit 4, SATURATED, which records that an intensity was
