@@ -28,7 +28,7 @@ The equivalence miss came from the patch builder. It matched the stage-3 valid b
 ``valid_2 & !reset`` (the D net of u_sum.valid_3), for the clamp event ``valid_2 & !reset &
 (clamped[0] | clamped[1])``, because on random values the OR of a sum's upper eight bits is
 almost always 1. The support is too wide to compare exactly, so the random match stood. The
-project's own equivalence check (eqcheck, with the change's synthesis hints and with release
+project's own equivalence check (with the change's synthesis hints and with release
 1.1's) found no proof either. On the trial of the ID revision, the same check proves the change's
 netlist equal to its RTL in 5 s.
 
