@@ -41,3 +41,4 @@ saturated-6,rir_top,33bf0a6,ECO,10.0,0.0,0.0,0,0,,"that INVx1 copy left untapped
 saturated-7,rir_top,33bf0a6,ECO,10.3,0.0,10.9,0,0,,"new flops stitched beside a flop on an ungated leaf and sharing it: setup +10.3 ps, hold +10.9 ps (flow), sign-off +10.344/+11.212 ps; 35 spares, 70 nets rerouted, 390 s; the first whole sign-off failed parasitics, power and ir on escaped names, fixed in eco_apply.tcl"
 ci-006,both,151a7d6,GDS,10.3,0.0,10.9,,0,,"make ci from a clean clone with an empty HOME: 33 steps passed in 23.7 min, run at low priority beside release-4 (base fingerprint, the change built from the base with its checks and frozen/equiv/slack sign-off, and its function checks added)"
 release-4,both,151a7d6,signoff,10.3,0.0,10.9,,0,,"release 1.2: make signoff SIGNOFF_FLAGS=--release from a clean clone, 56 min on 8 threads: base fingerprint passed, change saturated applied (447 s), SIGNOFF PASS at rir_tile (+12.38/+10.12 ps) and rir_top-saturated (+10.34/+11.21 ps, 1.41%, 227.58 mW) with the release bars, all 19 own checks passed (flat +10.23/+10.16 ps, masks M2-M7 and V1-V6 only, 48 of 79 DRC windows under the rerouted wiring drawn); make handoff RUN=release-4 passed"
+ci-007,both,d82f2a2,GDS,10.3,0.0,10.9,,0,,"make ci from a clean clone with an empty HOME on the landing commit, alone on the machine: 33 steps passed in 19.5 min"

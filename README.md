@@ -72,7 +72,7 @@ groups, the tile's GDS merged into the top's; the whole sign-off of the tile and
 top in one clean run; the project's own checks on the changed top, the spare check with its list
 of used spares, the base fingerprint and the mask comparison among them; the ECO flow, with new
 registers, repeaters, scan and a hold check; the hand-off views; CI from a clean checkout with an
-empty HOME (run ci-006).
+empty HOME (33 steps in 19.5 minutes, run ci-007).
 
 Open, and noticed:
 
