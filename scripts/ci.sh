@@ -86,6 +86,7 @@ layout_eco() {
   if ! passed top-eco; then
     return
   fi
+  step layout change-fingerprint make check-change CHANGE_NAME="$eco"
   step layout top-eco-floorplan make check DESIGN=rir_top ECO="$eco"
   step layout top-eco-equivalence make equivalence DESIGN=rir_top ECO="$eco"
   step layout top-eco-scan make check-scan DESIGN=rir_top ECO="$eco"

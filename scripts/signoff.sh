@@ -44,6 +44,7 @@ if [ -n "$TOP_ECO" ]; then
   run base-fingerprint make check-base
   if [ ${#failed[@]} -eq 0 ]; then
     run top-eco make eco DESIGN=rir_top ECO="$TOP_ECO" THREADS="$THREADS"
+    run change-fingerprint make check-change CHANGE_NAME="$TOP_ECO"
   else
     echo "   the change is not applied to a layout that differs from the signed-off one"
     failed+=("top-eco")

@@ -1,6 +1,7 @@
 # Layout comparisons for a metal-only change of a frozen release
 #
 #   make check-base                   the built levels against the release's fingerprint
+#   make check-change                 the built change of the top against release 1.2's fingerprint
 #   make check-fingerprint-cases      the fingerprint on its hand-written cases
 #   make compare-masks BEFORE_GDS=A.gds AFTER_GDS=B.gds OUT=DIR
 #   make drc-windows DRC_DEF=final.def DRC_NETS=nets.txt OUT=DIR
@@ -19,10 +20,21 @@ BASE_FINGERPRINT ?= eco/release-1.1.fingerprint.json
 BUILD_ROOT       ?= build
 BASE_DEFS         = $(BUILD_ROOT)/rir_tile/rir_tile.def $(BUILD_ROOT)/rir_top/rir_top.def
 
-.PHONY: check-base check-fingerprint-cases compare-masks drc-windows test-layout-compare
+.PHONY: check-base check-change check-fingerprint-cases compare-masks drc-windows test-layout-compare
 
 check-base:
 	python3 scripts/layout_fingerprint.py --check $(BASE_FINGERPRINT) $(BASE_DEFS)
+
+# Released change: the top of release 1.2 is release 1.1's top with the change applied, so
+# the rebuilt change must give the final DEF of the release run (release-4), item for item.
+# It fails on a layout of an earlier attempt of the change, whose clamp flags hang on other
+# clock leaves (runs/eco/change_check.txt).
+CHANGE_FINGERPRINT ?= eco/release-1.2.fingerprint.json
+CHANGE_NAME        ?= saturated
+CHANGE_DEFS         = $(BUILD_ROOT)/rir_top/eco/$(CHANGE_NAME)/rir_top.def
+
+check-change:
+	python3 scripts/layout_fingerprint.py --check $(CHANGE_FINGERPRINT) $(CHANGE_DEFS)
 
 # The moved case must fail with exit 1 and name its cell; any other failure is an error.
 check-fingerprint-cases:
