@@ -41,7 +41,7 @@ REPORTS = $(WORK)/reports/asap7/$(DESIGN)/base
 STAMPS  = $(BUILD)/stamps
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/$(DESIGN_DIR)/config.mk WORK_HOME=$(WORK) FLOW_VARIANT=base \
-	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(DONT_USE)" PROJECT_ROOT=$(CURDIR) $(LAYOUT_FLOW_ARGS)
+	NUM_CORES=$(THREADS) DONT_USE_CELLS="$(strip $(DONT_USE) $(LAYOUT_DONT_USE))" PROJECT_ROOT=$(CURDIR) $(LAYOUT_FLOW_ARGS)
 
 .PHONY: all synth floorplan place cts grt route final views picture check early clean
 .PHONY: check-route ci-route
@@ -94,13 +94,14 @@ include flow/common/clock.mk
 include flow/common/handoff.mk
 include flow/common/eco.mk
 include flow/common/layout_compare.mk
+include flow/common/grade.mk
 
 $(eval $(call stage_hash,synth,$(RTL_FILES) $(SDC) $(TOOL_FILES) flow/common/asap7.mk,$(DESIGN) $(RTL_FILES) $(THREADS)))
-$(eval $(call stage_hash,floorplan,$(FLOORPLAN_FILES) $(TOOL_FILES),$(DONT_USE)))
-$(eval $(call stage_hash,place,$(PLACE_FILES) $(TOOL_FILES),$(DONT_USE)))
-$(eval $(call stage_hash,cts,$(CTS_FILES) $(TOOL_FILES),$(DONT_USE)))
-$(eval $(call stage_hash,grt,$(GRT_FILES) $(TOOL_FILES),$(DONT_USE)))
-$(eval $(call stage_hash,route,$(ROUTE_FILES) $(TOOL_FILES),$(DONT_USE)))
+$(eval $(call stage_hash,floorplan,$(FLOORPLAN_FILES) $(TOOL_FILES),$(strip $(DONT_USE) $(LAYOUT_DONT_USE))))
+$(eval $(call stage_hash,place,$(PLACE_FILES) $(TOOL_FILES),$(strip $(DONT_USE) $(LAYOUT_DONT_USE))))
+$(eval $(call stage_hash,cts,$(CTS_FILES) $(TOOL_FILES),$(strip $(DONT_USE) $(LAYOUT_DONT_USE))))
+$(eval $(call stage_hash,grt,$(GRT_FILES) $(TOOL_FILES),$(strip $(DONT_USE) $(LAYOUT_DONT_USE))))
+$(eval $(call stage_hash,route,$(ROUTE_FILES) $(TOOL_FILES),$(strip $(DONT_USE) $(LAYOUT_DONT_USE))))
 $(eval $(call stage_hash,final,$(FINAL_FILES) $(TOOL_FILES),))
 $(eval $(call stage_hash,views,flow/common/write_views.tcl $(VIEWS_FILES) $(TOOL_FILES),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
 
@@ -165,6 +166,33 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	  openroad -no_init -threads $(THREADS) -exit flow/common/routed_report.tcl > $(BUILD)/routed_report.log 2>&1
 	cat $(BUILD)/routed_timing.rpt
 	touch $@
+
+# Threshold swap-back on the routed database, for a level whose settings ask for it
+# (VT_SWAP_BACK): LVT and SLVT cells step towards RVT while setup at SS keeps the margin
+# (ps), and hold at FF may not fall below the lesser of its value before and the hold margin.
+ifneq ($(VT_SWAP_BACK),)
+SWAP_SESSION = LIBS="$(2)" SDC=$(SDC) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules MODE=$(1) \
+	MARGIN=$(VT_SWAP_MARGIN) $(call layout_script,flow/common/vt_swap_back.tcl)
+$(eval $(call stage_hash,swapback,flow/common/vt_swap_back.tcl flow/common/wire_rc.tcl $(SDC) $(TOOL_FILES),$(VT_SWAP_MARGIN) $(VT_SWAP_HOLD_MARGIN)))
+$(STAMPS)/swapback.done: $(STAMPS)/swapback.hash $(STAMPS)/route.done
+	rm -rf $(BUILD)/swapback
+	mkdir -p $(BUILD)/swapback
+	ODB=$(BUILD)/routed.odb OUT_ODB=$(BUILD)/swapback/swapped.odb REPORT=$(BUILD)/swapback/setup.txt \
+	  $(call SWAP_SESSION,swap,$(SLOW_LIBS)) > $(BUILD)/swapback/setup.log 2>&1
+	ODB=$(BUILD)/routed.odb REPORT=$(BUILD)/swapback/hold_before.txt \
+	  $(call SWAP_SESSION,hold,$(FAST_LIBS)) > $(BUILD)/swapback/hold_before.log 2>&1
+	ODB=$(BUILD)/swapback/swapped.odb REPORT=$(BUILD)/swapback/hold_after.txt \
+	  $(call SWAP_SESSION,hold,$(FAST_LIBS)) > $(BUILD)/swapback/hold_after.log 2>&1
+	cat $(BUILD)/swapback/setup.txt
+	before=$$(awk '/^before setup_wns/ {print $$5}' $(BUILD)/swapback/hold_before.txt); \
+	after=$$(awk '/^before setup_wns/ {print $$5}' $(BUILD)/swapback/hold_after.txt); \
+	echo "hold at FF before $$before ps, after $$after ps, margin $(VT_SWAP_HOLD_MARGIN) ps" | tee $(BUILD)/swapback/hold.txt; \
+	python3 -c 'import sys; b, a, m = map(float, sys.argv[1:]); sys.exit(0 if a >= min(b, m) else 1)' \
+	  "$$before" "$$after" $(VT_SWAP_HOLD_MARGIN) || { echo "swap-back: hold at FF fell under the margin"; exit 1; }
+	cp $(BUILD)/swapback/swapped.odb $(RESULTS)/5_route.odb
+	touch $@
+$(STAMPS)/final.done: $(STAMPS)/swapback.done
+endif
 
 # Final database, DEF, netlist, parasitics and GDS for sign-off and the level above
 # The stock final report drops the routing obstructions before it writes the DEF, while the

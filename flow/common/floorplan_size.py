@@ -39,13 +39,20 @@ def main():
     synthesized = sum(sizes[master] * count for master, count in counts.items())
     with_scan = sum(sizes[scan_master(master)] * count for master, count in counts.items())
 
-    core_area = with_scan / settings["utilization"]
-    height = math.sqrt(core_area / settings["aspect_ratio"])
-    rows = math.ceil(height / ROW_HEIGHT)
-    if settings["even_rows"] and rows % 2:
-        rows += 1
-    height = rows * ROW_HEIGHT
-    width = snap_up(core_area / height, SITE_WIDTH)
+    if "core_um" in settings:
+        # A level that must drop into a frozen outline gives its core outright.
+        width, height = settings["core_um"]
+        rows = round(height / ROW_HEIGHT)
+        if abs(rows * ROW_HEIGHT - height) > 1e-6 or abs(snap_up(width, SITE_WIDTH) - width) > 1e-6:
+            raise SystemExit(f"floorplan_size.py: core {width} x {height} um is off the site grid")
+    else:
+        core_area = with_scan / settings["utilization"]
+        height = math.sqrt(core_area / settings["aspect_ratio"])
+        rows = math.ceil(height / ROW_HEIGHT)
+        if settings["even_rows"] and rows % 2:
+            rows += 1
+        height = rows * ROW_HEIGHT
+        width = snap_up(core_area / height, SITE_WIDTH)
     margin = settings["margin_um"]
 
     die = (0.0, 0.0, width + 2 * margin, height + 2 * margin)

@@ -1,0 +1,40 @@
+# Speed grades: the same levels built from a patched copy of the project (grades/NAME)
+#
+#   make grade-source GRADE=1600                  the grade's copy in build/grade-1600/src
+#   make grade GRADE=1600 DESIGN=rir_tile         the level through to views and picture,
+#                                                 built in build/rir_tile_1600
+#   make grade GRADE=1600 DESIGN=rir_top GRADE_TARGETS=grt   up to one stage
+#   make grade-run GRADE=1600 DESIGN=rir_top GRADE_TARGETS="check-vt"   any target in the copy
+#
+# The grade's copy holds the released changes that it carries and its own patches, so
+# the 1.475 GHz levels and their settings stay as they are. The copy's top is built on the
+# grade's own tile.
+
+GRADE         ?=
+GRADE_DIR      = grades/$(GRADE)
+GRADE_BUILD    = build/grade-$(GRADE)
+GRADE_SRC      = $(GRADE_BUILD)/src
+GRADE_LEVEL    = $(DESIGN)_$(GRADE)
+GRADE_TARGETS ?= final views picture
+grade_level_build = $(abspath build/$(1)_$(GRADE))
+
+# The top takes the grade's tile: its views, GDS and sign-off report
+GRADE_ARGS_rir_tile =
+GRADE_ARGS_rir_top  = TILE_VIEWS=$(call grade_level_build,rir_tile)/views \
+                      TILE_GDS=$(call grade_level_build,rir_tile)/rir_tile.gds
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) DESIGN=$(DESIGN) GRADE= \
+             BUILD=$(call grade_level_build,$(DESIGN)) THREADS=$(THREADS) $(GRADE_ARGS_$(DESIGN))
+
+.PHONY: grade-check-name grade-source grade grade-run
+grade-check-name:
+	@test -n "$(GRADE)" || { echo "grade: give GRADE=NAME (grades/NAME)"; exit 1; }
+	@test -d $(GRADE_DIR) || { echo "grade: no grade folder $(GRADE_DIR)"; exit 1; }
+
+grade-source: grade-check-name
+	python3 scripts/grade_source.py --grade $(GRADE_DIR) --out $(GRADE_BUILD)
+
+grade: grade-source
+	$(GRADE_MAKE) $(GRADE_TARGETS)
+
+grade-run: grade-source
+	$(GRADE_MAKE) $(GRADE_TARGETS)

@@ -1,0 +1,189 @@
+# Threshold swap-back on the routed database (specification, Threshold voltages)
+#
+# Every LVT and SLVT cell outside the clock network is taken, most slack first, one step
+# towards RVT (SLVT to LVT, LVT to RVT), and the step is kept only while the worst setup
+# slack through the cell at SS stays at or above the margin. Rounds repeat until a round
+# keeps nothing. Cells of the three flavours share footprint and pins, so no wire moves;
+# only the implant layers of the GDS change. Hold only gains from a slower data cell, and
+# a second session at FF checks it (MODE=hold).
+#
+# Environment: ODB (routed database in), OUT_ODB (database out, MODE=swap), LIBS (one
+# corner), SDC, RCX_RULES, MODE (swap or hold), MARGIN (ps, setup), REPORT (text report).
+
+read_db $::env(ODB)
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+source [file join [file dirname [info script]] wire_rc.tcl]
+
+# Cut resistances as sign-off's extraction takes them (see routed_report.tcl)
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(REPORT).spef
+write_spef $spef
+read_spef $spef
+
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+set margin $::env(MARGIN)
+set block [ord::get_db_block]
+
+# Flavour of a master by its name's suffix; cells without one (macros, fill) are skipped
+proc flavour {master} {
+  if {[regexp {_ASAP7_75t_(SL|L|R)$} $master -> tag]} {
+    return [dict get {SL SLVT L LVT R RVT} $tag]
+  }
+  return ""
+}
+
+proc counts {block} {
+  set result [dict create RVT 0 LVT 0 SLVT 0]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|TAPCELL|DECAP)} $master]} {
+      continue
+    }
+    set vt [flavour $master]
+    if {$vt ne ""} {
+      dict incr result $vt
+    }
+  }
+  return $result
+}
+
+proc counts_text {counts} {
+  set total [expr {[dict get $counts RVT] + [dict get $counts LVT] + [dict get $counts SLVT]}]
+  set text ""
+  foreach vt {RVT LVT SLVT} {
+    append text [format "%s %d (%.1f%%) " $vt [dict get $counts $vt] [expr {100.0 * [dict get $counts $vt] / $total}]]
+  }
+  return [string trim $text]
+}
+
+# The worst slack through an instance: the least over its output pins
+proc inst_slack {inst kind} {
+  set worst 1e30
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [sta::find_pin [$iterm getName]]
+    if {$pin eq "NULL" || $pin eq ""} {
+      continue
+    }
+    set slack [get_property $pin slack_$kind]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc clock_inst {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set report [open $::env(REPORT) w]
+set before [counts $block]
+puts $report "before [counts_text $before]"
+puts $report [format "before setup_wns %.2f hold_wns %.2f" [sta::worst_slack -max] [sta::worst_slack -min]]
+
+if {$::env(MODE) eq "hold"} {
+  # Hold at FF, on the database before or after the swap-back; the stage compares the two
+  close $report
+  exit 0
+}
+
+set step_up [dict create SLVT L LVT R]
+set kept 0
+set tried 0
+for {set round 1} {$round <= 4} {incr round} {
+  # Candidates of this round, most slack first
+  set candidates {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set vt [flavour $master]
+    if {$vt eq "" || $vt eq "RVT" || [$inst isDoNotTouch] || [clock_inst $inst]} {
+      continue
+    }
+    set slack [inst_slack $inst max]
+    if {$slack < $margin} {
+      continue
+    }
+    lappend candidates [list $slack $inst $master $vt]
+  }
+  set candidates [lsort -real -decreasing -index 0 $candidates]
+  set round_kept 0
+  foreach candidate $candidates {
+    lassign $candidate slack inst master vt
+    set target [regsub {_ASAP7_75t_(SL|L)$} $master "_ASAP7_75t_[dict get $step_up $vt]"]
+    set lib_cell [get_lib_cells -quiet */$target]
+    if {[llength $lib_cell] == 0} {
+      continue
+    }
+    incr tried
+    set name [$inst getName]
+    replace_cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]] [lindex $lib_cell 0]
+    if {[inst_slack $inst max] < $margin} {
+      replace_cell [get_cells -quiet [string map {[ \\[ ] \\]} $name]] [lindex [get_lib_cells */$master] 0]
+    } else {
+      incr round_kept
+    }
+  }
+  incr kept $round_kept
+  puts $report [format "round %d: %d candidates, %d kept, setup_wns %.2f" $round [llength $candidates] \
+    $round_kept [sta::worst_slack -max]]
+  if {$round_kept == 0} {
+    break
+  }
+}
+
+# A swap also changes the load that its driver sees; should that leave the worst path
+# under the margin, the cells on it go back one at a time, fastest step first.
+set restored 0
+while {[sta::worst_slack -max] < $margin} {
+  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set undone 0
+  foreach pin [get_property $path pins] {
+    set inst_name [get_full_name [get_cells -of_objects $pin]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set vt [flavour $master]
+    if {$vt eq "RVT" || $vt eq "LVT"} {
+      set faster [regsub {_ASAP7_75t_(R|L)$} $master [dict get {RVT _ASAP7_75t_L LVT _ASAP7_75t_SL} $vt]]
+      if {[llength [get_lib_cells -quiet */$faster]] && ![clock_inst $inst]} {
+        replace_cell [get_cells [string map {[ \\[ ] \\]} $inst_name]] [lindex [get_lib_cells */$faster] 0]
+        incr restored
+        set undone 1
+        break
+      }
+    }
+  }
+  if {!$undone} {
+    break
+  }
+}
+
+set after [counts $block]
+puts $report "after [counts_text $after]"
+puts $report [format "after setup_wns %.2f, %d steps tried, %d kept, %d given back" \
+  [sta::worst_slack -max] $tried $kept $restored]
+close $report
+if {[sta::worst_slack -max] < $margin} {
+  error "vt_swap_back: setup at SS is [sta::worst_slack -max] ps, under the margin of $margin ps"
+}
+write_db $::env(OUT_ODB)

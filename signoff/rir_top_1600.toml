@@ -1,0 +1,69 @@
+# rir_top in the 1.6 GHz grade (specification, The 1.6 GHz grade): revision 0x02 (release
+# 1.2's function) at 625 ps on the grade's tile, built from the grade's copy of the project
+# (make grade GRADE=1600 DESIGN=rir_top)
+include = ["signoff/rir_top_1600.limits.toml", "signoff/rir_top.shared.toml"]
+design = "build/grade-1600/designs/rir_top.json"
+
+[vars]
+tile_views = "build/rir_tile_1600/views"
+tile_layout = "build/rir_tile_1600/rir_tile.gds"
+tile_report = "build/signoff/rir_tile_1600/report.json"
+
+[files]
+synth = "build/rir_top_1600/synth/rir_top.v"
+def = "build/rir_top_1600/rir_top.def"
+gds = "build/rir_top_1600/rir_top.gds"
+
+# Modes, from the grade's copy of the constraints
+[[mode]]
+name = "func"
+sdc = ["build/grade-1600/src/flow/rir_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/grade-1600/src/flow/rir_top/shift.sdc"]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+# Scan ports: 40% of the chain's period on each side of the pin, the pclk chain's
+# functional budget being the larger (0.4 x 625 ps)
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+# Functional ports in shift mode keep their budgets, the APB's at half the 5 ns period
+[[timing.port]]
+name = "poly_*"
+modes = ["shift"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+[[timing.port]]
+name = "pix_*"
+modes = ["shift"]
+input_ns = [0.0, 0.305]
+output_ns = [0.0, 0.305]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+
+# clk to pclk (revision 0x02)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sum.saturated*"]
+to = ["u_control.u_apb.u_saturated_sync.stage1*"]
+reason = "sticky status level SATURATED"
