@@ -230,6 +230,13 @@ $(BUILD)/$(DESIGN).png: $(STAMPS)/final.done flow/common/picture.py
 	LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/$(DESIGN).def IMAGE=$@ \
 	  $(PICTURE_PYTHON) flow/common/picture.py > $(BUILD)/picture.log 2>&1
 
+# The same picture with the cells coloured by threshold-voltage flavour
+.PHONY: picture-vt
+picture-vt: $(BUILD)/$(DESIGN)_vt.png
+$(BUILD)/$(DESIGN)_vt.png: $(STAMPS)/final.done flow/common/picture.py
+	LEFS="$(CHECK_CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/$(DESIGN).def IMAGE=$@ VT=1 \
+	  $(PICTURE_PYTHON) flow/common/picture.py > $(BUILD)/picture_vt.log 2>&1
+
 # Routing gate for CI: unrouted nets, router DRC markers and slack not on the pending list
 check-route: $(STAMPS)/route.done
 	python3 flow/common/check_route.py --build $(BUILD) --design $(DESIGN) --pending signoff/pending

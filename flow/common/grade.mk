@@ -15,7 +15,7 @@ GRADE_DIR      = grades/$(GRADE)
 GRADE_BUILD    = build/grade-$(GRADE)
 GRADE_SRC      = $(GRADE_BUILD)/src
 GRADE_LEVEL    = $(DESIGN)_$(GRADE)
-GRADE_TARGETS ?= final views picture
+GRADE_TARGETS ?= final views picture picture-vt
 grade_level_build = $(abspath build/$(1)_$(GRADE))
 
 # The top takes the grade's tile: its views, GDS and sign-off report

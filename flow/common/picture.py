@@ -10,6 +10,7 @@ import klayout.lay as lay
 import numpy
 
 lefs = [os.path.abspath(lef) for lef in os.environ["LEFS"].split()]
+by_vt = os.environ.get("VT") == "1"
 
 # Macro sizes and classes
 macros = {}
@@ -55,7 +56,12 @@ top = layout.top_cell()
 # Cells of a CORE subclass (fill, tap, decap) are left out, so the cell area shows where
 # the logic sits. Blocks at the top of the hierarchy (the tiles) are named, and blocks
 # further down (the SRAMs) get a colour of their own.
-regions = {name: db.Region() for name in ("CELLS", "BLOCKS", "NESTED_BLOCKS")}
+# With VT=1 the logic cells go to one region per threshold-voltage flavour, and the
+# tie cells are counted as logic too, because they carry a flavour like any other cell.
+flavours = {"R": "RVT", "L": "LVT", "SL": "SLVT"}
+names = ("CELLS", "BLOCKS", "NESTED_BLOCKS") + (tuple(flavours.values()) if by_vt else ())
+regions = {name: db.Region() for name in names}
+flavour_counts = dict.fromkeys(flavours.values(), 0)
 labels = top.shapes(layout.layer(db.LayerInfo("LABELS")))
 font = db.TextGenerator.default_generator()
 for instance in top.each_inst():
@@ -71,8 +77,14 @@ for instance in top.each_inst():
         regions["BLOCKS"].insert(box)
         label = font.text(instance_name, layout.dbu, outline.height() / 10 / font.dheight())
         labels.insert(label.moved(box.center() - label.bbox().center()))
-    elif kind == "CORE":
-        regions["CELLS"].insert(box)
+    elif kind == "CORE" or by_vt and kind in ("CORE TIEHIGH", "CORE TIELOW"):
+        suffix = re.search(r"_ASAP7_75t_(R|L|SL)$", name)
+        if by_vt and suffix:
+            flavour = flavours[suffix.group(1)]
+            regions[flavour].insert(box)
+            flavour_counts[flavour] += 1
+        else:
+            regions["CELLS"].insert(box)
 top.clear_insts()
 for name, region in regions.items():
     top.shapes(layout.layer(db.LayerInfo(name))).insert(region.merged())
@@ -86,6 +98,22 @@ view.select_cell(top.cell_index(), 0)
 view.max_hier()
 die = top.dbbox_per_layer(layout.find_layer(db.LayerInfo("DIE")))
 area = die.enlarged(die.width() * 0.01, die.width() * 0.01)
+
+# Legend strip below the die
+# A swatch goes on the layer of its flavour, so it is painted in exactly the cell colour.
+# The capitals of the default font are 0.7 of its unit high.
+if by_vt:
+    text_height = math.sqrt(area.width() * area.height()) * 0.022
+    area = db.DBox(area.left, area.bottom - 2.4 * text_height, area.right, area.top)
+    x = area.left + text_height
+    y = area.bottom + 0.7 * text_height
+    for flavour, count in flavour_counts.items():
+        swatch = db.DBox(x, y, x + text_height, y + text_height)
+        top.shapes(layout.find_layer(db.LayerInfo(flavour))).insert(swatch.to_itype(layout.dbu))
+        x += 1.5 * text_height
+        label = font.text(f"{flavour} {count:,}", layout.dbu, text_height / 0.7)
+        labels.insert(label.moved(db.DPoint(x, y).to_itype(layout.dbu) - label.bbox().p1))
+        x += label.bbox().width() * layout.dbu + 2.5 * text_height
 scale = math.sqrt(720000 / (area.width() * area.height()))
 width = round(area.width() * scale)
 height = round(area.height() * scale)
@@ -132,14 +160,25 @@ wiring = {"M1": (70, 170, 160), "M2": (70, 170, 160), "M3": (70, 140, 215), "M4"
           "M5": (135, 100, 235), "M6": (180, 95, 220), "M7": (60, 205, 215), "M8": (215, 215, 215),
           "M9": (215, 215, 215)}
 cell_colour = (205, 170, 115)
-cells = coverage(["CELLS"])
+cells = [(coverage(["CELLS"]), cell_colour)]
+
+# Flavour colours
+# The wiring and supply are drawn faintly in this picture and the cells tinted
+# strongly over them, so the flavours still show under dense routing.
+if by_vt:
+    vt_colours = {"RVT": (112, 136, 170), "LVT": (245, 170, 30), "SLVT": (230, 45, 45)}
+    cells += [(coverage([flavour]), colour) for flavour, colour in vt_colours.items()]
+supply_opacity, wiring_opacity, tint = (0.4, 0.18, 0.6) if by_vt else (1.0, 0.55, 0.3)
+
 paint(coverage(["BLOCKS"]), (27, 38, 56))
 paint(coverage(["NESTED_BLOCKS"]), (22, 60, 38))
-paint(cells, cell_colour)
-paint(coverage([layer + ".SUPPLY" for layer in metals[2:]]), (58, 64, 72))
+for cover, colour in cells:
+    paint(cover, colour)
+paint(coverage([layer + ".SUPPLY" for layer in metals[2:]]), (58, 64, 72), supply_opacity)
 for layer, colour in wiring.items():
-    paint(coverage([layer]), colour, 0.55)
-paint(cells, cell_colour, 0.3)
+    paint(coverage([layer]), colour, wiring_opacity)
+for cover, colour in cells:
+    paint(cover, colour, tint)
 paint(coverage([layer + ".BLK" for layer in metals]), (235, 240, 245), 0.3)
 paint(coverage(["DIE"], outline=True), (90, 98, 110))
 paint(coverage(["BLOCKS"], outline=True), (138, 180, 248))
@@ -181,3 +220,5 @@ with open(os.environ["IMAGE"], "wb") as stream:
     stream.write(chunk(b"IEND", b""))
 print(f"picture.py: {os.environ['IMAGE']}, {width} x {height} pixels, "
       f"{len(colours)} colours reduced to {len(palette)}")
+if by_vt:
+    print("picture.py: " + "  ".join(f"{flavour} {count:,}" for flavour, count in flavour_counts.items()))

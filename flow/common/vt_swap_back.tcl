@@ -105,6 +105,9 @@ if {$::env(MODE) eq "hold"} {
   exit 0
 }
 
+# Where the routed level already sits under the margin, the swap-back may not lose more.
+set floor [expr {min($margin, [sta::worst_slack -max])}]
+
 set step_up [dict create SLVT L LVT R]
 set kept 0
 set tried 0
@@ -152,10 +155,14 @@ for {set round 1} {$round <= 4} {incr round} {
 # A swap also changes the load that its driver sees; should that leave the worst path
 # under the margin, the cells on it go back one at a time, fastest step first.
 set restored 0
-while {[sta::worst_slack -max] < $margin} {
+while {[sta::worst_slack -max] < $floor} {
   set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
   set undone 0
-  foreach pin [get_property $path pins] {
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[get_ports -quiet [get_full_name $pin]] ne ""} {
+      continue
+    }
     set inst_name [get_full_name [get_cells -of_objects $pin]]
     set inst [$block findInst $inst_name]
     if {$inst eq "NULL"} {
@@ -183,7 +190,7 @@ puts $report "after [counts_text $after]"
 puts $report [format "after setup_wns %.2f, %d steps tried, %d kept, %d given back" \
   [sta::worst_slack -max] $tried $kept $restored]
 close $report
-if {[sta::worst_slack -max] < $margin} {
-  error "vt_swap_back: setup at SS is [sta::worst_slack -max] ps, under the margin of $margin ps"
+if {[sta::worst_slack -max] < $floor} {
+  error "vt_swap_back: setup at SS is [sta::worst_slack -max] ps, under [format %.2f $floor] ps"
 }
 write_db $::env(OUT_ODB)
