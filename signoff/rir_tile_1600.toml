@@ -17,5 +17,11 @@ sdc = ["build/grade-1600/src/flow/rir_tile/func.sdc"]
 name = "shift"
 sdc = ["build/grade-1600/src/flow/rir_tile/shift.sdc"]
 
-# Drop-in: the tile keeps release 1.1's outline and pins (eco/release-1.1.fingerprint.json
-# holds that layout; make check-dropin compares the pins and outline with it).
+
+# Drop-in: the same outline and pins as release 1.1's tile, which the release run builds
+# first and holds to its fingerprint (make check-base); make check-dropin adds the macro
+# places and the reserved bands.
+[frozen]
+start = "build/rir_tile/rir_tile.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the grade drops into release 1.1's slot"

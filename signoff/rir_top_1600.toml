@@ -67,3 +67,11 @@ scheme = "synchroniser"
 from = ["u_sum.saturated*"]
 to = ["u_control.u_apb.u_saturated_sync.stage1*"]
 reason = "sticky status level SATURATED"
+
+# Drop-in: the same outline and pins as release 1.1's top, which the release run builds
+# first and holds to its fingerprint (make check-base); make check-dropin adds the macro
+# places and the reserved bands.
+[frozen]
+start = "build/rir_top/rir_top.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "the grade drops into release 1.1's slot"

@@ -38,3 +38,20 @@ grade: grade-source
 
 grade-run: grade-source
 	$(GRADE_MAKE) $(GRADE_TARGETS)
+
+# Drop-in: the grade's final layout of a level against the frozen one that it replaces
+# (release 1.1's, which make check-base holds to its fingerprint): the same die, pins,
+# macro places and routing blockages
+DROPIN_FROZEN = build/$(DESIGN)/$(DESIGN).def
+DROPIN_GRADE  = build/$(DESIGN)_$(GRADE)/$(DESIGN).def
+
+.PHONY: check-dropin check-dropin-cases
+check-dropin: grade-check-name
+	python3 scripts/dropin_check.py --frozen $(DROPIN_FROZEN) --grade $(DROPIN_GRADE)
+
+# The other cells may change; a pin moved by one site must fail with exit 1.
+check-dropin-cases:
+	python3 scripts/dropin_check.py --frozen tests/cases/dropin_frozen.def --grade tests/cases/dropin_cells_changed.def
+	status=0; python3 scripts/dropin_check.py --frozen tests/cases/dropin_frozen.def \
+	  --grade tests/cases/dropin_pin_moved.def || status=$$?; \
+	test $$status -eq 1 || { echo "dropin: the moved pin ended with status $$status, not 1"; exit 1; }
