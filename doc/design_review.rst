@@ -263,3 +263,55 @@ shaped how the change was built.
      - the GDS of both releases compared layer by layer; the windows under the new wiring
        counted against the sample
      - make compare-masks (fails on the tile's all-layer trial); make drc-windows
+
+The 1.6 GHz grade
+=================
+
+The grade is revision 0x02 closed at 625 ps in release 1.1's outlines, pins and macro places,
+with SLVT under the 32% cap, while release 1.2 stays buildable (specification, The 1.6 GHz
+grade). Its plan was reviewed across the three kinds of failure before any work, and the plan and
+the grade's limits were fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The top's drop follows the tiles' current (about 0.087% per mW of tile power). At 1.6 GHz
+       the tile's 16.18 mW becomes about 17.6 mW and the top's 1.41% about 1.53%, over a 1.5%
+       share, with the pins, straps and reserved bands frozen.
+     - serious
+     - the 3% of each rail is shared out as 1.0% for the tile and 2.0% for the top, and each
+       SRAM is analyzed at 3.3 mW, the 3 mW scaled with the clock
+     - the grade's sign-off drop at both levels; the drop estimate in the specification
+   * - G2
+     - A trial read at placement gives the wrong classes (at 678 ps the broadcast read +61.9 ps
+       placed and +10.3 ps routed), and the 1.475 GHz settings load no SLVT, so no SLVT budget
+       can come from them.
+     - serious
+     - the trial runs through the tree and global route at both levels with SLVT in the grade's
+       settings, the constraints read again after the tree, and the top on the trial tile's views
+     - run record rir_1600 001 (path classes at global route and after routing)
+   * - G3
+     - Only release 1.1 has a fingerprint, while this job changes the ECO flow's last stage, so
+       another routing of release 1.2's 70 nets would pass its own goals.
+     - serious
+     - a fingerprint of release 1.2's top (the final DEF of release-4), checked by make signoff
+       and CI right after the change is built
+     - make check-change (fails on an earlier attempt's layout); the release run and CI
+   * - G4
+     - Two more levels through routing in CI's one layout lane take it past 30 minutes.
+     - serious
+     - a third lane routes the grade beside the 1.475 GHz levels, the threads split 5, 5 and 4
+     - CI run time in the run table
+   * - G5
+     - The commit that put tools/ and other files together cannot be split, because release 1.2's
+       records cite a descendant.
+     - minor
+     - released history stays; tools/ changes go in commits of their own from now on
+     - the job's commits

@@ -1,12 +1,14 @@
 #!/usr/bin/env bash
 # Continuous-integration steps, run by `make ci`
-# Two lanes run side by side: the function checks on 6 cores and the layout flow on 8.
+# Three lanes run side by side: the function checks, the 1.475 GHz layout flow and the
+# 1.6 GHz grade's layout flow, on 4, 5 and 5 cores.
 # Every step runs even when an earlier one failed, unless it needs that step's output,
 # so one run shows every miss.
 set -uo pipefail
 
-LAYOUT_THREADS=${LAYOUT_THREADS:-8}
-FUNCTION_JOBS=${FUNCTION_JOBS:-3}
+LAYOUT_THREADS=${LAYOUT_THREADS:-5}
+GRADE_THREADS=${GRADE_THREADS:-5}
+FUNCTION_JOBS=${FUNCTION_JOBS:-2}
 OUT=build/ci-logs
 rm -rf "$OUT"
 mkdir -p "$OUT/steps"
@@ -26,6 +28,15 @@ step() {
 
 passed() {
   grep -q '^pass' "$OUT/steps/$1" 2>/dev/null
+}
+
+# A step of another lane that this one reads; a step that never comes counts after 40 minutes
+wait_step() {
+  local waited=0
+  while [ ! -f "$OUT/steps/$1" ] && [ $waited -lt 2400 ]; do
+    sleep 10
+    waited=$((waited + 10))
+  done
 }
 
 function_lane() {
@@ -103,8 +114,41 @@ layout_lane() {
   fi
 }
 
+# The 1.6 GHz grade's levels, from the grade's copy of the project, in build folders of
+# their own beside the 1.475 GHz levels
+grade_level() {
+  local grade=$1 design=$2
+  step grade "$design-$grade-flow" make grade GRADE="$grade" DESIGN="$design" THREADS="$GRADE_THREADS" \
+    GRADE_TARGETS="final views"
+  if ! passed "$design-$grade-flow"; then
+    return
+  fi
+  step grade "$design-$grade-route" make grade-run GRADE="$grade" DESIGN="$design" THREADS="$GRADE_THREADS" \
+    GRADE_TARGETS=check-route
+  wait_step "$design-flow"
+  step grade "$design-$grade-dropin" make check-dropin GRADE="$grade" DESIGN="$design"
+  for check in check equivalence check-scan check-reset check-vt check-clock; do
+    step grade "$design-$grade-$check" make grade-run GRADE="$grade" DESIGN="$design" THREADS="$GRADE_THREADS" \
+      GRADE_TARGETS="$check"
+  done
+  step grade "$design-$grade-early" signoff run "signoff/${design}_$grade.toml" --early "build/${design}_$grade/placed.def" \
+    -j "$GRADE_THREADS" --out "$OUT/$design-$grade-early"
+}
+
+grade_lane() {
+  step grade dropin-cases make check-dropin-cases
+  grade_level 1600 rir_tile
+  if passed rir_tile-1600-flow; then
+    grade_level 1600 rir_top
+  else
+    echo "FAIL rir_top-1600-flow 0" > "$OUT/steps/rir_top-1600-flow"
+    echo "[grade] rir_top-1600-flow not run: the grade's tile was not built"
+  fi
+}
+
 function_lane &
 layout_lane &
+grade_lane &
 wait
 
 # Verdict

@@ -78,9 +78,31 @@ def make_stage(stage):
 
 def sync(stage, copy):
     os.makedirs(copy, exist_ok=True)
-    result = subprocess.run(['rsync', '-rlc', '--delete', stage + '/', copy + '/'], capture_output=True, text=True)
+    result = subprocess.run(['rsync', '-rlc', '--delete', '--exclude', '/build', stage + '/', copy + '/'],
+                            capture_output=True, text=True)
     if result.returncode != 0:
         raise ConfigError(f'rsync into {copy} failed: {result.stderr}')
+
+
+def link_builds(copy, grade, levels):
+    """The copy's build folder names each level as the checkout's does, and points to the
+    grade's own folders beside the checkout's (build/rir_tile_1600 for build/rir_tile), so
+    that every target of the copy finds the grade's levels, sign-off runs and hand-off."""
+    build = os.path.join(copy, 'build')
+    root = os.path.dirname(os.path.dirname(os.path.abspath(copy)))
+    links = {level: f'{level}_{grade}' for level in levels}
+    links.update({f'signoff/{level}': f'signoff/{level}_{grade}' for level in levels})
+    links['handoff'] = f'handoff_{grade}'
+    for name, target in links.items():
+        path = os.path.join(build, name)
+        os.makedirs(os.path.join(root, target), exist_ok=True)
+        os.makedirs(os.path.dirname(path), exist_ok=True)
+        relative = os.path.relpath(os.path.join(root, target), os.path.dirname(os.path.abspath(path)))
+        if os.path.islink(path) and os.readlink(path) == relative:
+            continue
+        if os.path.lexists(path):
+            os.remove(path)
+        os.symlink(relative, path)
 
 
 def write_if_changed(path, text):
@@ -95,7 +117,7 @@ def write_if_changed(path, text):
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--grade', required=True, help='grade folder, grades/NAME')
-    parser.add_argument('--out', required=True, help='build folder of the grade: src/ and designs/ go there')
+    parser.add_argument('--out', required=True, help="the grade's folder beside the level builds: src/ and designs/ go there")
     args = parser.parse_args(argv)
     folder = os.path.normpath(args.grade)
     settings = read_settings(folder)
@@ -108,6 +130,7 @@ def main(argv=None):
         patch(path, stage)
     sync(stage, copy)
     shutil.rmtree(stage)
+    link_builds(copy, os.path.basename(folder), settings.get('levels', []))
     os.makedirs(os.path.join(out, 'designs'), exist_ok=True)
     for level in settings.get('levels', []):
         design = copied_design(copy, LEVEL_JSON[level])

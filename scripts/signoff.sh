@@ -51,10 +51,24 @@ if [ -n "$TOP_ECO" ]; then
   fi
 fi
 
+# Each speed grade's levels from its own copy of the project, the top on the grade's tile
+GRADES=(1600)
+for grade in "${GRADES[@]}"; do
+  run "grade-$grade-tile-flow" make grade GRADE="$grade" DESIGN=rir_tile THREADS="$THREADS"
+  run "grade-$grade-top-flow" make grade GRADE="$grade" DESIGN=rir_top THREADS="$THREADS"
+done
+
 # The sign-off command, one level at a time
 run tile-signoff signoff run signoff/rir_tile.toml $SIGNOFF_FLAGS -j "$THREADS" --out build/signoff/rir_tile
 run top-signoff signoff run "$TOP_CONFIG" $SIGNOFF_FLAGS -j "$THREADS" --out build/signoff/rir_top
 grep -h '^SIGNOFF' "$OUT/tile-signoff.log" "$OUT/top-signoff.log"
+for grade in "${GRADES[@]}"; do
+  for design in rir_tile rir_top; do
+    run "$design-$grade-signoff" signoff run "signoff/${design}_$grade.toml" $SIGNOFF_FLAGS -j "$THREADS" \
+      --out "build/signoff/${design}_$grade"
+    grep -h '^SIGNOFF' "$OUT/$design-$grade-signoff.log"
+  done
+done
 
 # The project's own checks
 for design in rir_tile rir_top; do
@@ -74,6 +88,22 @@ run flat-timing make check-flat DESIGN=rir_top
 run liberty make check-liberty
 for design in rir_tile rir_top; do
   run "$design-vt-report" make check-vt-report DESIGN="$design"
+done
+
+# The project's own checks of each grade, run in the grade's copy on its levels, and its
+# drop-in against release 1.1's levels
+for grade in "${GRADES[@]}"; do
+  for design in rir_tile rir_top; do
+    run "$design-$grade-dropin" make check-dropin GRADE="$grade" DESIGN="$design"
+    for check in check check-scan check-reset check-vt equivalence check-clock; do
+      run "$design-$grade-$check" make grade-run GRADE="$grade" DESIGN="$design" GRADE_TARGETS="$check"
+    done
+  done
+  run "flat-timing-$grade" make grade-run GRADE="$grade" DESIGN=rir_top GRADE_TARGETS=check-flat
+  run "liberty-$grade" make grade-run GRADE="$grade" DESIGN=rir_top GRADE_TARGETS=check-liberty
+  for design in rir_tile rir_top; do
+    run "$design-$grade-vt-report" make grade-run GRADE="$grade" DESIGN="$design" GRADE_TARGETS=check-vt-report
+  done
 done
 
 # What the change did to the masks, and the sign-off's DRC windows over its wiring

@@ -16,14 +16,11 @@ GRADE_BUILD    = build/grade-$(GRADE)
 GRADE_SRC      = $(GRADE_BUILD)/src
 GRADE_LEVEL    = $(DESIGN)_$(GRADE)
 GRADE_TARGETS ?= final views picture picture-vt
-grade_level_build = $(abspath build/$(1)_$(GRADE))
-
-# The top takes the grade's tile: its views, GDS and sign-off report
-GRADE_ARGS_rir_tile =
-GRADE_ARGS_rir_top  = TILE_VIEWS=$(call grade_level_build,rir_tile)/views \
-                      TILE_GDS=$(call grade_level_build,rir_tile)/rir_tile.gds
-GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) DESIGN=$(DESIGN) GRADE= \
-             BUILD=$(call grade_level_build,$(DESIGN)) THREADS=$(THREADS) $(GRADE_ARGS_$(DESIGN))
+# The copy's build folder links each level to the grade's own (build/rir_tile_1600 for
+# build/rir_tile), so its top finds the grade's tile. The grade carries the released change
+# in its sources, so the copy applies none.
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) DESIGN=$(DESIGN) GRADE= RELEASE_ECO_rir_top= \
+             THREADS=$(THREADS)
 
 .PHONY: grade-check-name grade-source grade grade-run
 grade-check-name:
