@@ -219,7 +219,10 @@ touched nets alone. The router keeps special wires as they stand. ``def_splice.p
 copies the wiring of the touched nets, and any via the router defined, into the patched
 DEF, and the final stage starts from a database read from ``spliced.def``. Since the
 held nets lose their regular wires in the second session, nothing but the touched nets'
-wiring is taken from it.
+wiring is taken from it. The DEF writer lists the supply pins first, while the level's own
+database got them from the power grid after the netlist's ports, and the abstract writer keeps
+the database's order, so ``def_splice.py`` also puts the supply pins last. The change's abstract
+LEF then equals the level's own byte for byte (release 1.2's top, runs/eco/lef_check.txt).
 
 .. list-table::
    :header-rows: 1

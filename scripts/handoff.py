@@ -303,14 +303,10 @@ def main():
 
         # Views, netlist and parasitics
         for what, source, name in LEVEL_FILES:
-            # A change keeps its own chain list beside its final files. Its pins are frozen and
-            # the abstract blocks every routing layer, so the level's own abstract stands: the
-            # one written from the change's database, read back from DEF, lacks the pin shapes.
+            # A change keeps its own chain list beside its final files.
             path = folder / source.format(level=level)
             if folder != build / level and source.startswith("flow/"):
                 path = folder / source[len("flow/"):].format(level=level)
-            if folder != build / level and what == "abstract LEF":
-                path = build / level / source.format(level=level)
             if not present(path):
                 problems.append(f"{level}: {what} {path} is missing or empty")
                 continue

@@ -14,14 +14,14 @@ def plain(name):
 
 
 def read_sections(lines):
-    """Line ranges of the VIAS and NETS sections."""
+    """Line ranges of the VIAS, PINS and NETS sections."""
     sections = {}
     start = {}
     for number, line in enumerate(lines):
         words = line.split()
         if not words:
             continue
-        if words[0] in ('VIAS', 'NETS') and words[0] not in start:
+        if words[0] in ('VIAS', 'PINS', 'NETS') and words[0] not in start:
             start[words[0]] = number
         elif words[0] == 'END' and len(words) > 1 and words[1] in start and words[1] not in sections:
             sections[words[1]] = (start[words[1]], number)
@@ -57,6 +57,18 @@ def routing(lines, first, last):
     if not match:
         return None
     return text[match.start():].rstrip().rstrip(';').rstrip()
+
+
+def supply_pins_last(lines, section):
+    """The PINS section's statements, the supply pins after the others, and the supply count."""
+    signals = []
+    supplies = []
+    for _, first, last in statements(lines, section):
+        text = ''.join(lines[first:last + 1])
+        found = re.search(r'\+\s+USE\s+(\w+)', text)
+        group = supplies if found and found.group(1) in ('POWER', 'GROUND') else signals
+        group.append(text)
+    return signals + supplies, len(supplies)
 
 
 def splice(patched_lines, routed_lines, names):
@@ -108,11 +120,24 @@ def splice(patched_lines, routed_lines, names):
     if new_vias and 'VIAS' not in patched:
         raise SpliceError('the patched DEF has no VIAS section for the new vias')
 
+    # Supply pins last
+    # The database read from this DEF creates its block terminals in the PINS order, and the
+    # abstract writer lists its pins in that order. The level's own database got its supply
+    # terminals from the power grid after the netlist's ports, so they go last here too.
+    pins, supplies = [], 0
+    if 'PINS' in patched:
+        pins, supplies = supply_pins_last(patched_lines, patched['PINS'])
+
     out = []
     number = 0
     while number < len(patched_lines):
         line = patched_lines[number]
-        if new_vias and number == patched['VIAS'][0]:
+        if pins and number == patched['PINS'][0]:
+            out.append(line)
+            out.extend(pins)
+            number = patched['PINS'][1]
+            out.append(patched_lines[number])
+        elif new_vias and number == patched['VIAS'][0]:
             count = int(line.split()[1]) + len(new_vias)
             out.append(f'VIAS {count} ;\n')
         elif new_vias and number == patched['VIAS'][1]:
@@ -125,7 +150,7 @@ def splice(patched_lines, routed_lines, names):
         else:
             out.append(line)
         number += 1
-    return out, len(replaced), len(new_vias)
+    return out, len(replaced), len(new_vias), supplies
 
 
 def read_layout_nets(path):
@@ -153,13 +178,14 @@ def main(argv=None):
             patched_lines = file.readlines()
         with open(args.routed) as file:
             routed_lines = file.readlines()
-        out, wired, vias = splice(patched_lines, routed_lines, names)
+        out, wired, vias, supplies = splice(patched_lines, routed_lines, names)
     except (OSError, ValueError, SpliceError) as error:
         print(f'def_splice: {error}', file=sys.stderr)
         return 1
     with open(args.out, 'w') as file:
         file.writelines(out)
-    print(f'def_splice: wiring of {wired} of {len(names)} nets and {vias} new vias copied')
+    print(f'def_splice: wiring of {wired} of {len(names)} nets and {vias} new vias copied, '
+          f'{supplies} supply pins listed last')
     return 0
 
 

@@ -264,6 +264,18 @@ class Splices(unittest.TestCase):
         self.assertIn('+ ROUTED M2 ( 0 0 ) ( 100 * ) ;', text)
         self.assertIn('- c ( u4 Y ) + USE SIGNAL ;', text)
 
+    def test_supply_pins_last(self):
+        pins = ('PINS 3 ;\n    - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER ;\n'
+                '    - x + NET x + DIRECTION INPUT + USE SIGNAL ;\n'
+                '    - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND ;\nEND PINS\n')
+        result, out = self.splice(patched=PATCHED_DEF.replace('VIAS 1 ;', pins + 'VIAS 1 ;'))
+        self.assertEqual(result.returncode, 0, result.stderr)
+        with open(out) as handle:
+            text = handle.read()
+        self.assertLess(text.index('- x + NET x'), text.index('- VDD + NET VDD'))
+        self.assertLess(text.index('- VDD + NET VDD'), text.index('- VSS + NET VSS'))
+        self.assertIn('PINS 3 ;', text)
+
     def test_held_net_fails(self):
         result, _ = self.splice(nets=('a',))
         self.assertEqual(result.returncode, 1)
