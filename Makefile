@@ -167,13 +167,14 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	cat $(BUILD)/routed_timing.rpt
 	touch $@
 
-# Threshold swap-back on the routed database, for a level whose settings ask for it
-# (VT_SWAP_BACK): LVT and SLVT cells step towards RVT while setup at SS keeps the margin
-# (ps), and hold at FF may not fall below the lesser of its value before and the hold margin.
+# Threshold stage on the routed database, for a level whose settings ask for it
+# (VT_SWAP_BACK): paths under the margin (ps) take cells towards SLVT under the cap (percent
+# of cells), then LVT and SLVT cells step back towards RVT while setup at SS keeps the
+# margin, and hold at FF may not fall below the lesser of its value before and the hold margin.
 ifneq ($(VT_SWAP_BACK),)
 SWAP_SESSION = LIBS="$(2)" SDC=$(SDC) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules MODE=$(1) \
-	MARGIN=$(VT_SWAP_MARGIN) $(call layout_script,flow/common/vt_swap_back.tcl)
-$(eval $(call stage_hash,swapback,flow/common/vt_swap_back.tcl flow/common/wire_rc.tcl $(SDC) $(TOOL_FILES),$(VT_SWAP_MARGIN) $(VT_SWAP_HOLD_MARGIN)))
+	MARGIN=$(VT_SWAP_MARGIN) SLVT_CAP=$(VT_SLVT_CAP) $(call layout_script,flow/common/vt_swap_back.tcl)
+$(eval $(call stage_hash,swapback,flow/common/vt_swap_back.tcl flow/common/wire_rc.tcl $(SDC) $(TOOL_FILES),$(VT_SWAP_MARGIN) $(VT_SWAP_HOLD_MARGIN) $(VT_SLVT_CAP)))
 $(STAMPS)/swapback.done: $(STAMPS)/swapback.hash $(STAMPS)/route.done
 	rm -rf $(BUILD)/swapback
 	mkdir -p $(BUILD)/swapback

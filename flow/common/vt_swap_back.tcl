@@ -1,6 +1,7 @@
-# Threshold swap-back on the routed database (specification, Threshold voltages)
+# Threshold stage on the routed database (specification, The 1.6 GHz grade)
 #
-# Every LVT and SLVT cell outside the clock network is taken, most slack first, one step
+# Paths under the margin first take cells one step towards SLVT, under the level's SLVT cap
+# (below). Then every LVT and SLVT cell outside the clock network is taken, most slack first, one step
 # towards RVT (SLVT to LVT, LVT to RVT), and the step is kept only while the worst setup
 # slack through the cell at SS stays at or above the margin. Rounds repeat until a round
 # keeps nothing. Cells of the three flavours share footprint and pins, so no wire moves;
@@ -8,7 +9,8 @@
 # a second session at FF checks it (MODE=hold).
 #
 # Environment: ODB (routed database in), OUT_ODB (database out, MODE=swap), LIBS (one
-# corner), SDC, RCX_RULES, MODE (swap or hold), MARGIN (ps, setup), REPORT (text report).
+# corner), SDC, RCX_RULES, MODE (swap or hold), MARGIN (ps, setup), SLVT_CAP (percent of
+# cells), REPORT (text report).
 
 read_db $::env(ODB)
 foreach lib $::env(LIBS) {
@@ -105,7 +107,57 @@ if {$::env(MODE) eq "hold"} {
   exit 0
 }
 
-# Where the routed level already sits under the margin, the swap-back may not lose more.
+# Paths under the margin first
+# The stage's timer reads one corner at a time, as sign-off does, and so chooses the same
+# reference register for the port budgets; the flow's repairs, with both corners loaded, can
+# pad a port input for hold that sign-off finds met by far. On each worst path under the
+# margin the cell with the longest stage delay takes one step towards SLVT, while the level's
+# SLVT share stays under the cap, until the path meets the margin or has no cell left to swap.
+set cap $::env(SLVT_CAP)
+set step_down [dict create RVT L LVT SL]
+set sped 0
+set stuck {}
+while {[sta::worst_slack -max] < $margin && $sped < 2000} {
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
+  set best ""
+  set best_delay -1
+  set previous ""
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    if {[get_ports -quiet [get_full_name $pin]] eq "" && $previous ne ""
+        && [get_property $pin direction] eq "output"} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      set delay [expr {$arrival - $previous}]
+      if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![clock_inst $inst] && $inst ni $stuck
+          && [flavour [[$inst getMaster] getName]] in {RVT LVT} && $delay > $best_delay} {
+        set best $inst
+        set best_delay $delay
+      }
+    }
+    set previous $arrival
+  }
+  set counts_now [counts $block]
+  set total [expr {[dict get $counts_now RVT] + [dict get $counts_now LVT] + [dict get $counts_now SLVT]}]
+  if {$best eq "" || 100.0 * ([dict get $counts_now SLVT] + 1) / $total > $cap} {
+    puts $report [format "speed-up stops at %s (%.2f ps): %s" [get_full_name [get_property $path endpoint]] \
+      [get_property $path slack] [expr {$best eq "" ? "no cell left to swap" : "SLVT cap"}]]
+    break
+  }
+  set master [[$best getMaster] getName]
+  set faster [regsub {_ASAP7_75t_(R|L)$} $master "_ASAP7_75t_[dict get $step_down [flavour $master]]"]
+  set lib_cell [get_lib_cells -quiet */$faster]
+  if {[llength $lib_cell] == 0} {
+    lappend stuck $best
+    continue
+  }
+  replace_cell [get_cells [string map {[ \\[ ] \\]} [$best getName]]] [lindex $lib_cell 0]
+  incr sped
+}
+puts $report [format "speed-up: %d steps towards SLVT on paths under the margin, setup_wns %.2f" \
+  $sped [sta::worst_slack -max]]
+
+# Where the level still sits under the margin, the swap-back may not lose more.
 set floor [expr {min($margin, [sta::worst_slack -max])}]
 
 set step_up [dict create SLVT L LVT R]
@@ -156,7 +208,7 @@ for {set round 1} {$round <= 4} {incr round} {
 # under the margin, the cells on it go back one at a time, fastest step first.
 set restored 0
 while {[sta::worst_slack -max] < $floor} {
-  set path [lindex [find_timing_paths -path_delay max -group_path_count 1] 0]
+  set path [lindex [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1] 0]
   set undone 0
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
