@@ -50,8 +50,12 @@ def present(path):
     return path.is_file() and path.stat().st_size > 0
 
 
+REPOSITORY = "."
+
+
 def git(*words):
-    return subprocess.run(["git", "--no-optional-locks", *words], capture_output=True, text=True, check=True).stdout
+    return subprocess.run(["git", "--no-optional-locks", "-C", REPOSITORY, *words], capture_output=True, text=True,
+                          check=True).stdout
 
 
 def mode_constraints(level, sdc_dir, problems):
@@ -113,7 +117,7 @@ def matching_commit(recorded, depth=100):
     """Latest of the recent commits whose files have the recorded hashes, read from the repository"""
     for commit in git("log", f"-{depth}", "--format=%h").split():
         queries = "".join(f"{commit}:{name}\n" for name in recorded)
-        batch = subprocess.run(["git", "cat-file", "--batch"], input=queries.encode(), capture_output=True,
+        batch = subprocess.run(["git", "-C", REPOSITORY, "cat-file", "--batch"], input=queries.encode(), capture_output=True,
                                check=True).stdout
         position = 0
         matched = True
@@ -260,7 +264,11 @@ def main():
                         help="a level's final files from a change's folder in place of its build folder")
     parser.add_argument("--level-flow", nargs="*", default=[], metavar="LEVEL=FOLDER",
                         help="folder holding a level's constraints folder, for a change's patched copy")
+    parser.add_argument("--repository", default=".", help="checkout whose commit the manifest names, for a build "
+                        "made from a patched copy of it")
     args = parser.parse_args()
+    global REPOSITORY
+    REPOSITORY = args.repository
 
     build = pathlib.Path(args.build)
     files_of = {level: build / level for level in args.levels}

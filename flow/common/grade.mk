@@ -5,6 +5,7 @@
 #                                                 built in build/rir_tile_1600
 #   make grade GRADE=1600 DESIGN=rir_top GRADE_TARGETS=grt   up to one stage
 #   make grade-run GRADE=1600 DESIGN=rir_top GRADE_TARGETS="check-vt"   any target in the copy
+#   make grade-run GRADE=1600 GRADE_TARGETS="handoff RUN=release-5"     the grade's hand-off
 #
 # The grade's copy holds the released changes that it carries and its own patches, so
 # the 1.475 GHz levels and their settings stay as they are. The copy's top is built on the
@@ -20,7 +21,7 @@ GRADE_TARGETS ?= final views picture picture-vt
 # build/rir_tile), so its top finds the grade's tile. The grade carries the released change
 # in its sources, so the copy applies none.
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_SRC) DESIGN=$(DESIGN) GRADE= RELEASE_ECO_rir_top= \
-             THREADS=$(THREADS)
+             THREADS=$(THREADS) HANDOFF_REPOSITORY=$(CURDIR)
 
 .PHONY: grade-check-name grade-source grade grade-run
 grade-check-name:

@@ -17,6 +17,7 @@ HANDOFF_LEVELS  = rir_tile rir_top
 HANDOFF_BLOCK   = rir_tile
 HANDOFF_STAMPS  = $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,final views,$(HANDOFF_BUILD)/$(level)/stamps/$(stage).done))
 HANDOFF_FLAT   ?= $(FLAT_OUT)/summary.txt
+HANDOFF_REPOSITORY ?= .
 
 # A level with a release change hands off the change's final files and constraints.
 level_files = $(HANDOFF_BUILD)/$(1)$(if $(RELEASE_ECO_$(1)),/eco/$(RELEASE_ECO_$(1)))
@@ -58,7 +59,7 @@ handoff: $(HANDOFF_STAMPS)
 	$(foreach level,$(HANDOFF_LEVELS),$(call vt_report,$(level)) --out $(HANDOFF_OUT)/$(level)/$(level)_vt.txt || true;)
 	python3 scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF_OUT) --run $(RUN) \
 	  --levels $(HANDOFF_LEVELS) --block $(HANDOFF_BLOCK) \
-	  --session "$(call layout_script,{script})" --sessions $(HANDOFF_SESSIONS) \
+	  --session "$(call layout_script,{script})" --sessions $(HANDOFF_SESSIONS) --repository $(HANDOFF_REPOSITORY) \
 	  --sdc-libs $(call kit_libs,SS,$(FLAT_VT_FLAVOURS)) \
 	  --macro-libs $(FLAT_SRAM_LIB) $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ss.lib \
 	  $(foreach level,$(HANDOFF_LEVELS),$(if $(RELEASE_ECO_$(level)),--level-files $(level)=$(call level_files,$(level)) \
