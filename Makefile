@@ -190,6 +190,9 @@ $(STAMPS)/swapback.done: $(STAMPS)/swapback.hash $(STAMPS)/route.done
 	echo "hold at FF before $$before ps, after $$after ps, margin $(VT_SWAP_HOLD_MARGIN) ps" | tee $(BUILD)/swapback/hold.txt; \
 	python3 -c 'import sys; b, a, m = map(float, sys.argv[1:]); sys.exit(0 if a >= min(b, m) else 1)' \
 	  "$$before" "$$after" $(VT_SWAP_HOLD_MARGIN) || { echo "swap-back: hold at FF fell under the margin"; exit 1; }
+	{ echo "# after the threshold stage, setup at SS and hold at FF, one corner a session"; \
+	  awk '/^after setup_wns/ {print "setup_wns", $$3}' $(BUILD)/swapback/setup.txt | tr -d ','; \
+	  awk '/^before setup_wns/ {print "hold_wns", $$5}' $(BUILD)/swapback/hold_after.txt; } > $(BUILD)/final_timing.rpt
 	cp $(BUILD)/swapback/swapped.odb $(RESULTS)/5_route.odb
 	touch $@
 $(STAMPS)/final.done: $(STAMPS)/swapback.done

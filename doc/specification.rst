@@ -559,6 +559,7 @@ Power
 The tile has M1 and M2 rails and M5 and M6 straps, with its supply pins on M6. The top adds M7
 straps over the whole outline, which land on the tiles' M6 pins and are the top's own supply pins.
 The 3% static drop budget is split, 1.5% inside the tile and 1.5% in the top, because the drops add.
+The 1.6 GHz grade splits it 1.0% and 2.0%, because the top's drop follows the tiles' current.
 
 Each level is fed where its supply really arrives. The tile's run is fed at the points where the
 top's M7 straps land on its M6 straps, and the top's run at the points where the chip's grid feeds
@@ -576,7 +577,8 @@ may use LVT and SLVT. A final stage on the routed database swaps cells back towa
 setup at SS and hold at FF stay met. The project's own report counts each level's cells by flavour,
 with fill, decap and taps aside. The targets are SLVT at most 32% and RVT at least 35% at every
 level, with all slack met. The pipeline depth is chosen so that most of the datapath meets 678 ps
-without SLVT.
+without SLVT. The 1.475 GHz levels meet the targets without the swap-back stage, and the 1.6 GHz
+grade is the first to run it (The 1.6 GHz grade).
 
 Throughput and the sizing parameter
 ===================================
@@ -655,6 +657,116 @@ chains 7 and 6, clear_delayed chain 1, the sticky register chain 2 and the synch
 flop shifts through its inverting output, so a chain that gains an odd number of flops inverts at
 its scan output from this revision on. The integration notes give the new lengths and
 polarities.
+
+The 1.6 GHz grade
+=================
+
+The 1.6 GHz grade is revision 0x02 closed at 625 ps at SS, in the same slot as release 1.1: the
+same outlines, pins, macro places, channels and reserved M7 bands, and the same 14-cycle tile
+latency. It is built from a copy of the project that carries the change ``saturated`` in its
+sources (``grades/1600``), so the 1.475 GHz levels and release 1.2 stay as they are. pclk (10 ns),
+the scan shift clock, the uncertainties and the port budgets do not change, so the core logic and
+the internal crossings lose 53 ps a cycle, while the polygon, intensity and APB budgets keep their
+absolute values. Every crossing and reset path is bounded by the new period, 625 ps.
+
+Trial
+-----
+
+The trial built both levels through the clock tree and global route with SLVT in the libraries
+(run record grade-1600 001). Synthesis maps by slack with all three flavours. It took 19.2% SLVT
+in the tile and 10.7% in the top's own logic, and estimated both short of 625 ps by 13 and 15 ps.
+When the layout's repairs were also free to use SLVT, the tile's share rose to 33% after the
+tree and 41% at global route (RVT 47.6%), against a cap of 32%, which confirms the known risk. When
+the repairs could not add SLVT, they swapped most of synthesis's SLVT cells to LVT, and the tile
+still met 625 ps at global route (+9.3 ps, hold +8.5 ps) with 7% SLVT.
+
+The worst paths by class at global route were these (setup at SS, the stage's own timer):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - class
+     - slack
+     - how it closes
+   * - tile
+     - square (accumulator into stage 7)
+     - +6.8 ps
+     - LVT and sizing; stage 7 keeps its one-buffer-late clock
+   * - tile
+     - multiply and adder trees
+     - +9.7 ps
+     - LVT and sizing
+   * - tile
+     - weight
+     - +10.5 ps
+     - LVT and sizing
+   * - tile
+     - accumulators
+     - +31.4 ps
+     - nothing needed
+   * - top
+     - broadcast into the tiles
+     - -21.7 ps
+     - repair on the routed wires (+6.2 ps routed), placement of the last stage in the spine
+   * - top
+     - bin sorter (input count into the class registers)
+     - -10.3 ps
+     - repair on the routed wires
+   * - top
+     - pix_ready into the output register's clock gate
+     - +3.6 ps
+     - the gate near the east edge, LVT on the enable
+   * - top
+     - polygon inputs into the edge registers
+     - +8.6 ps
+     - the edge registers at the west edge
+   * - top
+     - halo read (SRAM read, bank mux, feeder register)
+     - +15.8 ps
+     - nothing needed
+   * - top
+     - sum's 24-bit add
+     - +26.5 ps
+     - nothing needed
+   * - top
+     - coefficient load, tile outputs, output ports
+     - +45 ps or more
+     - nothing needed
+
+No class needed SLVT beyond synthesis's choice or a change of RTL, so the grade has no RTL
+change and no retiming. The global-route estimate of the top read up to 28 ps below the routed
+result, as at 678 ps.
+
+Threshold voltages in the grade
+-------------------------------
+
+SLVT is a plan. Synthesis may place it where its slack estimate asks, the layout's repairs may
+not add any (``LAYOUT_DONT_USE``), so a level's SLVT share can only fall after synthesis, and a
+last stage on the routed database swaps every LVT and SLVT cell outside the clock network one
+step towards RVT, most slack first, wherever the worst setup slack through the cell stays at the
+level's margin (tile 8 ps, top 15 ps). Hold at FF only gains from a slower data cell, and the
+stage checks that it does not fall below the lesser of its value before and the level's hold
+margin. The cells keep their footprint and pins, so no wire moves. The SLVT budget of each level
+is the 32% cap less what the trial showed synthesis takes, about 20% in the tile and 11% in the
+top, so both levels keep at least a third of the cap in hand. The swap-back's worth is the Vt
+mix and leakage at SS, not the drop, since leakage at TT is under 0.1% of the power in this kit.
+
+Drop
+----
+
+The top's drop follows the tiles' current, about 0.087% per mW of tile power (run record rir_top
+009). At 625 ps the tile's trial power was 18.9 mW against 16.2 mW, so the top's 1.41% was
+estimated at about 1.65%, with each SRAM at 3.3 mW, within the top's 2.0% share. The tile's own
+drop stays near 0.6%, within its 1.0% share. The grade's sign-off gives the measured figures.
+
+CI with the grade
+-----------------
+
+CI runs three lanes side by side: the function checks (two jobs), the 1.475 GHz levels on
+5 threads and the grade's levels on 5 threads, each grade level through routing with its
+routing gate, drop-in, floorplan, equivalence, scan, reset, Vt and clock checks and the early
+sign-off. The run table gives the measured time.
 
 Verification
 ============

@@ -42,3 +42,10 @@ saturated-7,rir_top,33bf0a6,ECO,10.3,0.0,10.9,0,0,,"new flops stitched beside a 
 ci-006,both,151a7d6,GDS,10.3,0.0,10.9,,0,,"make ci from a clean clone with an empty HOME: 33 steps passed in 23.7 min, run at low priority beside release-4 (base fingerprint, the change built from the base with its checks and frozen/equiv/slack sign-off, and its function checks added)"
 release-4,both,151a7d6,signoff,10.3,0.0,10.9,,0,,"release 1.2: make signoff SIGNOFF_FLAGS=--release from a clean clone, 56 min on 8 threads: base fingerprint passed, change saturated applied (447 s), SIGNOFF PASS at rir_tile (+12.38/+10.12 ps) and rir_top-saturated (+10.34/+11.21 ps, 1.41%, 227.58 mW) with the release bars, all 19 own checks passed (flat +10.23/+10.16 ps, masks M2-M7 and V1-V6 only, 48 of 79 DRC windows under the rerouted wiring drawn); make handoff RUN=release-4 passed"
 ci-007,both,d82f2a2,GDS,10.3,0.0,10.9,,0,,"make ci from a clean clone with an empty HOME on the landing commit, alone on the machine: 33 steps passed in 19.5 min"
+tile1600-001,rir_tile_1600,c573a2f,global route,13.6,0.0,7.3,0,,,"1.6 GHz trial, SLVT free in synthesis and the layout's repairs: 16,561 cells synthesized (19.2% SLVT); SLVT 23.0% placed, 33.0% after the tree, 40.7% at global route, over the 32% cap"
+top1600-001,rir_top_1600,c573a2f,global route,2.4,0.0,11.6,71,,,"1.6 GHz trial on tile1600-001's views, SLVT free: 15,845 cells synthesized (10.7% SLVT), 21.1% SLVT at global route; pix_ready into the output clock gate +2.35 ps, broadcast into u_tile_7 +2.86 ps"
+tile1600-002,rir_tile_1600,c573a2f,signoff,9.66,0.0,7.16,0,0,3754,"no new SLVT in the layout's repairs, threshold stage after routing: SLVT 13.1% placed, 6.7% after the tree, 5.4% routed, 2.9% after the swap-back (RVT 40.2% to 75.2%); whole sign-off: every check passed but the record, drop 0.577%, 18.94 mW"
+top1600-002,rir_top_1600,437b4e3,signoff,-107.2,,3.87,443,0,4942,"on tile1600-002, spare radius 55 um: sign-off failed slack (a scan link across the spine into u_output.credit_return/SI -107.2 ps, scan_in into edge_data SI -28.7 ps, broadcast -2.0 ps), the spare distance (60.0 um) and the bench's clear_race run; drop 1.648%, 258.4 mW"
+top1600-003,rir_top_1600,437b4e3,GDS,13.5,0.0,4.4,,0,,"spare radius 50 um in a build of its own: 23 groups, 345 spares (1.92%), farthest cell 48.0 um; the stage's own timer read +2.5 ps where the flow's report read +13.5 ps"
+top1600-004,rir_top_1600,437b4e3,GDS,-4.0,-41.8,10.0,,0,,"and the scan links timed at the core period in the layout flow: sign-off --only slack -2.6 ps on 13 ends (poly_data into edge_data, scan_in[3] into a held SI), each padded for hold that sign-off finds met by 41 ps at FF"
+top1600-005,rir_top_1600,2bed079,GDS,15.0,0.0,12.8,,0,,"and the threshold stage speeding the paths under 15 ps first: 94 steps towards SLVT, then RVT 64.3% to 91.3% (SLVT 0.3%); the stage's timer +15.0 ps, hold at FF +12.8 ps"

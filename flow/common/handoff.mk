@@ -32,9 +32,12 @@ endif
 .PHONY: handoff check-vt-report check-liberty
 
 # Vt mix of a level, the top also flat with its eight tiles
+# A level with a threshold stage after routing is timed as that stage leaves it.
+level_timing = $(firstword $(wildcard $(call level_files,$(1))/final_timing.rpt) $(call level_files,$(1))/routed_timing.rpt)
+
 # $(1) level
 vt_report = python3 scripts/vt_report.py --name $(1) --layout $(call level_files,$(1))/$(1).def \
-	--timing $(call level_files,$(1))/routed_timing.rpt \
+	--timing $(call level_timing,$(1)) \
 	--lefs $(CHECK_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK).lef \
 	--slvt-max $(SLVT_MAX_PCT) --rvt-min $(RVT_MIN_PCT) \
 	$(if $(filter-out $(HANDOFF_BLOCK),$(1)),--block $(HANDOFF_BLOCK) --copies 8 \
