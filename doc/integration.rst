@@ -587,6 +587,52 @@ A flop shifts through its inverting output, and a metal-only change cannot add t
 that the stitching put at the end of a chain, so a chain that gained one flop now inverts. The
 hand-off's chain list gives each flop's position and polarity.
 
+The 1.6 GHz grade
+=================
+
+The 1.6 GHz grade (release 1.3) is revision 0x02, the function of release 1.2, closed at
+625 ps (specification, The 1.6 GHz grade). It drops into release 1.1's slot: the same outline,
+pins, tile and SRAM places, channels and reserved M7 bands at the top, and the same outline and
+pins in the tile (``make check-dropin`` and the sign-off's frozen check against release 1.1's
+layouts). Its hand-off comes from ``make grade-run GRADE=1600 GRADE_TARGETS="handoff RUN=<name>"``
+into ``build/handoff_1600`` with the same files as release 1.2's. The table gives what differs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - item
+     - release 1.2 (1.475 GHz)
+     - 1.6 GHz grade
+   * - clk period at SS
+     - 678 ps
+     - 625 ps
+   * - crossings and reset paths into their first stage
+     - bounded by 678 ps
+     - bounded by 625 ps
+   * - scan port budget in functional mode
+     - 271.2 ps each side (40% of the period)
+     - 250 ps each side
+   * - polygon, intensity and APB budgets
+     - 270, 305 ps and 5 ns
+     - the same, so the logic behind each port has 53 ps less
+   * - static drop share, tile and top
+     - 1.5% and 1.5%
+     - 1.0% and 2.0%, each SRAM at 3.3 mW
+   * - threshold voltages
+     - RVT and LVT
+     - RVT, LVT and SLVT, with a threshold stage after routing
+   * - scan chains
+     - chains 1, 2, 6 and 7 invert (metal-only change)
+     - every chain non-inverting: chains 0 to 4 of 4538 flops, 5 to 7 of 4536, chain 8 of 193
+   * - spare groups at the top
+     - 19 groups, 285 spares, 35 used
+     - 20 groups, 300 spares (1.59% of the logic cells), all free
+
+Figures of the grade, run release-5:
+
+GRADE_FIGURES
+
 What was not checked
 ====================
 

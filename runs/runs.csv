@@ -46,6 +46,6 @@ tile1600-001,rir_tile_1600,c573a2f,global route,13.6,0.0,7.3,0,,,"1.6 GHz trial,
 top1600-001,rir_top_1600,c573a2f,global route,2.4,0.0,11.6,71,,,"1.6 GHz trial on tile1600-001's views, SLVT free: 15,845 cells synthesized (10.7% SLVT), 21.1% SLVT at global route; pix_ready into the output clock gate +2.35 ps, broadcast into u_tile_7 +2.86 ps"
 tile1600-002,rir_tile_1600,c573a2f,signoff,9.66,0.0,7.16,0,0,3754,"no new SLVT in the layout's repairs, threshold stage after routing: SLVT 13.1% placed, 6.7% after the tree, 5.4% routed, 2.9% after the swap-back (RVT 40.2% to 75.2%); whole sign-off: every check passed but the record, drop 0.577%, 18.94 mW"
 top1600-002,rir_top_1600,437b4e3,signoff,-107.2,,3.87,443,0,4942,"on tile1600-002, spare radius 55 um: sign-off failed slack (a scan link across the spine into u_output.credit_return/SI -107.2 ps, scan_in into edge_data SI -28.7 ps, broadcast -2.0 ps), the spare distance (60.0 um) and the bench's clear_race run; drop 1.648%, 258.4 mW"
-top1600-003,rir_top_1600,437b4e3,GDS,13.5,0.0,4.4,,0,,"spare radius 50 um in a build of its own: 23 groups, 345 spares (1.92%), farthest cell 48.0 um; the stage's own timer read +2.5 ps where the flow's report read +13.5 ps"
+top1600-003,rir_top_1600,437b4e3,GDS,13.5,0.0,4.4,,0,,"spare radius 50 um in a build of its own (6 threads): 23 groups, 345 spares (1.92%), farthest cell 48.0 um; the stage's own timer read +2.5 ps where the flow's report read +13.5 ps"
 top1600-004,rir_top_1600,437b4e3,GDS,-4.0,-41.8,10.0,,0,,"and the scan links timed at the core period in the layout flow: sign-off --only slack -2.6 ps on 13 ends (poly_data into edge_data, scan_in[3] into a held SI), each padded for hold that sign-off finds met by 41 ps at FF"
 top1600-005,rir_top_1600,2bed079,GDS,15.0,0.0,12.8,,0,,"and the threshold stage speeding the paths under 15 ps first: 94 steps towards SLVT, then RVT 64.3% to 91.3% (SLVT 0.3%); the stage's timer +15.0 ps, hold at FF +12.8 ps"
