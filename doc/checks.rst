@@ -43,6 +43,12 @@ a whole, with the eight tiles in the top. Each is a make target.
    * - Base of a change
      - ``check-base``, ``check-fingerprint-cases``
      - the release's tile and top
+   * - Release 1.2's change
+     - ``check-change``
+     - the built change of the top
+   * - Drop-in of a grade
+     - ``check-dropin``, ``check-dropin-cases``
+     - each level of a grade against release 1.1's
    * - Masks of a change
      - ``compare-masks``
      - any two GDS files of one top cell
@@ -56,7 +62,11 @@ chain list (``flow/common/eco_checks.mk``). The floorplan check then still reads
 placed DEF, since a change moves no cell, and the spare check reads the change's final DEF with
 the change's list of used spares (``eco/<name>/spares_used.txt``). The flat timing, Liberty and
 hand-off targets read the change of the top that the release names (``RELEASE_ECO_rir_top`` in the
-Makefile). Every check states its
+Makefile). A speed grade's checks run in the grade's copy of the project, whose build folder
+links each level to the grade's own (``make grade-run GRADE=1600 DESIGN=<level>
+GRADE_TARGETS=<target>``), and the Vt report of a level with a threshold stage after routing
+reads the timing that the stage leaves (``final_timing.rpt``, setup at SS and hold at FF, one
+corner a session). Every check states its
 result with the reason and exits non-zero when the design misses or when the check cannot run, for
 example on a missing input file or tool, a result line that it cannot read or a run past its time
 limit. The scan, reset and Vt mix checks share the settings below, and the simulator runs of the
@@ -1071,6 +1081,28 @@ built at 4 threads) fail::
 
 ``make check-fingerprint-cases`` runs it on two hand-written DEFs, one with a cell moved by a
 site, which must fail and name that cell.
+
+Release 1.2's change
+====================
+
+``eco/release-1.2.fingerprint.json`` holds the fingerprint of release 1.2's top, the final DEF
+of the change ``saturated`` in run release-4, written by the same script. ``make check-change``
+compares the change as built with it, right after ``make eco``, in the release run and in CI, so
+a rebuild of release 1.2 that routed the change's nets differently fails even where the change's
+own goals would pass. It passes on release-4's DEF and fails on the DEF of an earlier attempt of
+the change, whose clamp flags hang on other clock leaves (runs/eco/change_check.txt).
+
+Drop-in of a grade
+==================
+
+A speed grade must fit release 1.1's slot. ``make check-dropin GRADE=1600 DESIGN=<level>``
+(``scripts/dropin_check.py``) compares the grade's final DEF of the level with release 1.1's
+level as the same release run rebuilt it, which ``make check-base`` holds to its fingerprint: the
+die, every pin with its shapes and place, every macro's master, place and orientation, and every
+routing blockage, which at the top are the 76 reserved M7 bands. Cells, wires and everything
+else may differ. The grade's sign-off configurations also keep ``pins``, ``pin_order`` and
+``outline`` frozen against the same DEFs. ``make check-dropin-cases`` runs the script on
+hand-written DEFs: one whose cells differ passes, one with a pin moved by a site must fail.
 
 Masks of a change
 =================
