@@ -296,7 +296,7 @@ the grade's limits were fixed as below.
      - serious
      - the trial runs through the tree and global route at both levels with SLVT in the grade's
        settings, the constraints read again after the tree, and the top on the trial tile's views
-     - run record rir_1600 001 (path classes at global route and after routing)
+     - run record grade-1600 001 (path classes at global route and after the threshold stage)
    * - G3
      - Only release 1.1 has a fingerprint, while this job changes the ECO flow's last stage, so
        another routing of release 1.2's 70 nets would pass its own goals.

@@ -678,7 +678,7 @@ in the tile and 10.7% in the top's own logic, and estimated both short of 625 ps
 When the layout's repairs were also free to use SLVT, the tile's share rose to 33% after the
 tree and 41% at global route (RVT 47.6%), against a cap of 32%, which confirms the known risk. When
 the repairs could not add SLVT, they swapped most of synthesis's SLVT cells to LVT, and the tile
-still met 625 ps at global route (+9.3 ps, hold +8.5 ps) with 7% SLVT.
+still met 625 ps at global route (+9.3 ps, hold +8.5 ps), with 6.7% SLVT after the tree.
 
 The worst paths by class at global route were these (setup at SS, the stage's own timer):
 
@@ -716,11 +716,11 @@ The worst paths by class at global route were these (setup at SS, the stage's ow
    * - top
      - pix_ready into the output register's clock gate
      - +3.6 ps
-     - the gate near the east edge, LVT on the enable
+     - repair on the routed wires
    * - top
      - polygon inputs into the edge registers
      - +8.6 ps
-     - the edge registers at the west edge
+     - faster flavours in the threshold stage (below)
    * - top
      - halo read (SRAM read, bank mux, feeder register)
      - +15.8 ps
@@ -734,18 +734,29 @@ The worst paths by class at global route were these (setup at SS, the stage's ow
      - +45 ps or more
      - nothing needed
 
-No class needed SLVT beyond synthesis's choice or a change of RTL, so the grade has no RTL
-change and no retiming. The global-route estimate of the top read up to 28 ps below the routed
-result, as at 678 ps.
+No class needed a change of RTL, so the grade has no RTL change and no retiming. The
+global-route estimate of the top read up to 28 ps below the result after routing, as at 678 ps.
+
+Two classes showed only in sign-off (run record grade-1600 002). Sign-off times a flop's scan
+input in functional mode at the core period, whatever scan_en holds, and at 625 ps one scan
+link across the spine missed by 107 ps, so the grade's layout constraints time the scan links at
+the core period too and keep seven periods only for the paths from the test pins. And the
+polygon inputs, padded for hold by the flow's repairs, missed setup by up to 2.6 ps while
+sign-off found their hold met by 41 ps: the port budgets count from a register at the mean
+clock arrival, which sign-off chooses one corner at a time and the flow, with both corners
+loaded, once for both. The threshold stage below times one corner a session, as sign-off does,
+and closes such paths with faster flavours.
 
 Threshold voltages in the grade
 -------------------------------
 
-SLVT is a plan. Synthesis may place it where its slack estimate asks, the layout's repairs may
-not add any (``LAYOUT_DONT_USE``), so a level's SLVT share can only fall after synthesis, and a
-last stage on the routed database swaps every LVT and SLVT cell outside the clock network one
-step towards RVT, most slack first, wherever the worst setup slack through the cell stays at the
-level's margin (tile 8 ps, top 15 ps). Hold at FF only gains from a slower data cell, and the
+SLVT is a plan. Synthesis may place it where its slack estimate asks, and the layout's repairs
+may not add any (``LAYOUT_DONT_USE``), so a level's SLVT share can only fall until routing. A
+last stage on the routed database then first takes, on each path under the level's margin (tile
+8 ps, top 15 ps), the cell with the longest stage delay one flavour faster, as long as the
+level's SLVT share stays under 30%, and then swaps every LVT and SLVT cell outside the clock
+network one step towards RVT, most slack first, wherever the worst setup slack through the cell
+stays at the margin. Hold at FF only gains from a slower data cell, and the
 stage checks that it does not fall below the lesser of its value before and the level's hold
 margin. The cells keep their footprint and pins, so no wire moves. The SLVT budget of each level
 is the 32% cap less what the trial showed synthesis takes, about 20% in the tile and 11% in the
