@@ -629,9 +629,37 @@ into ``build/handoff_1600`` with the same files as release 1.2's. The table give
      - 19 groups, 285 spares, 35 used
      - 20 groups, 300 spares (1.59% of the logic cells), all free
 
-Figures of the grade, run release-5:
+Figures of the grade (runs tile1600-002 and top1600-005, which release-5 rebuilds):
 
-GRADE_FIGURES
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - 1.6 GHz grade
+   * - setup at SS, hold at FF (sign-off)
+     - +10.34 ps, +11.21 ps
+     - +10.59 ps, +11.89 ps (tile +9.66, +7.16 ps)
+   * - flat timing between registers
+     - +10.23 ps, +10.16 ps
+     - +3.46 ps, +7.17 ps
+   * - power at TT on the workload
+     - 227.6 mW (tiles 16.18 mW each, SRAMs 92.5 mW, own cells 5.7 mW)
+     - 258.7 mW (tiles 18.94 mW each, SRAMs 100.7 mW, own cells 6.6 mW)
+   * - static drop, top and tile
+     - 1.41%, 0.53%
+     - 1.65% of 2.0%, 0.58% of 1.0%
+   * - clk insertion at SS, the top's registers
+     - 436.9 to 469.4 ps
+     - 461.5 to 511.8 ps (tiles' registers 455.4 to 490.9 ps)
+   * - cells by flavour, whole renderer
+     - 53.6% RVT, 46.4% LVT, no SLVT
+     - 77.9% RVT, 19.6% LVT, 2.5% SLVT
+
+The interface's budgets count from the same mean arrival as before, so the chip's side of each
+port keeps its absolute budget. The renderer's clock pin sees 30 ps more insertion delay at SS,
+and the chip's tree must allow for it. The SRAM power for the drop is the 3.3 mW assumption.
 
 What was not checked
 ====================
