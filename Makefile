@@ -242,8 +242,10 @@ $(BUILD)/$(DESIGN)_vt.png: $(STAMPS)/final.done flow/common/picture.py
 	  $(PICTURE_PYTHON) flow/common/picture.py > $(BUILD)/picture_vt.log 2>&1
 
 # Routing gate for CI: unrouted nets, router DRC markers and slack not on the pending list
-check-route: $(STAMPS)/route.done
-	python3 flow/common/check_route.py --build $(BUILD) --design $(DESIGN) --pending signoff/pending
+# A level with a threshold stage after routing is judged on the slack that the stage leaves.
+check-route: $(STAMPS)/route.done $(if $(VT_SWAP_BACK),$(STAMPS)/swapback.done)
+	python3 flow/common/check_route.py --build $(BUILD) --design $(DESIGN) --pending signoff/pending \
+	  $(if $(VT_SWAP_BACK),--timing $(BUILD)/final_timing.rpt)
 
 CI_BUILD ?= build/ci/$(DESIGN)
 ci-route:

@@ -49,9 +49,16 @@ def main():
     parser.add_argument("--build", required=True)
     parser.add_argument("--design", required=True)
     parser.add_argument("--pending", required=True)
+    parser.add_argument("--timing", help="slack of a later stage that changes no wire, in place of the routed report's")
     args = parser.parse_args()
 
     figures = read_figures(os.path.join(args.build, "routed_timing.rpt"))
+    if args.timing:
+        later = read_figures(args.timing)
+        for figure in ("setup_wns", "hold_wns"):
+            figures.pop(figure, None)
+            if figure in later:
+                figures[figure] = later[figure]
     markers = drc_markers(os.path.join(args.build, "routed_drc.rpt"))
     keys = pending_keys(args.pending)
 
@@ -64,7 +71,7 @@ def main():
     for item, figure in (("setup/func/SS", "setup_wns"), ("hold/func/FF", "hold_wns")):
         slack = figures.get(figure)
         if slack is None:
-            failures.append(f"no {figure} in the routed timing report")
+            failures.append(f"no {figure} in {args.timing or 'the routed timing report'}")
         elif slack < 0 and not is_pending(keys, args.design, item):
             failures.append(f"{item} slack {slack:.1f} ps, not on the pending list")
 
