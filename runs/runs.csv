@@ -49,3 +49,4 @@ top1600-002,rir_top_1600,437b4e3,signoff,-107.2,,3.87,443,0,4942,"on tile1600-00
 top1600-003,rir_top_1600,437b4e3,GDS,13.5,0.0,4.4,,0,,"spare radius 50 um in a build of its own (6 threads): 23 groups, 345 spares (1.92%), farthest cell 48.0 um; the stage's own timer read +2.5 ps where the flow's report read +13.5 ps"
 top1600-004,rir_top_1600,437b4e3,GDS,-4.0,-41.8,10.0,,0,,"and the scan links timed at the core period in the layout flow: sign-off --only slack -2.6 ps on 13 ends (poly_data into edge_data, scan_in[3] into a held SI), each padded for hold that sign-off finds met by 41 ps at FF"
 top1600-005,rir_top_1600,2bed079,GDS,15.0,0.0,12.8,,0,,"and the threshold stage speeding the paths under 15 ps first: 94 steps towards SLVT, then RVT 64.3% to 91.3% (SLVT 0.3%); the stage's timer +15.0 ps, hold at FF +12.8 ps"
+ci-008,all,0081586,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-5, with the grade's third lane: 54 steps passed and one failed in 31.8 min (the grade's routing gate read the flow's routed report from before the threshold stage, -4.0 ps; the gate now reads the stage's timing)"
