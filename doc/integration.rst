@@ -643,7 +643,7 @@ Figures of the grade (runs tile1600-002 and top1600-005, which release-5 rebuild
      - +10.59 ps, +11.89 ps (tile +9.66, +7.16 ps)
    * - flat timing between registers
      - +10.23 ps, +10.16 ps
-     - +3.46 ps, +7.17 ps
+     - +9.74 ps, +7.17 ps
    * - power at TT on the workload
      - 227.6 mW (tiles 16.18 mW each, SRAMs 92.5 mW, own cells 5.7 mW)
      - 258.7 mW (tiles 18.94 mW each, SRAMs 100.7 mW, own cells 6.6 mW)

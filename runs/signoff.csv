@@ -61,6 +61,7 @@ rir_top_1600,bench_lanes,2
 rir_top_1600,bench_tile_cycles,18432
 rir_top_1600,cell_area_um2,5027.83
 rir_top_1600,core_area_um2,82012.5
+rir_top_1600,cycles_per_pixel_lane,9
 rir_top_1600,die_area_um2,82012.5
 rir_top_1600,excepted_endpoints,404
 rir_top_1600,exceptions,16

@@ -3,105 +3,112 @@
 Boatbill-RIR is the reference image renderer of a die-to-database mask inspection ASIC. It bins
 fractured trapezoids into 8-bit area coverage, convolves the raster with eight coherent 9x9
 complex kernels and streams the weighted sum of their squared magnitudes as 16-bit intensity. It is
-built in ASAP7 at 1.475 GHz as a top level (rir_top) with thirteen 256x64 SRAMs and eight copies of
-one hardened convolution tile (rir_tile).
+built in ASAP7 as a top level (rir_top) with thirteen 256x64 SRAMs and eight copies of one
+hardened convolution tile (rir_tile), at 1.475 GHz (release 1.2) and, in the same slot, as a
+1.6 GHz grade (release 1.3).
 
-![rir_top routed, run release-3](runs/rir_top/rir_top.png)
+![rir_top of release 1.2, run release-4](runs/release-4/rir_top.png)
 
-*rir_top routed (release 1.1, run release-3; release 1.2 rewires 70 nets on the same cells): sand, standard cells; blue to violet, signal wiring on M2 to M6;
-cyan, M7; light stripes, the M7 tracks reserved for the chip; blue frames, the tiles; green, the
-SRAMs.*
+*rir_top of release 1.2 (the final layout of run release-4, which release-5 repeats): sand,
+standard cells; blue to violet, signal wiring on M2 to M6; cyan, M7; light stripes, the M7
+tracks reserved for the chip; blue frames, the tiles; green, the SRAMs.*
 
-**Status: release 1.2, signed off.** Release 1.2 is commit 151a7d6. On that commit one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-4, 56
-minutes on 8 threads) rebuilt release 1.1's layouts, checked them against release 1.1's
-fingerprint, applied the change `saturated` and gave SIGNOFF PASS at rir_tile and for the
-change's configuration at rir_top (rir_top-saturated) with the release bars, and every one of
-the project's own checks passed. The table below gives that run's figures. Later commits change
-the source of the changed top's LEF in the hand-off (bc2245f, release 1.1's LEF, since the pins
-are frozen), documents and run records. Release 1.1 remains at commit 7a44639 (run release-3),
-and release 1.0 at commit 37859ba (run release-1).
+![rir_top of the 1.6 GHz grade by threshold voltage, run top1600-005](runs/grade-1600/rir_top_vt.png)
+![rir_tile of the 1.6 GHz grade by threshold voltage, run tile1600-002](runs/grade-1600/rir_tile_vt.png)
 
-Release 1.2 (revision 0x02) adds STATUS bit 4, SATURATED, which records that an intensity was
-clamped, and the ID reads 0x5249_5202 (interface specification, section APB registers). It is
-a metal-only change of release 1.1's top: 35 of the top's spare cells rewired, nothing added,
-removed or moved, and only the masks M2 to M7 and V1 to V6 changed (specification, Revision
-0x02; the change in [eco/saturated](eco/saturated/README.rst)). The tile does not change. The
-ECO flow learned to build registers from spare flops, carry long wires on spare repeaters,
-stitch new flops into scan, check hold at FF and restore dont_touch on the unused spares, and
-the release run now holds the rebuilt base to a committed fingerprint of release 1.1 before the
-change starts.
+*The 1.6 GHz grade's top (its own cells) and tile after the threshold stage, cells coloured by
+flavour: grey-blue RVT, amber LVT, red SLVT.*
+
+RELEASE_STATUS
 
 ## Targets and results
 
 Figures that rest on the SRAM abstract and its typical-only timing view (paths through the SRAMs,
-their power, and so the drop) are estimates.
+their power, and so the drop) are estimates. The 1.475 GHz columns are release 1.2's layouts as
+release-5 rebuilt them (the same as release-4, by both fingerprints), the 1.6 GHz columns the
+grade's layouts of release-5 (the same as runs tile1600-002 and top1600-005).
 
-| target | specification | rir_tile | rir_top (release 1.2) | release 1.1 (tile, top) |
-|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C | 678 ps | +12.38 ps | +10.34 ps | +12.38, +11.05 ps |
-| hold at FF, 0.77 V, 0 C | met, 8 ps uncertainty | +10.12 ps | +11.21 ps | +10.12, +11.34 ps |
-| flat timing between registers, both levels | met | | setup +10.23 ps, hold +10.16 ps | setup +10.54, hold +10.16 ps |
-| tile views against flat timing | at most 2 ps optimistic | | two listed hold pins, +2.36 ps at u_tile_7/coef_data[45] (139 ps of slack) | the same two listed pins |
-| port budgets | poly 270 ps, pix 305 ps, APB 5 ns | | met in the sign-off's slack check | met |
-| throughput | 18,432 cycles a tile at 2 lanes | | 18,432 (top bench, workload run) | 18,432 |
-| tile latency | at most 14 cycles | 14 (tile bench) | | 14 |
-| outline | 2:1, fixed at RTL freeze | 69.012 x 69.120 um | 405.000 x 202.500 um | same |
-| routing layers | tile M2 to M6, top to M7 | M2 to M6 | M2 to M7, 2,110 of 6,328 M7 tracks reserved in 76 bands | same |
-| static IR drop | 1.5% a level | 0.53% | 1.41% (1.4084%) | 0.53%, 1.41% |
-| Vt mix by cells | SLVT at most 32%, RVT at least 35% | 0% SLVT, 49.6% RVT | own cells 0% SLVT, 73.2% RVT; whole renderer 53.6% RVT | 49.6%, 73.2% (53.6% whole) RVT |
-| power at TT, workload | | 16.18 mW | 227.58 mW with the tiles and SRAMs | 16.18, 227.56 mW |
-| spare cells | 1% to 2% of cells | 16 groups, 240 cells (1.36%) | 19 groups, 285 cells (1.68%); 35 used by release 1.2, 250 free | 240, 285 |
-| clock insertion at SS, registers | | 222.3 to 249.5 ps, skew 27.2 ps (stage 7 late on purpose) | 436.9 to 469.4 ps, skew 32.5 ps; tiles' registers 430.5 to 468.3 ps; pclk 184.0 to 223.4 ps | 222.3-249.5, 436.3-468.3 ps |
-| scan | full scan, chains by domain | 4 chains of 979 | 9 chains, tile k's chains inside chain k; chains 1, 2, 6 and 7 one flop longer and inverting, chain 8 two flops longer (integration notes) | same, all non-inverting |
-| synthesized cells | at most 34,000 and 32,000 | 16,513 | 15,840 (the change's RTL) | 16,513, 15,796 |
-| the change: new paths at SS (run saturated-7, the flow's extraction) | | | clamp into its flag +78.2 ps, CLEAR into its register +121.4 ps, into the sticky register +89.7 ps, the crossing +247.3 ps of its 678 ps bound, read data over 2.2 ns; hold of every patched pin at FF at least 27.3 ps | |
+| target | specification | rir_tile | rir_top (release 1.2) | rir_tile_1600 | rir_top_1600 |
+|---|---|---|---|---|---|
+| clk period at SS, 0.63 V, 100 C | 678 ps; grade 625 ps | 678 ps | 678 ps | 625 ps | 625 ps |
+| setup at SS | met, 20 ps uncertainty, 5% OCV | +12.38 ps | +10.34 ps | +9.66 ps | +10.59 ps |
+| hold at FF, 0.77 V, 0 C | met, 8 ps uncertainty | +10.12 ps | +11.21 ps | +7.16 ps | +11.89 ps |
+| flat timing between registers | met | | setup +10.23, hold +10.16 ps | | setup +9.74, hold +7.17 ps |
+| tile views against flat timing | at most 2 ps optimistic | | two listed hold pins | | none above 2 ps (both listed pins within 2 ps) |
+| static IR drop | 1.5% a level; grade 1.0% tile, 2.0% top | 0.53% | 1.41% | 0.58% | 1.65% of 2.0% |
+| power at TT, workload | | 16.18 mW | 227.58 mW | 18.94 mW | 258.72 mW with the tiles and SRAMs (SRAMs at 3.3 mW) |
+| Vt mix by cells | SLVT at most 32%, RVT at least 35% | 49.6% RVT, 0 SLVT | own 73.2% RVT, whole 53.6% RVT, 0 SLVT | 75.2% RVT, 21.8% LVT, 2.9% SLVT (routed: 40.2, 54.4, 5.4%) | own 91.3% RVT, 8.4% LVT, 0.3% SLVT (routed: 64.3, 35.2, 0.5%); whole 77.9% RVT, 2.5% SLVT |
+| throughput, tile latency | 18,432 cycles a tile at 2 lanes; 14 cycles | 14 | 18,432 | 14 | 18,432 |
+| outline | 2:1, fixed at RTL freeze | 69.012 x 69.120 um | 405.000 x 202.500 um | as release 1.1, pins too | as release 1.1, pins, macro places and bands too |
+| routing layers | tile M2 to M6, top to M7 | M2 to M6 | M2 to M7, 2,110 of 6,328 M7 tracks reserved in 76 bands | M2 to M6 | the same bands |
+| spare cells | 1% to 2% of cells | 240 (1.36%) | 285 (1.68%), 35 used | 240 (1.24%) | 20 groups, 300 (1.59%) |
+| clock insertion at SS, registers | | 222.3 to 249.5 ps | 436.9 to 469.4 ps | 235.5 to 262.1 ps | 461.5 to 511.8 ps, tiles' registers 455.4 to 490.9 ps |
+| scan | full scan, chains by domain | 4 chains of 979 | 9 chains, 1, 2, 6 and 7 inverting | 4 chains of 979 | 9 chains of 4538 (0 to 4), 4536 (5 to 7) and 193 (8), none inverting |
+| synthesized cells | at most 34,000 and 32,000 | 16,513 | 15,840 | 16,561 | 15,845 |
+| sign-off verdict (release-5, --release) | SIGNOFF PASS | TILE_VERDICT | TOP_VERDICT | TILE1600_VERDICT | TOP1600_VERDICT |
 
-The sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv) (the tile's from run
-tile-010, the changed top's from run saturated-7, which release-4 repeats). The run table [runs/runs.csv](runs/runs.csv) lists
-every run. runs/rir_tile and runs/rir_top hold the record of each run that decided something,
-runs/eco the trials of the ECO flow and the change's attempts, and runs/release-4 the record of the release run with
-excerpts of its reports, its Vt reports and its hand-off manifest.
+The sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv). The run table
+[runs/runs.csv](runs/runs.csv) lists every run; runs/rir_tile and runs/rir_top hold the records
+of the 1.475 GHz levels, runs/eco those of the ECO flow and release 1.2's change, runs/grade-1600
+the grade's trial and closure (the worst paths by class, each step's before and after, and the
+clear_race runs), and runs/release-5 the release run with excerpts of its reports.
+
+## The 1.6 GHz grade
+
+The grade is built from a copy of the project with the change `saturated` and the grade's own
+patches applied (grades/1600: the clock at 625 ps, SLVT for synthesis, the threshold stage, the
+tile's core fixed at release 1.1's), so release 1.2's levels and settings stay as they are
+(`make grade GRADE=1600 DESIGN=rir_tile`, then `DESIGN=rir_top`; signoff/rir_tile_1600.toml and
+rir_top_1600.toml). No RTL change and no retiming were needed. Synthesis maps with all three
+flavours by slack, the layout's repairs may not add SLVT, and a last stage on the routed database
+first speeds paths under the level's margin by one flavour at a time (under a 30% SLVT cap), and
+then swaps every other cell back towards RVT while setup at SS keeps the margin and hold at FF
+does not fall. It took the tile from 40.2% to 75.2% RVT and the top's own cells from 64.3% to
+91.3%, and gave 94 cells of the top a faster flavour (specification, The 1.6 GHz grade).
 
 ## What is closed and what is open
 
 Closed: the specification, the reference model and both benches; the whole RTL, frozen but for
 one change after freeze (the class-register clock gate of the bin sorter, design review F1) and
-the metal-only change of release 1.2; both levels through routing, fill and GDS with their spare
-groups, the tile's GDS merged into the top's; the whole sign-off of the tile and of the changed
-top in one clean run; the project's own checks on the changed top, the spare check with its list
-of used spares, the base fingerprint and the mask comparison among them; the ECO flow, with new
-registers, repeaters, scan and a hold check; the hand-off views; CI from a clean checkout with an
-empty HOME (33 steps in 19.5 minutes, run ci-007).
+the metal-only change of release 1.2; both levels through routing, fill and GDS at 1.475 GHz with
+release 1.2's change, held to the fingerprints of releases 1.1 and 1.2; the 1.6 GHz grade of both
+levels through routing, the threshold stage and GDS in release 1.1's slot, with every own check
+on the grade (floorplan and bands, spares, scan, reset, Vt, equivalence, clock trees, flat timing,
+Liberty, Vt reports, drop-in); the ECO flow, whose change now hands off its own abstract, equal to
+release 1.1's; the hand-off views of both grades; CI from a clean checkout with an empty HOME
+(CI_FIGURE).
 
 Open, and noticed:
 
-- The top's setup margin is 10.34 ps against release 1.1's 11.05 ps. The worst path is the same,
-  the broadcast's last stage into u_tile_6/seg_data[7]; the change's new flops load two clock
-  leaves and one rerouted neighbour adds 0.4 fF, which moves it by 0.8 ps in the flow's report.
-  Hold is 11.21 ps against 11.34 ps. The intensity bits of lane 0 keep 13.1 ps or more of setup
-  slack (43.8 ps before), since the change loads the OR of lane 0's clamp (run record runs/eco
-  saturated).
-- The top's static drop stays 1.41% (1.4084%) of its 1.5%, above release 1.0's 1.395%, for the
-  cause given in run record rir_top 009: three attempts did not bring it back.
-- Four scan chains (1, 2, 6 and 7) now invert between scan_in and scan_out, because a metal-only
-  change cannot add the end inverter; the test program must follow the new chain list.
-- The ECO flow's mapper breaks logic into two-input gates: the change took 35 spares where a hand
-  count gives 30 (eco/saturated/README.rst). A patched path that misses hold at FF stops the flow;
-  repair with spare buffers is not built (none was needed). The estimate of a long path starts at
-  the patch net's driver, and a tap's load on a critical net shows only after the route.
-- The sign-off's DRC draws 173 of the top's 861 windows. The change's rerouted wiring crosses 79
-  windows, of which run release-4 drew 48 (all clean); the other 31 rest on the router's own check
-  of the rerouted nets, which was clean. The hand-off's LEF of the top is release 1.1's: the
-  abstract written from the change's database, which is read back from DEF, lacked its pin
-  shapes, and the pins are frozen.
-- Two tile inputs read more optimistic for hold in the tile's Liberty view than in flat timing
-  (u_tile_7/coef_data[45], u_tile_1/coef_data[43]), listed with their cause.
-- The tile's stage 7 is clocked one buffer late on purpose (register skew 27.2 ps); at the top a
-  gated pclk branch has one more buffer level beside the APB spare group.
-- No stage swaps cells back towards RVT on the routed database. The SRAMs are the kit's
-  abstract, with an empty layout and a typical-only timing view. The design is about half the
-  plan's estimated size (148,000 cells rather than 334,000).
+- rir_top_1600 is not signed off. The locked bench of revision 0x02 fails its clear_race run at
+  625 ps: its fine sweep aims clamps at pclk edges and, with exactly 16 clk cycles a pclk cycle,
+  lands none inside the cycle where CLEAR and a clamp meet, so SATURATED reads 0 up to 17.21 and
+  1 from 25.37 cycles after CLEAR's setup edge, right on both sides, but not pinned to one cycle.
+  The same RTL and bench pass at 678 ps; run alone the bench also fails at 660 and 670 ps and
+  passes at 600, 640, 650 and 690 ps (runs/grade-1600/clear_race.txt). Since coverage and
+  mutation testing start from that run, both stop too, and gate-level simulation fails the same
+  run. These stand in tb/pending; the RTL is release 1.2's, whose coverage and mutants passed.
+  The bench is locked, so the fix (a sweep that does not depend on the clock ratio) is not ours
+  to make.
+- The grade's trees are later than release 1.1's: the tile's registers 235.5 to 262.1 ps at SS
+  (release 1.1 222.3 to 249.5 ps) and the top's 461.5 to 511.8 ps (436.3 to 468.3 ps), with the
+  top's and the tiles' registers 56.4 ps apart at the extremes. Timing closes on these trees, and
+  the grade's clock bounds are re-based on its own runs with that reason.
+- The flow's reports with both corners loaded choose another reference register for the port
+  budgets than sign-off does, one corner at a time; at 625 ps that padded the polygon and scan
+  inputs for hold that sign-off found met by 41 ps. The threshold stage, which times one corner a
+  session, mends it with faster flavours on those paths; the flow's own routed report still
+  reads -4.0 ps there.
+- The top's setup margin in release 1.2 is 10.34 ps against release 1.1's 11.05 ps (the same path,
+  the broadcast into u_tile_6/seg_data[7]); its drop stays 1.41% of 1.5%, above release 1.0's
+  1.395%; four of its scan chains invert (a metal-only change cannot add the end inverter).
+- The ECO flow's mapper breaks logic into two-input gates (35 spares where a hand count gives 30),
+  it has no metal-only hold repair (none was needed), and its path estimates start at the patch
+  net's driver.
+- The sign-off's DRC draws 173 of the top's 861 windows; release 1.2's rerouted wiring crosses 79,
+  of which 48 were drawn.
+- The SRAMs are the kit's abstract, with an empty layout and a typical-only timing view. The
+  design is about half the plan's estimated size (148,000 cells rather than 334,000).
 
 ## Building and testing
 
@@ -116,7 +123,9 @@ then for each level the routing gate, the floorplan, scan, spare and reserved-ba
 checks, and the spare check's and the ECO flow's own tests. It then checks the rebuilt base
 against release 1.1's fingerprint and builds the release's change of the top from it, with the
 change's floorplan, equivalence and scan checks and its frozen, equiv and slack sign-off, and runs
-the change's function checks beside. Its last line reads `ci: N passed, N failed`.
+the change's function checks beside. A third lane builds the 1.6 GHz grade's levels from the
+grade's copy of the project through routing, with the routing gate, the drop-in check and the
+same checks of each level. Its last line reads `ci: N passed, N failed`.
 
 `make eco DESIGN=<level> ECO=<name>` implements a change described in `eco/<name>/` on the level's
 signed-off database, and `make eco-signoff` runs the change's frozen, equiv and slack checks
@@ -125,9 +134,12 @@ result. `make check-base` holds the built levels to release 1.1's fingerprint, a
 `make compare-masks` lists the GDS layers that a change touched.
 
 `make signoff` rebuilds every level from a clean build to GDS, checks the base and applies the
-release's change of the top (`RELEASE_ECO_rir_top` in the Makefile), runs the whole sign-off one
-level at a time and then the project's own checks (Project checks); `SIGNOFF_FLAGS=--release` adds the
-release bars. `make final DESIGN=rir_tile` (or `rir_top`) runs one level's flow. Each stage keeps a
+release's change of the top (`RELEASE_ECO_rir_top` in the Makefile), checks the changed top
+against release 1.2's fingerprint (`make check-change`), builds the 1.6 GHz grade's levels, runs
+the whole sign-off one level at a time (rir_tile, the changed top, rir_tile_1600, rir_top_1600)
+and then the project's own checks of both grades (Project checks); `SIGNOFF_FLAGS=--release`
+adds the release bars. `make grade GRADE=1600 DESIGN=<level>` builds one level of the grade, and
+`make grade-run GRADE=1600 GRADE_TARGETS=<target>` runs any target in the grade's copy. `make final DESIGN=rir_tile` (or `rir_top`) runs one level's flow. Each stage keeps a
 hash of its inputs under `build/`, so one command rebuilds every result from the committed files
 and a change reruns only the stages after it. The top needs the tile's views, so the tile is built
 first.
@@ -137,7 +149,8 @@ first.
 After `make signoff`, `make handoff RUN=<name>` writes to `build/handoff/` each level's GDS (the
 top's with the tile merged), abstract LEF (the top's with the reserved M7 bands open), Liberty at
 SS, TT and FF, netlist, SPEF, mode constraints as written and resolved, and Vt report, with a
-manifest of the files, the run and the commit. The integration notes (Boatbill-RIR integration) give the
+manifest of the files, the run and the commit. `make grade-run GRADE=1600 GRADE_TARGETS="handoff
+RUN=<name>"` writes the grade's into `build/handoff_1600/`. The integration notes (Boatbill-RIR integration) give the
 chip team the pins, clocks, budgets, resets, supplies, scan and what was not checked.
 
 ## Tools
