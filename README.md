@@ -19,7 +19,19 @@ tracks reserved for the chip; blue frames, the tiles; green, the SRAMs.*
 *The 1.6 GHz grade's top (its own cells) and tile after the threshold stage, cells coloured by
 flavour: grey-blue RVT, amber LVT, red SLVT.*
 
-RELEASE_STATUS
+**Status: release 1.3.** Release 1.3 is commit 0081586. On that commit one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-5, 105 minutes on 8
+threads) rebuilt release 1.2 exactly (both fingerprints passed) and gave SIGNOFF PASS with the
+release bars at rir_tile and for release 1.2's changed top (rir_top-saturated), and at the
+1.6 GHz grade's tile (rir_tile_1600). The grade's top (rir_top_1600) meets every figure (setup
++10.59 ps, hold +11.89 ps, drop 1.65% of 2.0%, the Vt mix) and passes every layout, timing and
+logic check, but is **not signed off**: the locked bench of revision 0x02 fails its clear_race
+run at 625 ps, which coverage, mutants and the gate-level runs start from (listed in tb/pending,
+see below), and the record check missed one figure that commit 15b4f83 has since recorded. Every
+one of the project's own checks passed on both grades. Release 1.2 remains at commit 151a7d6,
+release 1.1 at 7a44639 and release 1.0 at 37859ba. The table below gives release-5's figures;
+later commits change the record of that one figure, CI's routing gate for a level with a
+threshold stage, documents and run records.
 
 ## Targets and results
 
@@ -45,7 +57,7 @@ grade's layouts of release-5 (the same as runs tile1600-002 and top1600-005).
 | clock insertion at SS, registers | | 222.3 to 249.5 ps | 436.9 to 469.4 ps | 235.5 to 262.1 ps | 461.5 to 511.8 ps, tiles' registers 455.4 to 490.9 ps |
 | scan | full scan, chains by domain | 4 chains of 979 | 9 chains, 1, 2, 6 and 7 inverting | 4 chains of 979 | 9 chains of 4538 (0 to 4), 4536 (5 to 7) and 193 (8), none inverting |
 | synthesized cells | at most 34,000 and 32,000 | 16,513 | 15,840 | 16,561 | 15,845 |
-| sign-off verdict (release-5, --release) | SIGNOFF PASS | TILE_VERDICT | TOP_VERDICT | TILE1600_VERDICT | TOP1600_VERDICT |
+| sign-off verdict (release-5, --release) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF FAIL: bench, coverage, mutants, gatesim (the locked bench, tb/pending), record (one figure, since recorded) |
 
 The sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv). The run table
 [runs/runs.csv](runs/runs.csv) lists every run; runs/rir_tile and runs/rir_top hold the records
@@ -81,8 +93,8 @@ release 1.1's; the hand-off views of both grades; CI from a clean checkout with 
 Open, and noticed:
 
 - rir_top_1600 is not signed off. The locked bench of revision 0x02 fails its clear_race run at
-  625 ps: its fine sweep aims clamps at pclk edges and, with exactly 16 clk cycles a pclk cycle,
-  lands none inside the cycle where CLEAR and a clamp meet, so SATURATED reads 0 up to 17.21 and
+  625 ps: its fine sweep aims clamps at pclk edges and, at this ratio of the clocks, lands none
+  inside the cycle where CLEAR and a clamp meet, so SATURATED reads 0 up to 17.21 and
   1 from 25.37 cycles after CLEAR's setup edge, right on both sides, but not pinned to one cycle.
   The same RTL and bench pass at 678 ps; run alone the bench also fails at 660 and 670 ps and
   passes at 600, 640, 650 and 690 ps (runs/grade-1600/clear_race.txt). Since coverage and
