@@ -774,10 +774,12 @@ drop stays near 0.6%, within its 1.0% share. The grade's sign-off gives the meas
 CI with the grade
 -----------------
 
-CI runs three lanes side by side: the function checks (two jobs), the 1.475 GHz levels on
-5 threads and the grade's levels on 5 threads, each grade level through routing with its
-routing gate, drop-in, floorplan, equivalence, scan, reset, Vt and clock checks and the early
-sign-off. The run table gives the measured time.
+CI runs three lanes side by side: the function checks (two jobs), the 1.475 GHz levels and the
+grade's levels, each grade level through routing with its routing gate, drop-in, floorplan,
+equivalence, scan, reset, Vt and clock checks and the early sign-off. With 5 threads in each
+layout lane CI took 30.4 minutes alone on the machine (run ci-009), of which the grade's lane
+took 12 and the 1.475 GHz lane, with the change of release 1.2 and its sign-off, all 30; the
+layout lanes now take 7 and 3 threads. The run table gives each run's time.
 
 Verification
 ============
