@@ -186,3 +186,4 @@ module.
 | [Verification](doc/verification.rst) | mutants that no port shows |
 | [Run table](runs/runs.csv) | the run table and the record of each run that decided something |
 | [Functional ECOs](eco/README.rst) | the ECO flow and its change folders |
+| [The 1.6 GHz grade](grades/1600/README.rst) | how the grade's copy of the project is built and what its patches change |
