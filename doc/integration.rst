@@ -595,7 +595,9 @@ The 1.6 GHz grade (release 1.3) is revision 0x02, the function of release 1.2, c
 pins, tile and SRAM places, channels and reserved M7 bands at the top, and the same outline and
 pins in the tile (``make check-dropin`` and the sign-off's frozen check against release 1.1's
 layouts). Its hand-off comes from ``make grade-run GRADE=1600 GRADE_TARGETS="handoff RUN=<name>"``
-into ``build/handoff_1600`` with the same files as release 1.2's. The table gives what differs.
+into ``build/handoff_1600`` with the same files as release 1.2's. The grade's tile is signed off;
+its top meets every figure but is not signed off, because the locked bench of revision 0x02 fails
+one run at 625 ps (the README's open items). The table gives what differs.
 
 .. list-table::
    :header-rows: 1
