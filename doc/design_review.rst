@@ -308,8 +308,8 @@ the grade's limits were fixed as below.
      - Two more levels through routing in CI's one layout lane take it past 30 minutes.
      - serious
      - a third lane routes the grade beside the 1.475 GHz levels; with the threads split 5, 5
-       and 4 CI took 30.4 minutes (run ci-009), the grade's lane 12 of them, so the split is now
-       7, 3 and 4
+       and 4 CI took 30.4 minutes (run ci-009), the grade's lane 12 of them; a split of 7, 3 and
+       4 took longer (run ci-010), since the lanes share the machine's cores, so it stays 5, 5, 4
      - CI run time in the run table (ci-009, ci-010)
    * - G5
      - The commit that put tools/ and other files together cannot be split, because release 1.2's

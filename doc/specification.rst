@@ -778,8 +778,10 @@ CI runs three lanes side by side: the function checks (two jobs), the 1.475 GHz 
 grade's levels, each grade level through routing with its routing gate, drop-in, floorplan,
 equivalence, scan, reset, Vt and clock checks and the early sign-off. With 5 threads in each
 layout lane CI took 30.4 minutes alone on the machine (run ci-009), of which the grade's lane
-took 12 and the 1.475 GHz lane, with the change of release 1.2 and its sign-off, all 30; the
-layout lanes now take 7 and 3 threads. The run table gives each run's time.
+took 12 and the 1.475 GHz lane, with the change of release 1.2 and its sign-off, all 30. Giving
+that lane 7 threads and the grade's 3 made the run longer (run ci-010), because the three lanes
+already fill the machine's cores, so both layout lanes keep 5. The run table gives each run's
+time.
 
 Verification
 ============

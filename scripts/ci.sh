@@ -1,14 +1,13 @@
 #!/usr/bin/env bash
 # Continuous-integration steps, run by `make ci`
 # Three lanes run side by side: the function checks, the 1.475 GHz layout flow and the
-# 1.6 GHz grade's layout flow, on 4, 7 and 3 cores: the grade lane took 12 minutes
-# on 5 threads beside a 1.475 GHz lane of 30 (run ci-009).
+# 1.6 GHz grade's layout flow, on 4, 5 and 5 cores.
 # Every step runs even when an earlier one failed, unless it needs that step's output,
 # so one run shows every miss.
 set -uo pipefail
 
-LAYOUT_THREADS=${LAYOUT_THREADS:-7}
-GRADE_THREADS=${GRADE_THREADS:-3}
+LAYOUT_THREADS=${LAYOUT_THREADS:-5}
+GRADE_THREADS=${GRADE_THREADS:-5}
 FUNCTION_JOBS=${FUNCTION_JOBS:-2}
 OUT=build/ci-logs
 rm -rf "$OUT"
