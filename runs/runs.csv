@@ -52,3 +52,4 @@ top1600-005,rir_top_1600,2bed079,GDS,15.0,0.0,12.8,,0,,"and the threshold stage 
 ci-008,all,0081586,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-5, with the grade's third lane: 54 steps passed and one failed in 31.8 min (the grade's routing gate read the flow's routed report from before the threshold stage, -4.0 ps; the gate now reads the stage's timing)"
 release-5,all,0081586,signoff,10.6,0.0,11.9,,0,,"release 1.3: make signoff SIGNOFF_FLAGS=--release from a clean clone, 104.8 min on 8 threads: both fingerprints passed, SIGNOFF PASS at rir_tile, rir_top-saturated and rir_tile_1600 (+9.66/+7.16 ps, 0.58%, 18.94 mW); rir_top_1600 +10.59/+11.89 ps, 1.65%, 258.72 mW, failed only bench/coverage/mutants/gatesim (the locked bench's clear_race run) and record (one unrecorded figure); every own check of both grades passed; both hand-offs passed"
 ci-009,all,15b4f83,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, alone on the machine: 55 steps passed in 30.4 min; the grade's lane took 12 min and the 1.475 GHz lane 30 min on 5 threads each, so the lanes now take 7 and 3 threads"
+ci-010,all,bfbec3f,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, alone, with 7 threads in the 1.475 GHz layout lane and 3 in the grade's: 55 steps passed in 32.5 min, longer than ci-009's 30.4 min, so the split went back to 5 and 5"

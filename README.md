@@ -88,7 +88,8 @@ levels through routing, the threshold stage and GDS in release 1.1's slot, with 
 on the grade (floorplan and bands, spares, scan, reset, Vt, equivalence, clock trees, flat timing,
 Liberty, Vt reports, drop-in); the ECO flow, whose change now hands off its own abstract, equal to
 release 1.1's; the hand-off views of both grades; CI from a clean checkout with an empty HOME
-(CI_FIGURE).
+(55 steps in 30.4 minutes, run ci-009, with the grade's third lane; the CI scripts of the
+landing commit are those of that run).
 
 Open, and noticed:
 
