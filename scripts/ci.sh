@@ -45,6 +45,10 @@ function_lane() {
   step function eco-test make eco-test
   step function fingerprint-cases make check-fingerprint-cases
   step function layout-compare-tests make test-layout-compare
+  # The change's CLEAR race at the grade's clock and at release 1.2's, so that a ratio of
+  # the clocks can't hide a fault of the sweep
+  step function race-625 make race-run PERIOD=0.625 RACE_BUILD=build/ci-race/625
+  step function race-678 make race-run PERIOD=0.678 RACE_BUILD=build/ci-race/678
   step function tile-function signoff run signoff/rir_tile.toml --only lock,design,bench,coverage,mutants \
     -j "$FUNCTION_JOBS" --out "$OUT/tile-function" &
   step function top-function signoff run signoff/rir_top.toml --only lock,design,bench,coverage,mutants \

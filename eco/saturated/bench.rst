@@ -104,18 +104,36 @@ The CLEAR sweep
 Neither the clk edge at which CLEAR acts nor the one at which a clamp sets the bit can be seen at
 the ports. The interface specification gives the clamp's edge for an upper lane group (two
 cycles before its word is loaded) but places CLEAR only somewhere between its setup edge and its
-acknowledge. The sweep therefore steps the clamp across the CLEAR. The first clamp comes before
-the CLEAR's setup edge and must be cleared, and the second after its acknowledge and must
-survive. The next three halve the range where the result changes, and the other 27 spread over
-one pclk period around that point, at phases that the clamp columns of ``top_sat_race`` keep
-less than a clk cycle apart. Every result must fit one step from 0 to 1, and the last 0 and the
-first 1 must lie less than a cycle apart, so one clamp shares the CLEAR's own edge and survived.
-A design in which the CLEAR wins in the same cycle behaves exactly like one whose CLEAR acts a
-cycle later, so the sweep cannot tell the two apart. What it does hold is that no clamp at or
-after the point where CLEAR acts is lost.
+acknowledge. The sweep therefore steps the clamp across the CLEAR.
 
-On the changed RTL the acknowledge came 73.75 clk cycles after the setup edge, and the result
-changed between 17.29 cycles (0) and 17.81 cycles (1) after it.
+The clamps of ``top_sat_race`` are whole words apart (18 clk cycles a word), so their phase
+against pclk depends on the ratio of the clocks. Near 625 ps that ratio is close to 16, and
+every clamp falls at almost the same phase. We place the CLEAR instead. The clocks are
+asynchronous, so the bench may shift pclk against clk. Before each CLEAR it lengthens one low
+phase of pclk (it never shortens one) so that the CLEAR's setup edge falls the planned distance
+before the clamp's edge, to the 1 ps step of the simulation. Any distance can then be reached at
+any clk period. The bench measures the clk period that it simulates, because the half period is
+rounded to that step (0.626 ns for ``+period_ns=0.625``) and the error would add up over a tile.
+Every other run keeps pclk at 10 ns and its phase of 3.217 ns.
+
+The first clamp comes one pclk period before the CLEAR's setup edge and must be cleared, and the
+second one cycle after its acknowledge and must survive. The next ones halve the range where
+the result changes until it is less than a cycle wide, which took seven clamps at every period
+we ran. The rest step evenly across one pclk period centred there, less than a cycle apart
+(0.64 cycles at 678 ps). Every result must fit one step from 0 to 1, and the last 0 and the
+first 1 must lie less than a cycle apart. A design in which the CLEAR wins in the same cycle
+behaves exactly like one whose CLEAR acts a cycle later, and one whose CLEAR acts again a few
+cycles after its first edge behaves like one whose CLEAR acts only then. The sweep cannot tell
+these apart, and the specification allows each of them. What it does hold is that no clamp at or
+after the point where CLEAR acts is lost, within half a pclk period of that point.
+``tests/cases/clear_race_mutant.patch`` loses a clamp six cycles after CLEAR acts, and the
+sweep fails on it at 625 and 678 ps.
+
+On the changed RTL the acknowledge came 73.75 clk cycles after the setup edge at 678 ps. The
+result changed between 17.41 cycles (0) and 17.76 cycles (1) after it, and between 18.83 and
+19.21 cycles at 625 ps. From 600 to 700 ps in steps of 5 ps the last 0 and the first 1 lay 0.34
+to 0.40 cycles apart. ``make race-run PERIOD=0.625`` builds the change's bench and runs the sweep
+alone.
 
 Bad inputs
 ~~~~~~~~~~
@@ -195,5 +213,7 @@ release 1.1's RTL, each with its own design JSON and the same bench.
      - fail: clamp 1, after the CLEAR's acknowledge, was lost
 
 The ten runs simulated for 27 to 29 seconds together on a loaded machine, and the whole bench
-check took about a minute with four threads. The amplitude run cannot fail on release 1.1's RTL,
-and its bad input above stands in for it.
+check took about a minute with four threads. With the sweep above the ten runs took 15.5 s at
+625 ps and 14.5 s at 678 ps, one after another, and the other nine printed exactly the lines
+that they printed with the first version of the sweep. The amplitude run cannot fail on release
+1.1's RTL, and its bad input above stands in for it.

@@ -61,7 +61,30 @@
  
    localparam logic [11:0] UNMAPPED [6] = '{12'h014, 12'h01C, 12'h040, 12'h100, 12'h400, 12'h7FC};
    localparam int unsigned REFUSED_WORDS [3] = '{0, 13, 27};
-@@ -142,6 +154,7 @@
+@@ -104,13 +116,20 @@
+     end
+   end
+ 
+-  // pclk runs at 10 ns with an odd phase against clk
++  // pclk runs at 10 ns with an odd phase against clk. A run can lengthen the next low phase
++  // once by pclk_stretch (ns) to shift pclk against clk, which an asynchronous clock allows.
++  realtime pclk_stretch;
++
+   initial begin
++    pclk_stretch = 0.0;
+     pclk = 1'b0;
+     #3.217;
+     forever begin
++      #(5.0 + pclk_stretch);
++      pclk_stretch = 0.0;
++      pclk = 1'b1;
+       #5.0;
+-      pclk = ~pclk;
++      pclk = 1'b0;
+     end
+   end
+ 
+@@ -142,6 +161,7 @@
    logic [67:0] case_exp [0:4095];
    logic [63:0] case_kernel [0:255];
    logic [31:0] case_counts [0:4];
@@ -69,7 +92,7 @@
    string       case_name;
  
    task automatic read_case(input string name);
-@@ -158,6 +171,18 @@
+@@ -158,6 +178,18 @@
        fail({"case ", name, " missing or malformed"});
        $finish;
      end
@@ -88,7 +111,7 @@
      if (case_counts[1] % WORDS_PER_TILE != 0) begin
        fail({"case ", name, " output is not whole tiles"});
      end
-@@ -208,12 +233,17 @@
+@@ -208,12 +240,17 @@
  
    logic [64:0] expected [$];
    logic        expected_known [$];
@@ -106,15 +129,15 @@
    logic        hold_valid;
    logic [63:0] hold_data;
    logic        hold_last;
-@@ -242,8 +272,90 @@
+@@ -242,8 +279,90 @@
      pulses_taken = 0;
      stall_length = 0;
      longest_stall = 0;
 +    out_valid_before = 1'b0;
 +    out_taken_before = 1'b0;
 +    out_load_time = 0.0;
-+  end
-+
+   end
+ 
 +  // ---------------------------------------------------------------- SATURATED tracking
 +
 +  int unsigned sat_state;
@@ -137,8 +160,8 @@
 +    full_scale_plain = 0;
 +    largest_pixel = 0;
 +    saturated_reads = 0;
-   end
- 
++  end
++
 +  // Words that may already have reached the sum hold a clamp or are not known
 +  function automatic logic clamp_work_near();
 +    for (int i = 0; i < CLAMP_FENCE && i < expected.size(); i++) begin
@@ -197,7 +220,7 @@
    // statistics: words taken on single-cycle ready pulses, longest wait of a word
    always @(posedge clk) begin
      if (pulse_taken && !pix_ready) begin
-@@ -315,17 +427,38 @@
+@@ -315,17 +434,38 @@
        fail($sformatf("pix_valid with no word expected (data %h last %0d)", pix_data, pix_last));
      end
  
@@ -236,7 +259,7 @@
        end
        tile_words <= pix_last ? 0 : tile_words + 1;
        words_received <= words_received + 1;
-@@ -376,6 +509,9 @@
+@@ -376,6 +516,9 @@
    // ---------------------------------------------------------------- APB master
  
    realtime apb_edge_time;
@@ -246,7 +269,7 @@
  
    initial begin
      apb_psel = 1'b0;
-@@ -401,6 +537,8 @@
+@@ -401,6 +544,8 @@
      apb_paddr = address;
      apb_pwdata = data;
      @(posedge pclk);
@@ -255,7 +278,7 @@
      #1.0;
      apb_penable = 1'b1;
      waited = 0;
-@@ -412,8 +550,12 @@
+@@ -412,8 +557,12 @@
          $finish;
        end
      end while (apb_pready !== 1'b1);
@@ -268,7 +291,7 @@
      #1.0;
      apb_psel = 1'b0;
      apb_penable = 1'b0;
-@@ -456,9 +598,30 @@
+@@ -456,9 +605,30 @@
      if (error !== 1'b0) begin
        fail("STATUS read gave pslverr");
      end
@@ -300,7 +323,7 @@
    endtask
  
    // Polls STATUS until (status & mask) == value.
-@@ -565,6 +728,7 @@
+@@ -565,6 +735,7 @@
      for (int i = first * WORDS_PER_TILE; i < (last + 1) * WORDS_PER_TILE; i++) begin
        expected.push_back(case_exp[i][64:0]);
        expected_known.push_back(known);
@@ -308,7 +331,7 @@
      end
  
      // status of the queued range
-@@ -666,9 +830,12 @@
+@@ -666,9 +837,12 @@
      @(negedge clk);
      expected.delete();
      expected_known.delete();
@@ -321,7 +344,7 @@
    endtask
  
    task automatic core_reset_release();
-@@ -1029,6 +1196,7 @@
+@@ -1029,6 +1203,7 @@
      for (int i = 0; i < WORDS_PER_TILE; i++) begin
        expected.push_back('0);
        expected_known.push_back(1'b0);
@@ -329,7 +352,7 @@
      end
      wait_polygons_taken(40000);
      wait_status(32'h2, 32'h2, 20, "POOL_OVERFLOW in tile 1");
-@@ -1090,6 +1258,268 @@
+@@ -1090,6 +1265,291 @@
      core_reset_release();
    endtask
  
@@ -454,13 +477,15 @@
 +
 +  // CLEAR against a clamp. The ports show neither the clk edge at which CLEAR acts nor the
 +  // one at which a clamp sets the bit, so each of the 32 single clamps of top_sat_race gets
-+  // a CLEAR placed at a chosen distance from the clamp's edge (two cycles before its word is
-+  // loaded), and STATUS is read once both are over. The first clamp comes before the
-+  // CLEAR's setup edge, the second after its acknowledge, the next ones halve the range
-+  // where the result changes, and the rest spread over one pclk period around that point
-+  // less than a clk cycle apart, so that one of them shares the CLEAR's own edge. A clamp
-+  // before the setup edge must be cleared, one after the acknowledge must survive, and the
-+  // result must change once, from 0 to 1, as the clamp moves later.
++  // a CLEAR whose setup edge is placed at a chosen distance from the clamp's edge (two cycles
++  // before its word is loaded), and STATUS is read once both are over. The pclk low phase
++  // before the transfer is lengthened to put the setup edge on its aim, so any distance can
++  // be reached at any ratio of the clocks. The first clamp comes before the CLEAR's setup
++  // edge, the second after its acknowledge, the next ones halve the range where the result
++  // changes until it is under a cycle, and the rest step across one pclk period centred
++  // there, less than a cycle apart. A clamp before the setup edge must be cleared, one after
++  // the acknowledge must survive, and the result must change once, from 0 to 1, as the clamp
++  // moves later.
 +  task automatic run_clear_race();
 +    int unsigned clamps [$];
 +    logic [1:0]  flags [$];
@@ -468,15 +493,18 @@
 +    logic        results [$];
 +    real         period;
 +    real         window;
++    real         skew;
 +    real         target;
 +    real         offset;
 +    real         low;
 +    real         high;
 +    real         centre;
++    real         step;
 +    real         span;
 +    real         lowest_one;
 +    real         highest_zero;
 +    realtime     first_load;
++    realtime     edge_time;
 +    realtime     aim;
 +    realtime     set_time;
 +    realtime     setup;
@@ -485,12 +513,11 @@
 +    int unsigned counted;
 +    int unsigned coarse;
 +    int unsigned late;
++    int unsigned first_fine;
 +    logic        fine;
 +    logic [31:0] status;
 +    logic        error;
 +
-+    period = 2.0 * clk_half_ns;
-+    window = PCLK_NS / period;
 +    load_used("top_sat_race");
 +    sink_mode = SINK_ALWAYS;
 +    poly_gap_percent = 0;
@@ -505,14 +532,26 @@
 +    counted = clamp_count;
 +    queue_tiles(0, -1, 1'b1);
 +    wait_received(base + 1, 3 * TILE_CYCLES, "race tile start");
-+    first_load = tile_first_load[tile_first_load.size() - 1];
++
++    // The clk half period is rounded to the 1 ps time step (0.3125 ns becomes 0.313 ns), and
++    // aims taken from the nominal period would drift over a tile, so the period is measured.
++    // The scoreboard's load times take the nominal period and are corrected by skew.
++    @(posedge clk);
++    edge_time = $realtime;
++    @(posedge clk);
++    period = $realtime - edge_time;
++    window = PCLK_NS / period;
++    skew = 2.0 * clk_half_ns - period;
++    first_load = tile_first_load[tile_first_load.size() - 1] + skew;
 +
 +    low = -1.0e9;
 +    high = 1.0e9;
 +    span = 0.0;
 +    centre = 0.0;
++    step = 0.0;
 +    coarse = 0;
 +    late = 0;
++    first_fine = 0;
 +    fine = 1'b0;
 +    foreach (clamps[j]) begin
 +      // distance of the clamp's edge after the CLEAR's setup edge, in clk cycles
@@ -520,25 +559,32 @@
 +        target = -window;
 +      end else if (j == 1) begin
 +        target = span + 1.0;
-+      end else if (!fine && high - low > window - 2.0) begin
-+        target = low + (high - low - window) / 2.0;
++      end else if (!fine && high - low >= 1.0) begin
++        target = (low + high) / 2.0;
 +        coarse++;
 +      end else begin
 +        if (!fine) begin
 +          centre = (low + high) / 2.0;
++          step = window / real'(clamps.size() - j);
++          first_fine = j;
 +          fine = 1'b1;
-+          note($sformatf("fine sweep from clamp %0d, centred %.2f cycles after the setup edge", j, centre));
++          note($sformatf("fine sweep from clamp %0d, centred %.2f cycles after the setup edge, %.3f cycles apart",
++                         j, centre, step));
 +        end
-+        target = centre - window / 2.0;
++        target = centre - window / 2.0 + (real'(j - first_fine) + 0.5) * step;
 +      end
 +
-+      // the setup edge is the last pclk edge at or before the aim
++      // setup edge on the aim: from the last pclk edge more than two periods before it, the
++      // next low phase is lengthened by the rest
 +      aim = first_load + (real'(WORD_CYCLES * (clamps[j] - base)) - 2.0 - target) * period;
-+      if ($realtime + 3.0 * PCLK_NS > aim) begin
-+        late++;
-+      end
++      @(posedge pclk);
 +      while ($realtime + 3.0 * PCLK_NS <= aim) begin
 +        @(posedge pclk);
++      end
++      if (aim - $realtime < 2.0 * PCLK_NS) begin
++        late++;
++      end else begin
++        pclk_stretch = aim - $realtime - 2.0 * PCLK_NS;
 +      end
 +      apb_write(ADDR_CONTROL, 32'h2, error);
 +      setup = apb_setup_time;
@@ -549,7 +595,7 @@
 +      wait_clamps(counted + j + 1, 4000, "clamp of the sweep");
 +      read_status(status);
 +
-+      set_time = clamp_loads[counted + j] - 2.0 * period;
++      set_time = clamp_loads[counted + j] + skew - 2.0 * period;
 +      offset = (set_time - setup) / period;
 +      if (j == 0) begin
 +        span = (done - setup) / period;
@@ -569,8 +615,8 @@
 +      end
 +      offsets.push_back(offset);
 +      results.push_back(status[SATURATED]);
-+      note($sformatf("clamp %0d at word %0d: %.2f cycles after the CLEAR's setup edge, SATURATED %0d",
-+                     j, clamps[j] - base, offset, status[SATURATED]));
++      note($sformatf("clamp %0d at word %0d: %.2f cycles after the CLEAR's setup edge (aimed %.2f), SATURATED %0d",
++                     j, clamps[j] - base, offset, target, status[SATURATED]));
 +    end
 +
 +    // one change from 0 to 1, pinned to less than a cycle
@@ -598,7 +644,7 @@
    // ---------------------------------------------------------------- main
  
    initial begin
-@@ -1116,6 +1546,9 @@
+@@ -1116,6 +1576,9 @@
        "apb_reset": run_apb_reset();
        "registers": run_registers();
        "idle_load": run_idle_load();
@@ -608,7 +654,7 @@
        default: fail({"unknown test ", test_name});
      endcase
  
-@@ -1126,6 +1559,7 @@
+@@ -1126,6 +1589,7 @@
                     words_received, poly_sent, tiles_closed));
      note($sformatf("%0d words taken on single-cycle ready pulses, longest wait of a word %0d cycles",
                     pulses_taken, longest_stall));
