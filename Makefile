@@ -21,6 +21,7 @@ SHELL := /bin/bash
 include flow/common/asap7.mk
 include tools/tools.mk
 include tools/checks.mk
+include tools/bench.mk
 
 # Design sources
 DESIGN_JSON_rir_tile = designs/rir_tile.json
@@ -76,9 +77,12 @@ PLACE_FILES     = $(DESIGN_DIR)/config.mk flow/common/scan_stitch.tcl flow/commo
 STAGE_REPORTS   = flow/common/timing_report.tcl flow/common/wire_rc.tcl
 REPAIR_FILES    = tools/repair_settings.tcl tools/routed_repair.tcl
 CTS_FILES       = $(DESIGN_DIR)/config.mk $(SDC) flow/common/post_cts.tcl tools/clock_tree.mk $(STAGE_REPORTS) $(REPAIR_FILES)
-GRT_FILES       = $(DESIGN_DIR)/config.mk flow/common/post_global_route.tcl $(STAGE_REPORTS) $(REPAIR_FILES)
-ROUTE_FILES     = $(DESIGN_DIR)/config.mk flow/common/routed_report.tcl $(STAGE_REPORTS) $(REPAIR_FILES)
-FINAL_FILES     = $(DESIGN_DIR)/config.mk flow/common/gds_pins.py flow/common/export_def.tcl
+GRT_FILES       = $(DESIGN_DIR)/config.mk flow/common/post_global_route.tcl $(STAGE_REPORTS) $(REPAIR_FILES) \
+                  $(if $(PORT_BUDGETS_EACH_REPAIR),flow/common/port_budgets.tcl)
+ROUTE_FILES     = $(DESIGN_DIR)/config.mk flow/common/routed_report.tcl $(STAGE_REPORTS) $(REPAIR_FILES) \
+                  $(if $(PORT_BUDGETS_EACH_REPAIR),flow/common/routed_port_budgets.tcl)
+FINAL_FILES     = $(DESIGN_DIR)/config.mk flow/common/gds_pins.py flow/common/export_def.tcl \
+                  $(if $(VT_SWAP_BACK),flow/common/final_report.tcl flow/common/port_paths.tcl)
 
 # Level settings
 # A level with macros or a fixed outline adds its views, its sizing script and their
@@ -103,7 +107,7 @@ $(eval $(call stage_hash,cts,$(CTS_FILES) $(TOOL_FILES),$(strip $(DONT_USE) $(LA
 $(eval $(call stage_hash,grt,$(GRT_FILES) $(TOOL_FILES),$(strip $(DONT_USE) $(LAYOUT_DONT_USE))))
 $(eval $(call stage_hash,route,$(ROUTE_FILES) $(TOOL_FILES),$(strip $(DONT_USE) $(LAYOUT_DONT_USE))))
 $(eval $(call stage_hash,final,$(FINAL_FILES) $(TOOL_FILES),))
-$(eval $(call stage_hash,views,flow/common/write_views.tcl $(VIEWS_FILES) $(TOOL_FILES),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS)))
+$(eval $(call stage_hash,views,flow/common/write_views.tcl $(VIEWS_FILES) $(TOOL_FILES),$(SLOW_LIBS) $(TYPICAL_LIBS) $(FAST_LIBS) $(if $(VT_SWAP_BACK),final/max.rpt.spef)))
 
 # Synthesis
 $(STAMPS)/synth.done: $(STAMPS)/synth.hash
@@ -172,8 +176,9 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 # of cells), then LVT and SLVT cells step back towards RVT while setup at SS keeps the
 # margin, and hold at FF may not fall below the lesser of its value before and the hold margin.
 ifneq ($(VT_SWAP_BACK),)
-SWAP_SESSION = LIBS="$(2)" SDC=$(SDC) RCX_RULES=$(KIT_DIR)/rcx_patterns.rules MODE=$(1) \
-	MARGIN=$(VT_SWAP_MARGIN) SLVT_CAP=$(VT_SLVT_CAP) $(call layout_script,flow/common/vt_swap_back.tcl)
+SWAP_SESSION = LIBS="$(2)" SDC=$(SDC) SPEF=$(BUILD)/routed_timing.rpt.spef MODE=$(1) \
+	MARGIN=$(VT_SWAP_MARGIN) SLVT_CAP=$(VT_SLVT_CAP) ENDPOINTS=$(BUILD)/swapback/endpoints.txt \
+	$(call layout_script,flow/common/vt_swap_back.tcl)
 $(eval $(call stage_hash,swapback,flow/common/vt_swap_back.tcl flow/common/wire_rc.tcl $(SDC) $(TOOL_FILES),$(VT_SWAP_MARGIN) $(VT_SWAP_HOLD_MARGIN) $(VT_SLVT_CAP)))
 $(STAMPS)/swapback.done: $(STAMPS)/swapback.hash $(STAMPS)/route.done
 	rm -rf $(BUILD)/swapback
@@ -192,10 +197,22 @@ $(STAMPS)/swapback.done: $(STAMPS)/swapback.hash $(STAMPS)/route.done
 	  "$$before" "$$after" $(VT_SWAP_HOLD_MARGIN) || { echo "swap-back: hold at FF fell under the margin"; exit 1; }
 	{ echo "# after the threshold stage, setup at SS and hold at FF, one corner a session"; \
 	  awk '/^after setup_wns/ {print "setup_wns", $$3}' $(BUILD)/swapback/setup.txt | tr -d ','; \
-	  awk '/^before setup_wns/ {print "hold_wns", $$5}' $(BUILD)/swapback/hold_after.txt; } > $(BUILD)/final_timing.rpt
+	  awk '/^before setup_wns/ {print "hold_wns", $$5}' $(BUILD)/swapback/hold_after.txt; } > $(BUILD)/swapback/stage_timing.rpt
 	cp $(BUILD)/swapback/swapped.odb $(RESULTS)/5_route.odb
 	touch $@
 $(STAMPS)/final.done: $(STAMPS)/swapback.done
+
+# The stage and the final report against the level's sign-off (make signoff writes it in
+# build/signoff/<level>): setup of the worst endpoints, and the port paths by group, which
+# must agree within 2 ps
+SIGNOFF_TIMING = build/signoff/$(DESIGN)/timing/func
+.PHONY: stage-correlation
+stage-correlation:
+	python3 scripts/stage_correlation.py --level $(DESIGN) --margin $(VT_SWAP_MARGIN) \
+	  --stage $(BUILD)/swapback/endpoints.txt --signoff $(SIGNOFF_TIMING)/SS/sta.tsv | tee $(BUILD)/stage_correlation.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/port_correlation.py --flow $(BUILD)/final_ports.rpt --setup $(SIGNOFF_TIMING)/SS/sta.tsv \
+	  --hold $(SIGNOFF_TIMING)/FF/sta.tsv | tee $(BUILD)/port_correlation.txt; test $${PIPESTATUS[0]} -eq 0
 endif
 
 # Final database, DEF, netlist, parasitics and GDS for sign-off and the level above
@@ -213,16 +230,35 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	cp $(RESULTS)/6_final.spef $(BUILD)/$(DESIGN).spef
 	cp $(RESULTS)/6_final.sdc $(BUILD)/$(DESIGN).sdc
 	python3 flow/common/gds_pins.py $(RESULTS)/6_final.gds $(BUILD)/$(DESIGN).gds
+	$(if $(VT_SWAP_BACK),$(FINAL_REPORT))
 	touch $@
 
+# After a threshold stage the level is timed again on the final layout, one corner a session
+# as sign-off times it, with its port paths by group (columns: group, direction, ports,
+# buffers, most buffers on one port, setup at SS, hold at FF).
+FINAL_SESSION = LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/$(DESIGN).def SDC=$(SDC) \
+	SIDE=$(1) LIBS="$(2)" REPORT=$(BUILD)/final/$(1).rpt PORT_REPORT=$(BUILD)/final/ports_$(1).rpt \
+	openroad -no_init -threads $(THREADS) -exit flow/common/final_report.tcl > $(BUILD)/final/$(1).log 2>&1
+FINAL_REPORT = rm -rf $(BUILD)/final && mkdir -p $(BUILD)/final && \
+	$(call FINAL_SESSION,max,$(SLOW_LIBS)) && $(call FINAL_SESSION,min,$(FAST_LIBS)) && \
+	cat $(BUILD)/final/max.rpt $(BUILD)/final/min.rpt > $(BUILD)/final_timing.rpt && \
+	{ echo "\# group direction ports buffers_total buffers_max setup_ss hold_ff"; \
+	  join <(grep -v '^\#' $(BUILD)/final/ports_max.rpt | sort) <(grep -v '^\#' $(BUILD)/final/ports_min.rpt | sort) \
+	  | awk '{print $$1, $$2, $$3, $$4, $$5, $$6, $$11}'; } > $(BUILD)/final_ports.rpt && \
+	cat $(BUILD)/final_timing.rpt $(BUILD)/final_ports.rpt
+
 # Abstract views for the level above, from the routed tile, one corner a session
+# After a threshold stage they take the final report's parasitics, which are extracted as
+# sign-off extracts them: the router's own extraction read the grade's tile 4 ps past the
+# period at SS (minimum_period 629.08 ps) where sign-off read +9.9 ps of setup.
+VIEWS_SPEF = $(if $(VT_SWAP_BACK),$(BUILD)/final/max.rpt.spef,$(BUILD)/$(DESIGN).spef)
 corner_libs  = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
 $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
 	mkdir -p $(BUILD)/views
 	grep -v '^set_driving_cell' $(BUILD)/$(DESIGN).sdc > $(BUILD)/views/view.sdc
 	$(foreach corner,slow typical fast,\
-	  ODB=$(BUILD)/$(DESIGN).odb SPEF=$(BUILD)/$(DESIGN).spef DESIGN=$(DESIGN) VIEWS=$(BUILD)/views \
+	  ODB=$(BUILD)/$(DESIGN).odb SPEF=$(VIEWS_SPEF) DESIGN=$(DESIGN) VIEWS=$(BUILD)/views \
 	  CORNER=$(corner) SDC=$(BUILD)/views/view.sdc LIBS="$(call corner_libs,$(corner))" \
 	  $(call layout_script,flow/common/write_views.tcl) > $(BUILD)/views/$(corner).log 2>&1;)
 	$(VIEWS_POST)
@@ -243,7 +279,7 @@ $(BUILD)/$(DESIGN)_vt.png: $(STAMPS)/final.done flow/common/picture.py
 
 # Routing gate for CI: unrouted nets, router DRC markers and slack not on the pending list
 # A level with a threshold stage after routing is judged on the slack that the stage leaves.
-check-route: $(STAMPS)/route.done $(if $(VT_SWAP_BACK),$(STAMPS)/swapback.done)
+check-route: $(STAMPS)/route.done $(if $(VT_SWAP_BACK),$(STAMPS)/final.done)
 	python3 flow/common/check_route.py --build $(BUILD) --design $(DESIGN) --pending signoff/pending \
 	  $(if $(VT_SWAP_BACK),--timing $(BUILD)/final_timing.rpt)
 

@@ -103,6 +103,7 @@ for grade in "${GRADES[@]}"; do
   run "liberty-$grade" make grade-run GRADE="$grade" DESIGN=rir_top GRADE_TARGETS=check-liberty
   for design in rir_tile rir_top; do
     run "$design-$grade-vt-report" make grade-run GRADE="$grade" DESIGN="$design" GRADE_TARGETS=check-vt-report
+    run "$design-$grade-correlation" make grade-run GRADE="$grade" DESIGN="$design" GRADE_TARGETS=stage-correlation
   done
 done
 

@@ -9,8 +9,8 @@
 # a second session at FF checks it (MODE=hold).
 #
 # Environment: ODB (routed database in), OUT_ODB (database out, MODE=swap), LIBS (one
-# corner), SDC, RCX_RULES, MODE (swap or hold), MARGIN (ps, setup), SLVT_CAP (percent of
-# cells), REPORT (text report).
+# corner), SDC, SPEF, MODE (swap or hold), MARGIN (ps, setup), SLVT_CAP (percent of
+# cells), REPORT (text report), ENDPOINTS (setup slack of each endpoint after the stage).
 
 read_db $::env(ODB)
 foreach lib $::env(LIBS) {
@@ -18,15 +18,11 @@ foreach lib $::env(LIBS) {
 }
 source [file join [file dirname [info script]] wire_rc.tcl]
 
-# Cut resistances as sign-off's extraction takes them (see routed_report.tcl)
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(REPORT).spef
-write_spef $spef
-read_spef $spef
+# The routed report's parasitics, extracted as sign-off extracts them. The router's own
+# extraction read the top's worst endpoints up to 8 ps above sign-off and others up to
+# 21 ps below it (run top1600-005), while the timer here with sign-off's parasitics stayed
+# within 0.3 ps on the top's worst ends. A Vt swap keeps every wire, so the file holds.
+read_spef $::env(SPEF)
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -108,11 +104,9 @@ if {$::env(MODE) eq "hold"} {
 }
 
 # Paths under the margin first
-# The stage's timer reads one corner at a time, as sign-off does, and so chooses the same
-# reference register for the port budgets; the flow's repairs, with both corners loaded, can
-# pad a port input for hold that sign-off finds met by far. On each worst path under the
-# margin the cell with the longest stage delay takes one step towards SLVT, while the level's
-# SLVT share stays under the cap, until the path meets the margin or has no cell left to swap.
+# On each worst path under the margin the cell with the longest stage delay takes one step
+# towards SLVT, while the level's SLVT share stays under the cap, until the path meets the
+# margin or has no cell left to swap.
 set cap $::env(SLVT_CAP)
 set step_down [dict create RVT L LVT SL]
 set sped 0
@@ -242,6 +236,14 @@ puts $report "after [counts_text $after]"
 puts $report [format "after setup_wns %.2f, %d steps tried, %d kept, %d given back" \
   [sta::worst_slack -max] $tried $kept $restored]
 close $report
+
+# Endpoints within 40 ps of the margin, for the comparison with sign-off
+set endpoints [open $::env(ENDPOINTS) w]
+foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max [expr {$margin + 40}]] {
+  puts $endpoints [format "%.3f\t%s" [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+close $endpoints
 if {[sta::worst_slack -max] < $floor} {
   error "vt_swap_back: setup at SS is [sta::worst_slack -max] ps, under [format %.2f $floor] ps"
 }
