@@ -317,3 +317,61 @@ the grade's limits were fixed as below.
      - minor
      - released history stays; tools/ changes go in commits of their own from now on
      - the job's commits
+
+Release 1.3 left the grade's top unsigned and its flow reading timing that sign-off did not
+read. The findings below came from that release's records and from runs top1600-006 to 008 on
+the grade's own copy; each fix is in release 1.3.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G6
+     - The revision 0x02 bench's clear_race run aimed each clamp at a pclk edge and relied on the
+       clamps' word spacing to spread them over clk's phases. At 625 ps the clocks are exactly 16
+       apart, so every clamp landed at one phase and the sweep left 8.16 cycles between its last
+       0 and first 1 on correct RTL; it also failed at 660 and 670 ps and passed at 678 ps by the
+       ratio alone. At 678 ps it passes a design that loses a clamp six cycles after CLEAR acts.
+       The bench's 1 ps step also makes a 625 ps clk 626 ps long.
+     - serious
+     - the run lengthens one pclk low phase before each CLEAR so that its setup edge lands on
+       the aim, measures the clk period that it simulates, halves the range to under a cycle
+       and then steps across one pclk period; the four checks are unchanged (53 lines added and
+       23 removed in the patched bench)
+     - runs/grade-1600/clear_race.txt: passes alone at every period from 600 to 700 ps and at
+       678 ps, fails on tests/cases/clear_race_mutant.patch at 625 and 678 ps; the whole bench,
+       coverage, mutants and gate-level runs at both clocks; CI runs the race at 625 and 678 ps
+   * - G7
+     - The port budgets count from a reference register that the tree step chose on placement
+       estimates, and the stage SDC files carried it through global and detailed routing. By
+       global route it lay 12 ps before the mean at SS and 5.6 ps at FF, so the repairs padded
+       inputs for hold and read their setup 12 to 15 ps long (the flow read -4.0 ps at the top's
+       routed report, sign-off -2.6 ps on other ends). The tree step's own estimate also read the
+       inputs' hold 20 ps short, so each polygon input kept four to eight buffers and sign-off
+       found 34 ps of hold on them.
+     - serious
+     - the repairs on global-route and routed wires read the constraints again first; after the
+       repair on global routes the hold buffer next to each input's first gate comes out where
+       every corner keeps the hold margin without it; the final report of a grade level is
+       taken one corner a session on the final layout, as sign-off times it. Two other attempts
+       are recorded in run record grade-1600 003 (the tree step without input hold: more
+       buffers, not fewer)
+     - make stage-correlation (port paths by group within 2 ps of sign-off, seen failing on a
+       port file moved by 3 ps); input buffers and port slacks before and after in grade-1600 003
+   * - G8
+     - The threshold stage timed on the router's own extraction, which read the top's worst
+       endpoints up to 8 ps above sign-off and others up to 21 ps below it, so the top kept
+       15 ps in the stage for +10.59 ps in sign-off. The tile's Liberty views, written from the
+       same extraction, gave a minimum period of 629.08 ps at SS once the tile was closed to
+       10 ps on sign-off's parasitics, which fails the top's min_period check at 625 ps.
+     - serious
+     - the stage reads the routed report's parasitics, extracted as sign-off extracts them, and
+       a level with the stage writes its views from the final report's parasitics; each level's
+       stage margin is 10 ps plus what the stage read above sign-off on its ten worst endpoints
+     - make stage-correlation (ten worst endpoints of each level, as the stage and sign-off read
+       them) in the release run
