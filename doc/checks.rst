@@ -49,6 +49,12 @@ a whole, with the eight tiles in the top. Each is a make target.
    * - Drop-in of a grade
      - ``check-dropin``, ``check-dropin-cases``
      - each level of a grade against release 1.1's
+   * - Threshold stage and port paths against sign-off
+     - ``stage-correlation``
+     - each level of a grade, after its sign-off
+   * - The change's CLEAR race alone
+     - ``race-run PERIOD=<ns>``
+     - the change's top bench at one clk period
    * - Masks of a change
      - ``compare-masks``
      - any two GDS files of one top cell
@@ -1103,6 +1109,28 @@ routing blockage, which at the top are the 76 reserved M7 bands. Cells, wires an
 else may differ. The grade's sign-off configurations also keep ``pins``, ``pin_order`` and
 ``outline`` frozen against the same DEFs. ``make check-dropin-cases`` runs the script on
 hand-written DEFs: one whose cells differ passes, one with a pin moved by a site must fail.
+
+Stage and port paths against sign-off
+=====================================
+
+A level with a threshold stage after routing is timed twice by the flow: by the stage, on the
+routed database, and by the final report, on the final layout one corner a session. ``make
+grade-run GRADE=1600 DESIGN=<level> GRADE_TARGETS=stage-correlation`` reads both beside the
+level's sign-off (``timing/func/SS`` and ``FF`` of ``build/signoff/<level>_1600``).
+``scripts/stage_correlation.py`` lists the ten worst endpoints by the stage and by sign-off with
+both readings, the spread over every endpoint within 30 ps of the worst, and the margin that
+keeps 10 ps in sign-off; it fails only when it cannot read a file or finds no endpoint read by
+both. ``scripts/port_correlation.py`` lists each port group's buffers and its setup and hold in
+the final report and in sign-off, and fails when any reading differs by more than 2 ps. It
+failed on a port file whose polygon hold was moved by 3 ps (run record grade-1600 003).
+
+The change's CLEAR race alone
+=============================
+
+``make race-run PERIOD=<ns>`` (``tools/bench.mk``) builds the change ``saturated``'s top bench
+in a patched copy, as the sign-off builds a bench, and runs clear_race at the given clk period.
+It fails unless the run's last line is BENCH PASS. CI runs it at 625 and 678 ps, the periods of
+the two grades, because the race's sweep once passed at 678 ps only by the ratio of the clocks.
 
 Masks of a change
 =================

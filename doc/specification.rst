@@ -742,10 +742,13 @@ input in functional mode at the core period, whatever scan_en holds, and at 625 
 link across the spine missed by 107 ps, so the grade's layout constraints time the scan links at
 the core period too and keep seven periods only for the paths from the test pins. And the
 polygon inputs, padded for hold by the flow's repairs, missed setup by up to 2.6 ps while
-sign-off found their hold met by 41 ps: the port budgets count from a register at the mean
-clock arrival, which sign-off chooses one corner at a time and the flow, with both corners
-loaded, once for both. The threshold stage below times one corner a session, as sign-off does,
-and closes such paths with faster flavours.
+sign-off found their hold met by 41 ps. Their budgets count from a register at the mean clock
+arrival, and the flow chose it once, on the tree step's estimate, and kept it through routing,
+where it lay 12 ps before the mean at SS and 5.6 ps at FF (run record grade-1600 003). The
+grade's repairs on global-route and routed wires therefore read the constraints again first,
+and after the repair on global routes the hold buffer next to each input's first gate is taken
+out where hold at every corner keeps the margin without it. The polygon inputs went from 481 to
+383 buffers, and their hold in sign-off from +34 to +22 ps.
 
 Threshold voltages in the grade
 -------------------------------
@@ -753,12 +756,17 @@ Threshold voltages in the grade
 SLVT is a plan. Synthesis may place it where its slack estimate asks, and the layout's repairs
 may not add any (``LAYOUT_DONT_USE``), so a level's SLVT share can only fall until routing. A
 last stage on the routed database then first takes, on each path under the level's margin (tile
-8 ps, top 15 ps), the cell with the longest stage delay one flavour faster, as long as the
+10.5 ps, top 12.5 ps), the cell with the longest stage delay one flavour faster, as long as the
 level's SLVT share stays under 30%, and then swaps every LVT and SLVT cell outside the clock
 network one step towards RVT, most slack first, wherever the worst setup slack through the cell
 stays at the margin. Hold at FF only gains from a slower data cell, and the
 stage checks that it does not fall below the lesser of its value before and the level's hold
-margin. The cells keep their footprint and pins, so no wire moves. The SLVT budget of each level
+margin. The cells keep their footprint and pins, so no wire moves. The stage times on the
+routed report's parasitics, which are extracted as sign-off extracts them, and each margin is the
+10 ps of setup that sign-off keeps at both grades plus the most that the stage read above
+sign-off on the level's ten worst endpoints by either reading: +0.11 ps in the tile and +2.03 ps
+at the top's inputs, which the stage sees before the final stage's metal (run record grade-1600
+003). The views of a level with the stage are written from the same extraction. The SLVT budget of each level
 is the 32% cap less what the trial showed synthesis takes, about 20% in the tile and 11% in the
 top, so both levels keep at least a third of the cap in hand. The swap-back's worth is the Vt
 mix and leakage at SS, not the drop, since leakage at TT is under 0.1% of the power in this kit.
