@@ -53,3 +53,10 @@ ci-008,all,0081586,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at
 release-5,all,0081586,signoff,10.6,0.0,11.9,,0,,"release 1.3: make signoff SIGNOFF_FLAGS=--release from a clean clone, 104.8 min on 8 threads: both fingerprints passed, SIGNOFF PASS at rir_tile, rir_top-saturated and rir_tile_1600 (+9.66/+7.16 ps, 0.58%, 18.94 mW); rir_top_1600 +10.59/+11.89 ps, 1.65%, 258.72 mW, failed only bench/coverage/mutants/gatesim (the locked bench's clear_race run) and record (one unrecorded figure); every own check of both grades passed; both hand-offs passed"
 ci-009,all,15b4f83,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, alone on the machine: 55 steps passed in 30.4 min; the grade's lane took 12 min and the 1.475 GHz lane 30 min on 5 threads each, so the lanes now take 7 and 3 threads"
 ci-010,all,bfbec3f,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, alone, with 7 threads in the 1.475 GHz layout lane and 3 in the grade's: 55 steps passed in 32.5 min, longer than ci-009's 30.4 min, so the split went back to 5 and 5"
+tile1600-003,rir_tile_1600,dcc337c,GDS,10.0,0.0,6.2,,0,,"repairs read the constraints again on global-route and routed wires; threshold stage on the routed report's SPEF at a 10 ps margin: RVT 70.1%, LVT 26.3%, SLVT 3.5%; sign-off --only slack +9.96/+10.71 ps (the flow's final report before it was one corner a session)"
+tile1600-004,rir_tile_1600,dcc337c,GDS,10.0,0.0,10.6,,0,,"and the input hold trim after the repair on global routes (3 buffers out): sign-off --only slack +9.90/+10.69 ps; the stage within -0.17 to +0.11 ps of sign-off on its ten worst endpoints by either reading (runs/grade-1600/003)"
+tile1600-005,rir_tile_1600,dcc337c,views,10.0,0.0,10.6,,0,,"the same layout, its final report one corner a session and its views from that report's SPEF: minimum period at SS 629.08 to 615.09 ps; port paths within 0.01 ps of sign-off"
+top1600-006,rir_top_1600,dcc337c,GDS,9.8,0.0,9.7,,0,,"repairs read the constraints again on global-route and routed wires (the tree step's reference register lay 12 ps early at SS on global routes); stage on the routed report's SPEF at 10 ps: polygon inputs 481 to 374 buffers, hold at FF 32.0 ps in the flow's final report"
+top1600-007,rir_top_1600,dcc337c,GDS,10.0,0.0,10.3,,0,,"and the tree step leaving the inputs' hold to the repair on global routes: polygon inputs 422 buffers, hold 37.7 ps, the tree step's setup -51.9 ps on pix_ready; dropped"
+top1600-008,rir_top_1600,dcc337c,GDS,7.0,0.0,8.5,,0,,"as 006 and the hold buffer next to each input's first gate taken out on global routes where every corner keeps 11 ps without it (66 out): polygon inputs 352 buffers, hold 15.9 ps; sign-off --only slack failed min_period at the tiles' clock pins by 4.08 ps (tile view 629.08 ps, from the router's extraction)"
+top1600-009,rir_top_1600,dcc337c,GDS,8.5,0.0,11.2,,0,,"as 008 on tile1600-005's views (49 out): polygon inputs 383 buffers, setup +8.53, hold +21.89 ps; sign-off --only slack +8.53/+11.21 ps, equal to the flow's final report at every port group; the stage +2.03 ps above sign-off on the worst input path, so the top's margin becomes 12.5 ps"
