@@ -13,18 +13,18 @@ rir_tile,synth_cells,16513
 rir_tile,timed_endpoints,15934
 rir_tile,wire_length_um,97925
 rir_tile_1600,bench_tile_latency,14
-rir_tile_1600,cell_area_um2,3754.04
+rir_tile_1600,cell_area_um2,3664.64
 rir_tile_1600,core_area_um2,4476.41
 rir_tile_1600,die_area_um2,4770.11
 rir_tile_1600,excepted_endpoints,0
 rir_tile_1600,exceptions,4
-rir_tile_1600,hold_slack_ns,0.007159
+rir_tile_1600,hold_slack_ns,0.010692
 rir_tile_1600,period_ns,0.625
-rir_tile_1600,power_mw,18.9386
-rir_tile_1600,setup_slack_ns,0.00966
+rir_tile_1600,power_mw,18.6176
+rir_tile_1600,setup_slack_ns,0.010458
 rir_tile_1600,synth_cells,16561
 rir_tile_1600,timed_endpoints,15934
-rir_tile_1600,wire_length_um,101081
+rir_tile_1600,wire_length_um,98204.9
 rir_top,bench_lanes,2
 rir_top,bench_tile_cycles,18432
 rir_top,cell_area_um2,4742.98
