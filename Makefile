@@ -230,12 +230,15 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 	cp $(RESULTS)/6_final.spef $(BUILD)/$(DESIGN).spef
 	cp $(RESULTS)/6_final.sdc $(BUILD)/$(DESIGN).sdc
 	python3 flow/common/gds_pins.py $(RESULTS)/6_final.gds $(BUILD)/$(DESIGN).gds
-	$(if $(VT_SWAP_BACK),$(FINAL_REPORT))
+	$(if $(VT_SWAP_BACK),$(FINAL_REPORT) && cp $(BUILD)/final/max.rpt.spef $(BUILD)/$(DESIGN).spef)
 	touch $@
 
 # After a threshold stage the level is timed again on the final layout, one corner a session
 # as sign-off times it, with its port paths by group (columns: group, direction, ports,
-# buffers, most buffers on one port, setup at SS, hold at FF).
+# buffers, most buffers on one port, setup at SS, hold at FF). Its SPEF, extracted as sign-off
+# extracts it, becomes the level's SPEF for the views, the clock and flat checks and the
+# hand-off: the router's own extraction read the grade's tile 4 ps past the period at SS in
+# its Liberty view (minimum period 629.08 ps) where sign-off read +9.9 ps of setup.
 FINAL_SESSION = LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/$(DESIGN).def SDC=$(SDC) \
 	SIDE=$(1) LIBS="$(2)" REPORT=$(BUILD)/final/$(1).rpt PORT_REPORT=$(BUILD)/final/ports_$(1).rpt \
 	openroad -no_init -threads $(THREADS) -exit flow/common/final_report.tcl > $(BUILD)/final/$(1).log 2>&1
@@ -248,17 +251,13 @@ FINAL_REPORT = rm -rf $(BUILD)/final && mkdir -p $(BUILD)/final && \
 	cat $(BUILD)/final_timing.rpt $(BUILD)/final_ports.rpt
 
 # Abstract views for the level above, from the routed tile, one corner a session
-# After a threshold stage they take the final report's parasitics, which are extracted as
-# sign-off extracts them: the router's own extraction read the grade's tile 4 ps past the
-# period at SS (minimum_period 629.08 ps) where sign-off read +9.9 ps of setup.
-VIEWS_SPEF = $(if $(VT_SWAP_BACK),$(BUILD)/final/max.rpt.spef,$(BUILD)/$(DESIGN).spef)
 corner_libs  = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter fast,$(1)),$(FAST_LIBS),$(TYPICAL_LIBS)))
 
 $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
 	mkdir -p $(BUILD)/views
 	grep -v '^set_driving_cell' $(BUILD)/$(DESIGN).sdc > $(BUILD)/views/view.sdc
 	$(foreach corner,slow typical fast,\
-	  ODB=$(BUILD)/$(DESIGN).odb SPEF=$(VIEWS_SPEF) DESIGN=$(DESIGN) VIEWS=$(BUILD)/views \
+	  ODB=$(BUILD)/$(DESIGN).odb SPEF=$(BUILD)/$(DESIGN).spef DESIGN=$(DESIGN) VIEWS=$(BUILD)/views \
 	  CORNER=$(corner) SDC=$(BUILD)/views/view.sdc LIBS="$(call corner_libs,$(corner))" \
 	  $(call layout_script,flow/common/write_views.tcl) > $(BUILD)/views/$(corner).log 2>&1;)
 	$(VIEWS_POST)
