@@ -371,7 +371,10 @@ the grade's own copy; each fix is in release 1.3.1.
        10 ps on sign-off's parasitics, which fails the top's min_period check at 625 ps.
      - serious
      - the stage reads the routed report's parasitics, extracted as sign-off extracts them, and
-       a level with the stage writes its views from the final report's parasitics; each level's
-       stage margin is 10 ps plus what the stage read above sign-off on its ten worst endpoints
+       a level with the stage takes the final report's SPEF as its own, for its views, clock and
+       Liberty checks and hand-off (release-6 failed the Liberty check with views and flat timing
+       on two extractions); each level's stage margin is 10 ps plus what the stage read above
+       sign-off on its ten worst endpoints; four clock bounds of the top re-based on a tree that
+       reads 22 ps later (run record grade-1600 003)
      - make stage-correlation (ten worst endpoints of each level, as the stage and sign-off read
-       them) in the release run
+       them) in the release run; the Liberty and clock checks of the grade
