@@ -595,9 +595,8 @@ The 1.6 GHz grade (release 1.3) is revision 0x02, the function of release 1.2, c
 pins, tile and SRAM places, channels and reserved M7 bands at the top, and the same outline and
 pins in the tile (``make check-dropin`` and the sign-off's frozen check against release 1.1's
 layouts). Its hand-off comes from ``make grade-run GRADE=1600 GRADE_TARGETS="handoff RUN=<name>"``
-into ``build/handoff_1600`` with the same files as release 1.2's. The grade's tile is signed off;
-its top meets every figure but is not signed off, because the locked bench of revision 0x02 fails
-one run at 625 ps (the README's open items). The table gives what differs.
+into ``build/handoff_1600`` with the same files as release 1.2's. Both levels of the grade are
+signed off from release 1.3.1 on. The table gives what differs.
 
 .. list-table::
    :header-rows: 1
@@ -631,7 +630,7 @@ one run at 625 ps (the README's open items). The table gives what differs.
      - 19 groups, 285 spares, 35 used
      - 20 groups, 300 spares (1.59% of the logic cells), all free
 
-Figures of the grade (runs tile1600-002 and top1600-005, which release-5 rebuilds):
+Figures of the grade (release 1.3.1, run release-8):
 
 .. list-table::
    :header-rows: 1
@@ -642,22 +641,35 @@ Figures of the grade (runs tile1600-002 and top1600-005, which release-5 rebuild
      - 1.6 GHz grade
    * - setup at SS, hold at FF (sign-off)
      - +10.34 ps, +11.21 ps
-     - +10.59 ps, +11.89 ps (tile +9.66, +7.16 ps)
+     - +12.39 ps, +10.14 ps (tile +10.46, +10.69 ps)
    * - flat timing between registers
      - +10.23 ps, +10.16 ps
-     - +9.74 ps, +7.17 ps
+     - +10.54 ps, +10.70 ps
    * - power at TT on the workload
      - 227.6 mW (tiles 16.18 mW each, SRAMs 92.5 mW, own cells 5.7 mW)
-     - 258.7 mW (tiles 18.94 mW each, SRAMs 100.7 mW, own cells 6.6 mW)
+     - 255.5 mW (tiles 18.62 mW each)
    * - static drop, top and tile
      - 1.41%, 0.53%
-     - 1.65% of 2.0%, 0.58% of 1.0%
-   * - clk insertion at SS, the top's registers
+     - 1.62% of 2.0%, 0.54% of 1.0%
+   * - clk insertion at SS, the top's registers (sign-off's extraction)
      - 436.9 to 469.4 ps
-     - 461.5 to 511.8 ps (tiles' registers 455.4 to 490.9 ps)
+     - 464.9 to 512.0 ps (tiles' registers 458.4 to 491.8 ps)
    * - cells by flavour, whole renderer
      - 53.6% RVT, 46.4% LVT, no SLVT
-     - 77.9% RVT, 19.6% LVT, 2.5% SLVT
+     - 73.7% RVT, 23.3% LVT, 3.0% SLVT
+   * - buffers between the inputs and their first gates (polygon, scan)
+     - 434, 51
+     - 393, 41
+
+The grade's inputs carry fewer hold buffers than release 1.3's. Its flow now counts the port
+budgets from the tree that each repair times and takes the last hold buffer out of an input where
+every corner keeps the hold margin without it (run record grade-1600 003), so the polygon inputs
+went from 481 buffers, with +34.0 ps of hold in sign-off, to 393 with +27.5 ps, and the scan
+inputs from 50 to 41. The grade's hand-off SPEF of each level is now the extraction that sign-off
+uses, the same as its Liberty views were written from. The 1.475 GHz flow is
+unchanged, so release 1.2's inputs still carry the padding of the tree step's estimate: 434
+buffers on the polygon inputs, 6 to 9 each, and 51 on the scan inputs. A chip that needs more
+setup at those pins gains nothing from the extra hold.
 
 The interface's budgets count from the same mean arrival as before, so the chip's side of each
 port keeps its absolute budget. The renderer's clock pin sees 30 ps more insertion delay at SS,

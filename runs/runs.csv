@@ -61,3 +61,5 @@ top1600-007,rir_top_1600,dcc337c,GDS,10.0,0.0,10.3,,0,,"and the tree step leavin
 top1600-008,rir_top_1600,dcc337c,GDS,7.0,0.0,8.5,,0,,"as 006 and the hold buffer next to each input's first gate taken out on global routes where every corner keeps 11 ps without it (66 out): polygon inputs 352 buffers, hold 15.9 ps; sign-off --only slack failed min_period at the tiles' clock pins by 4.08 ps (tile view 629.08 ps, from the router's extraction)"
 top1600-009,rir_top_1600,dcc337c,GDS,8.5,0.0,11.2,,0,,"as 008 on tile1600-005's views (49 out): polygon inputs 383 buffers, setup +8.53, hold +21.89 ps; sign-off --only slack +8.53/+11.21 ps, equal to the flow's final report at every port group; the stage +2.03 ps above sign-off on the worst input path, so the top's margin becomes 12.5 ps"
 release-6,all,0c6534e,signoff,12.4,0.0,10.1,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone, 98 min on 8 threads: both fingerprints passed, SIGNOFF PASS at rir_tile and rir_top-saturated; rir_tile_1600 failed only record (cell area and wire length moved over 2%, since recorded) and so rir_top_1600 failed levels, with bench, coverage, mutants and gate-level runs passing at 625 ps; own checks failed: the grade's Liberty check (views and flat timing on two extractions) and the top's clock bounds; the flow's final report equal to sign-off at the top's port groups"
+ci-011,all,dba45cf,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-7: 56 steps passed and one failed in 25.9 min; the race ran at 625 and 678 ps (4 and 5 s); the grade top's clock check failed two fast skew bounds (37.1 and 41.3 ps against 33 and 36 ps) on the release's tree, re-based in d089279"
+release-7,all,dba45cf,signoff,,,,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone; stopped 27 minutes in, in the 1.475 GHz tile's sign-off, after CI run ci-011 showed that the grade top's clock check would fail two fast skew bounds on its tree (re-based in d089279); the grade's layouts up to then equalled release-6's"
