@@ -788,8 +788,9 @@ equivalence, scan, reset, Vt and clock checks and the early sign-off. With 5 thr
 layout lane CI took 30.4 minutes alone on the machine (run ci-009), of which the grade's lane
 took 12 and the 1.475 GHz lane, with the change of release 1.2 and its sign-off, all 30. Giving
 that lane 7 threads and the grade's 3 made the run longer (run ci-010), because the three lanes
-already fill the machine's cores, so both layout lanes keep 5. The run table gives each run's
-time.
+already fill the machine's cores, so both layout lanes keep 5. The function lane also runs the
+change's CLEAR race alone at 625 and 678 ps, about 5 seconds each. Run ci-012 (57 steps) took
+24.3 minutes at low priority beside a release run. The run table gives each run's time.
 
 Verification
 ============

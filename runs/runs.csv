@@ -63,3 +63,4 @@ top1600-009,rir_top_1600,dcc337c,GDS,8.5,0.0,11.2,,0,,"as 008 on tile1600-005's 
 release-6,all,0c6534e,signoff,12.4,0.0,10.1,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone, 98 min on 8 threads: both fingerprints passed, SIGNOFF PASS at rir_tile and rir_top-saturated; rir_tile_1600 failed only record (cell area and wire length moved over 2%, since recorded) and so rir_top_1600 failed levels, with bench, coverage, mutants and gate-level runs passing at 625 ps; own checks failed: the grade's Liberty check (views and flat timing on two extractions) and the top's clock bounds; the flow's final report equal to sign-off at the top's port groups"
 ci-011,all,dba45cf,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-7: 56 steps passed and one failed in 25.9 min; the race ran at 625 and 678 ps (4 and 5 s); the grade top's clock check failed two fast skew bounds (37.1 and 41.3 ps against 33 and 36 ps) on the release's tree, re-based in d089279"
 release-7,all,dba45cf,signoff,,,,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone; stopped 27 minutes in, in the 1.475 GHz tile's sign-off, after CI run ci-011 showed that the grade top's clock check would fail two fast skew bounds on its tree (re-based in d089279); the grade's layouts up to then equalled release-6's"
+ci-012,all,d089279,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-8: 57 steps passed in 24.3 min, the race at 625 and 678 ps among them, and the grade top's clock check on the re-based bounds"

@@ -110,7 +110,8 @@ on the grade (floorplan and bands, spares, scan, reset, Vt, equivalence, clock t
 Liberty, Vt reports, drop-in, stage and port correlation); the grade's top signed off with the
 revision 0x02 bench, coverage, mutants and gate-level runs at 625 ps; the ECO flow, whose change
 hands off its own abstract, equal to release 1.1's; the hand-off views of both grades; CI from a
-clean checkout with an empty HOME (CI_FIGURE).
+clean checkout with an empty HOME (57 steps in 24.3 minutes at low priority beside release-8,
+run ci-012 on commit d089279, whose CI scripts the landing commit keeps).
 
 Open, and noticed:
 
