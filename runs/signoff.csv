@@ -59,17 +59,17 @@ rir_top-saturated,timed_endpoints,25518
 rir_top-saturated,wire_length_um,405955
 rir_top_1600,bench_lanes,2
 rir_top_1600,bench_tile_cycles,18432
-rir_top_1600,cell_area_um2,5027.83
+rir_top_1600,cell_area_um2,5047.3
 rir_top_1600,core_area_um2,82012.5
 rir_top_1600,cycles_per_pixel_lane,9
 rir_top_1600,die_area_um2,82012.5
 rir_top_1600,excepted_endpoints,404
 rir_top_1600,exceptions,16
-rir_top_1600,hold_slack_ns,0.011889
+rir_top_1600,hold_slack_ns,0.010136
 rir_top_1600,max_delays_ns,0.625
 rir_top_1600,period_ns,0.625
-rir_top_1600,power_mw,258.716
-rir_top_1600,setup_slack_ns,0.010589
-rir_top_1600,synth_cells,16042
+rir_top_1600,power_mw,255.476
+rir_top_1600,setup_slack_ns,0.012388
+rir_top_1600,synth_cells,15893
 rir_top_1600,timed_endpoints,25518
-rir_top_1600,wire_length_um,417787
+rir_top_1600,wire_length_um,417752
