@@ -64,3 +64,4 @@ release-6,all,0c6534e,signoff,12.4,0.0,10.1,,0,,"make signoff SIGNOFF_FLAGS=--re
 ci-011,all,dba45cf,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-7: 56 steps passed and one failed in 25.9 min; the race ran at 625 and 678 ps (4 and 5 s); the grade top's clock check failed two fast skew bounds (37.1 and 41.3 ps against 33 and 36 ps) on the release's tree, re-based in d089279"
 release-7,all,dba45cf,signoff,,,,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone; stopped 27 minutes in, in the 1.475 GHz tile's sign-off, after CI run ci-011 showed that the grade top's clock check would fail two fast skew bounds on its tree (re-based in d089279); the grade's layouts up to then equalled release-6's"
 ci-012,all,d089279,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-8: 57 steps passed in 24.3 min, the race at 625 and 678 ps among them, and the grade top's clock check on the re-based bounds"
+release-8,all,d089279,signoff,12.4,0.0,10.1,,0,,"release 1.3.1: make signoff SIGNOFF_FLAGS=--release from a clean clone, 96.6 min on 8 threads (the first 24 beside ci-012): both fingerprints passed, SIGNOFF PASS at rir_tile, rir_top-saturated, rir_tile_1600 (+10.46/+10.69 ps, 0.54%, 18.62 mW) and rir_top_1600 (+12.39/+10.14 ps, 1.62%, 255.48 mW); all 49 steps passed, every own check of both grades among them; flat +10.54/+10.70 ps; both hand-offs passed; the grade's layouts equal release-6's"

@@ -20,7 +20,7 @@ tracks reserved for the chip; blue frames, the tiles; green, the SRAMs.*
 flavour: grey-blue RVT, amber LVT, red SLVT.*
 
 **Status: release 1.3.1.** Release 1.3.1 is commit d089279. On that commit one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-8, RELEASE8_MIN minutes on 8
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-8, 97 minutes on 8
 threads) rebuilt release 1.2 exactly (both fingerprints passed) and gave SIGNOFF PASS with the
 release bars at all four configurations: rir_tile, release 1.2's changed top (rir_top-saturated),
 and the 1.6 GHz grade's tile (rir_tile_1600) and top (rir_top_1600). Every one of the project's own
@@ -28,7 +28,8 @@ checks passed on both grades. The grade's top is signed off for the first time: 
 bench's CLEAR race now reaches the boundary cycle at any clock ratio, and the grade's flow reads
 port budgets and parasitics as sign-off does (below). Release 1.3 remains at commit 0081586,
 release 1.2 at 151a7d6, release 1.1 at 7a44639 and release 1.0 at 37859ba. The table gives
-release-8's figures; later commits change only documents and run records.
+release-8's figures; later commits change only documents, run records and the record of the
+grade's top figures (from a `--record` run on release-8's layout).
 
 ## Targets and results
 
