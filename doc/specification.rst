@@ -747,8 +747,8 @@ arrival, and the flow chose it once, on the tree step's estimate, and kept it th
 where it lay 12 ps before the mean at SS and 5.6 ps at FF (run record grade-1600 003). The
 grade's repairs on global-route and routed wires therefore read the constraints again first,
 and after the repair on global routes the hold buffer next to each input's first gate is taken
-out where hold at every corner keeps the margin without it. The polygon inputs went from 481 to
-383 buffers, and their hold in sign-off from +34 to +22 ps.
+out where hold at every corner keeps the margin without it. In release 1.3.1 (run release-8) the
+polygon inputs went from 481 to 393 buffers, and their hold in sign-off from +34.0 to +27.5 ps.
 
 Threshold voltages in the grade
 -------------------------------
