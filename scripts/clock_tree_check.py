@@ -94,8 +94,8 @@ def parse(path, design, corner):
             raise CannotRun(f"{path}: clock {clock} has no sinks")
         if data["cells"] is None:
             raise CannotRun(f"{path}: clock {clock} has no cell count")
-        if len(data["roots"]) != 1:
-            raise CannotRun(f"{path}: clock {clock} has {len(data['roots'])} first tree cells, expected 1")
+        if not data["roots"]:
+            raise CannotRun(f"{path}: clock {clock} has no first tree cell")
     if found["unannotated"]:
         raise CannotRun(f"{path}: {len(found['unannotated'])} clock nets have no parasitics, "
                         f"first the one of {found['unannotated'][0]}")
@@ -118,7 +118,7 @@ def figures(data):
               "gates": data["cells"]["gate"], "logic": data["cells"]["logic"],
               "levels": max(sink["level"] for sink in data["sinks"]),
               "sink_slew_max": max(sink["slew"] for sink in data["sinks"]),
-              "root": middle(data["roots"][0][2:]), "kinds": {}}
+              "root": min(middle(root[2:]) for root in data["roots"]), "roots": len(data["roots"]), "kinds": {}}
     unreached = [sink["pin"] for sink in data["sinks"] if sink["arrival"] is None]
     if unreached:
         raise CannotRun(f"{len(unreached)} sinks have no arrival, first {unreached[0]}")
@@ -141,6 +141,9 @@ def block_totals(data, result, block_found, block_name):
         return None
     own = {}
     for clock, block_data in block_found["clocks"].items():
+        if len(block_data["roots"]) != 1:
+            raise CannotRun(f"the {block_name} report has {len(block_data['roots'])} first tree cells of {clock}, "
+                            "expected 1")
         port = block_data["roots"][0][0]
         root = middle(block_data["roots"][0][2:])
         registers = [middle(sink["arrival"]) - root for sink in block_data["sinks"]
@@ -186,7 +189,9 @@ def load_bounds(path):
 def table(design, corner, clock, result, total):
     lines = [f"{design} {corner} ({CORNERS[corner]}), {clock} at {result['period']:g} ps: "
              f"{result['buffers']} buffers, {result['inverters']} inverters, {result['gates']} clock gates, "
-             f"up to {result['levels']} levels, first tree cell at {result['root']:.1f} ps",
+             f"up to {result['levels']} levels, "
+             + (f"first tree cell at {result['root']:.1f} ps" if result["roots"] == 1 else
+                f"{result['roots']} first tree cells, the earliest at {result['root']:.1f} ps"),
              f"  {'sinks':22} {'count':>6} {'min':>8} {'mean':>8} {'max':>8} {'skew':>8} {'levels':>6}"]
     for kind in KINDS:
         if kind in result["kinds"]:

@@ -31,6 +31,7 @@ PLACE_FILES += $(DESIGN_DIR)/scan_stitch.tcl $(DESIGN_DIR)/place_repair.tcl
 
 # Hooks of the later stages
 CTS_FILES   += $(DESIGN_DIR)/pre_cts.tcl $(DESIGN_DIR)/post_cts.tcl
+CTS_FILES   += $(if $(TILE_CLOCK_TRUNK),$(DESIGN_DIR)/tile_pins_off.tcl $(DESIGN_DIR)/tile_pins_on.tcl)
 TILE_GDS    ?= build/rir_tile/rir_tile.gds
 FINAL_FILES += $(wildcard $(TILE_GDS))
 
