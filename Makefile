@@ -99,6 +99,7 @@ include flow/common/handoff.mk
 include flow/common/eco.mk
 include flow/common/layout_compare.mk
 include flow/common/grade.mk
+include flow/common/power_split.mk
 
 $(eval $(call stage_hash,synth,$(RTL_FILES) $(SDC) $(TOOL_FILES) flow/common/asap7.mk,$(DESIGN) $(RTL_FILES) $(THREADS)))
 $(eval $(call stage_hash,floorplan,$(FLOORPLAN_FILES) $(TOOL_FILES),$(strip $(DONT_USE) $(LAYOUT_DONT_USE))))

@@ -45,6 +45,7 @@ function_lane() {
   step function eco-test make eco-test
   step function fingerprint-cases make check-fingerprint-cases
   step function layout-compare-tests make test-layout-compare
+  step function power-split-cases make check-power-split-cases
   # The change's CLEAR race at the grade's clock and at release 1.2's, so that a ratio of
   # the clocks can't hide a fault of the sweep
   step function race-625 make race-run PERIOD=0.625 RACE_BUILD=build/ci-race/625

@@ -107,6 +107,15 @@ for grade in "${GRADES[@]}"; do
   done
 done
 
+# Each level's power by part and its cells by origin, reconciled with the sign-off runs
+run rir_tile-power-split make power-split cell-origin DESIGN=rir_tile
+run rir_top-power-split make power-split cell-origin DESIGN=rir_top "${TOP_CHECKS[@]}"
+for grade in "${GRADES[@]}"; do
+  for design in rir_tile rir_top; do
+    run "$design-$grade-power-split" make grade-run GRADE="$grade" DESIGN="$design" GRADE_TARGETS="power-split cell-origin"
+  done
+done
+
 # What the change did to the masks, and the sign-off's DRC windows over its wiring
 if [ -n "$TOP_ECO" ]; then
   run top-masks make compare-masks BEFORE_GDS=build/rir_top/rir_top.gds \

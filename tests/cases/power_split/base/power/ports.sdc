@@ -1,0 +1,5 @@
+set_load -pin_load 0.004 [get_ports {y}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} [get_ports {clk}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} [get_ports {en}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} [get_ports {a}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin {Y} [get_ports {b}]
