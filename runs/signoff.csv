@@ -13,18 +13,18 @@ rir_tile,synth_cells,16513
 rir_tile,timed_endpoints,15934
 rir_tile,wire_length_um,97925
 rir_tile_1600,bench_tile_latency,14
-rir_tile_1600,cell_area_um2,3664.64
+rir_tile_1600,cell_area_um2,3538.74
 rir_tile_1600,core_area_um2,4476.41
 rir_tile_1600,die_area_um2,4770.11
 rir_tile_1600,excepted_endpoints,0
 rir_tile_1600,exceptions,4
-rir_tile_1600,hold_slack_ns,0.010692
+rir_tile_1600,hold_slack_ns,0.010507
 rir_tile_1600,period_ns,0.625
-rir_tile_1600,power_mw,18.6176
-rir_tile_1600,setup_slack_ns,0.010458
+rir_tile_1600,power_mw,17.5263
+rir_tile_1600,setup_slack_ns,0.010435
 rir_tile_1600,synth_cells,16561
 rir_tile_1600,timed_endpoints,15934
-rir_tile_1600,wire_length_um,98204.9
+rir_tile_1600,wire_length_um,95080.1
 rir_top,bench_lanes,2
 rir_top,bench_tile_cycles,18432
 rir_top,cell_area_um2,4742.98
@@ -59,17 +59,17 @@ rir_top-saturated,timed_endpoints,25518
 rir_top-saturated,wire_length_um,405955
 rir_top_1600,bench_lanes,2
 rir_top_1600,bench_tile_cycles,18432
-rir_top_1600,cell_area_um2,5047.3
+rir_top_1600,cell_area_um2,4830.6
 rir_top_1600,core_area_um2,82012.5
 rir_top_1600,cycles_per_pixel_lane,9
 rir_top_1600,die_area_um2,82012.5
 rir_top_1600,excepted_endpoints,404
 rir_top_1600,exceptions,16
-rir_top_1600,hold_slack_ns,0.010136
+rir_top_1600,hold_slack_ns,0.007554
 rir_top_1600,max_delays_ns,0.625
 rir_top_1600,period_ns,0.625
-rir_top_1600,power_mw,255.476
-rir_top_1600,setup_slack_ns,0.012388
-rir_top_1600,synth_cells,15893
+rir_top_1600,power_mw,246.738
+rir_top_1600,setup_slack_ns,0.012194
+rir_top_1600,synth_cells,15885
 rir_top_1600,timed_endpoints,25518
-rir_top_1600,wire_length_um,417752
+rir_top_1600,wire_length_um,401438
