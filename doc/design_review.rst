@@ -378,3 +378,75 @@ the grade's own copy; each fix is in release 1.3.1.
        reads 22 ps later (run record grade-1600 003)
      - make stage-correlation (ten worst endpoints of each level, as the stage and sign-off read
        them) in the release run; the Liberty and clock checks of the grade
+
+Clock trees and power of the grade
+==================================
+
+The plan for release 1.4 rebuilds both grade levels with clock trees designed for latency and
+power, and then recovers power at the same timing, with release 1.2 left as built. It was
+reviewed across the three kinds of failure before any work, each finding checked against
+release-8's clock checks, port and Liberty reports, and the plan was fixed as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 9 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A shorter tile tree does not shorten the top. The top's own registers were the latest
+       sinks (+12.5 ps over the tiles' at SS), behind 206 clock gates up to nine levels deep,
+       and its tree builder balanced each tile pin by the tile's latency; cutting the tile alone
+       either delays the tile pins or grows the offset past the top-minus-tile bounds and takes
+       the broadcast into the tiles (+12.62 ps) to about -40 ps.
+     - serious
+     - the top's tree is planned first: its tile pins come off the builder's tree and take a
+       trunk of LVT buffers of their own from the port, the early side waits behind delay
+       buffers until the offset meets its aim, and a clock gate whose enable then misses is
+       moved down; the offset's bounds at both corners and the inter-level classes' margin are
+       pass criteria, and a tree trial through global route came first
+     - run record grade-1600 004 (runs top1600-010 to 013); the clock check (top minus tiles
+       +2.5 ps at SS, -7.6 ps at FF) and flat timing (top to tile +12.27 ps, tile to top
+       +14.39 ps) of the release run
+   * - P2
+     - Downsizing by the tile's own slack takes the top's margin: the tile's seg_data and
+       coef_data paths have +153 and +161 ps against their budget, but they are the top's worst
+       inter-level paths (+12.62 ps at u_tile_2/coef_data[46], +11.39 ps flat).
+     - serious
+     - no cell is sized down by its spare slack: the router's power recovery changed no cell,
+       spending spare slack in repair raised the estimated power, and the power comes from a
+       lower price of area in the repairs, which change only paths under their margin; the
+       port paths keep over 160 ps and their hold buffers are judged by flat hold at FF
+     - flat timing and the tile's port groups in its final report (seg_data +164.42 ps,
+       coef_data +165.30 ps, equal to sign-off); run record grade-1600 004
+   * - P3
+     - Downsizing and buffer removal after routing break the threshold stage's basis: its swaps
+       are valid on a fixed extraction only because flavours share footprints, while drive
+       strengths differ in width (BUFx4 0.378 um, BUFx2 0.270 um) and removing a buffer merges
+       nets inside a filled block.
+     - serious
+     - sizing and buffer removal happen in the repairs before detailed routing; the threshold
+       stage stays last
+     - make stage-correlation and the routing check of the release run (the tile's margin
+       10 + 0.07 ps, the top's 10 + 0.61 ps against the 12.5 ps kept)
+   * - P4
+     - The power split cannot add up to sign-off's renderer figure from the top's run: 148.9 mW
+       of it is eight times the tile's own run, and the SRAMs are Liberty plus 3.3 mW each, with
+       no netlist behind them.
+     - serious
+     - the renderer is split into the top's own cells, the SRAMs and eight tiles, and each part
+       is split and reconciled with the part that sign-off uses
+     - make power-split on both grades and release 1.2 (each part within 2% of sign-off, seen
+       failing on hand-written cases); run record grade-1600 004
+   * - P5
+     - The targets did not agree. Of release 1.2's 227.6 mW the top's own cells take 5.7 mW and
+       the SRAMs 92.4 mW, so a renderer 5% below 255.48 mW needs tiles near 17.0 mW, while the
+       tile's target was 17.69 mW.
+     - serious
+     - the tile's target is release 1.2's tile scaled by the clock, 17.55 mW, and the
+       renderer's is eight times that plus release 1.3.1's SRAM and top-own parts, about
+       247 mW
+     - sign-off power of the release run

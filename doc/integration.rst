@@ -420,7 +420,8 @@ figures above rest on it too.
    * - thirteen SRAMs, Liberty plus 3 mW each
      - 92.4 mW
    * - the top's own cells
-     - 5.7 mW, of which 2.8 mW in the clock tree and 1.7 mW leakage
+     - 5.7 mW, of which 2.8 mW in the clock network and 0.02 mW leakage (the 1.7 mW of leakage
+       in sign-off's report is the SRAMs' Liberty leakage)
 
 Reserved M7 tracks
 ==================
@@ -628,7 +629,7 @@ signed off from release 1.3.1 on. The table gives what differs.
      - every chain non-inverting: chains 0 to 4 of 4538 flops, 5 to 7 of 4536, chain 8 of 193
    * - spare groups at the top
      - 19 groups, 285 spares, 35 used
-     - 20 groups, 300 spares (1.59% of the logic cells), all free
+     - 19 groups, 285 spares, all free
 
 Figures of the grade (release 1.3.1, run release-8):
 

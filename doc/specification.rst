@@ -771,6 +771,85 @@ is the 32% cap less what the trial showed synthesis takes, about 20% in the tile
 top, so both levels keep at least a third of the cap in hand. The swap-back's worth is the Vt
 mix and leakage at SS, not the drop, since leakage at TT is under 0.1% of the power in this kit.
 
+Clock trees and power
+---------------------
+
+Release 1.4 rebuilds both levels' trees for latency and prices area lower in the repairs, so
+that the grade's tile draws what release 1.2's tile draws scaled by the clock. The function,
+outlines, pins, macro places, reserved bands and limits are those of release 1.3.1, and release
+1.2 stays as built.
+
+The tile's tree is built with LVT buffers (BUFx4 to BUFx24, the largest at the root) and leaf
+clusters of up to 64 registers within 60 um, aimed at a 50 ps slew, so that fewer and larger
+leaf buffers drive the registers. At SS an RVT buffer stage costs 40 to 50 ps, and the tree with
+RVT buffers reached no register before 231 ps. The stage 7 registers keep their clock one BUFx4
+late: the 5% derates act on the gated branches that launch and capture do not share, which are
+now about 150 ps long, and the stage 7 registers lie 14.6 ps after the others' mean, what the
+derates take. Splitting the clock gates by register group and building the upper levels by
+hand were tried and dropped, since the large gates drew more clock power and the hand-built
+levels were not balanced by the tree builder (run record grade-1600 004).
+
+The top's own tree is built with LVT buffers too, without the tile pins. The tree builder would
+balance each tile pin by the tile's latency at the fourth level of an H-tree whose upper levels
+run from the port to the middle of the die and back, and then pad the top's registers to the
+tiles'. Instead the tile pins take their clock from the port over a trunk of their own: an LVT
+BUFx24 at the port, one every 110 um towards the middle of the pins, and then halves of the pins
+down to pairs, each pair driven by its own buffer. The tiles' registers lie at the pin's arrival
+plus the tile's own latency, which the SS view's clock tree paths give at the pin's slew. The
+early side then waits behind RVT delay buffers in front of its first cell until the top's
+registers lie 12 ps after the tiles' by the mean on the tree's estimate, which sign-off's
+extraction reads as +2.5 ps at SS and -7.6 ps at FF, inside the clock check's bounds of -10 to
++15 ps and -10 to +10 ps. A clock gate high in the tree gets its clock long before its registers,
+so a gate whose enable keeps less than 10 ps at SS after the tree is moved down by a buffer in
+front of its clock pin. One is: u_output.u_output_gate, whose enable comes from pix_ready by its
+port budget.
+
+The repairs price area at 3% for 1% of the period, not 20%. At 20% the repair behind the tree
+took release 1.3.1's tile from 1,204 repair buffers to 3,606, which drew 4.0 mW of its 18.6 mW.
+At 3% it prefers a faster flavour to a buffer, and the tile closes at the threshold stage's
+margin with 2,442. The router's own power recovery changed no cell, and spending spare slack in
+setup repair raised the power, so no cell is sized down by its slack. No cell changes size after
+detailed routing, so the threshold stage stays last on a fixed extraction. The tile's port paths
+keep over 160 ps inside the tile, since only paths under their margin are repaired, and their
+hold buffers are those that the tile's own hold budget asks for (261 on seg_data and 217 on
+coef_data).
+
+.. list-table:: Targets of the grade's trees and power, sign-off's figures and the clock check's
+   :header-rows: 1
+
+   * - figure
+     - release 1.3.1
+     - target
+     - release 1.4 (run top1600-013, tile1600-014)
+   * - tile power at TT, tile run
+     - 18.62 mW
+     - at most 17.55 mW
+     - 17.53 mW
+   * - tile registers from the tile's pin at SS
+     - 235.1 to 260.6 ps
+     - at most 190 ps
+     - 194.8 to 218.7 ps, open
+   * - every register of the renderer at SS
+     - 464.9 to 512.0 ps
+     - at most 420 ps
+     - 409.3 to 452.1 ps, open
+   * - register skew, tile SS / FF
+     - 25.5 / 15.7 ps
+     - no larger
+     - 23.8 / 15.2 ps
+   * - register skew over both levels SS / FF
+     - 53.6 / 41.3 ps
+     - no larger
+     - 42.8 / 27.2 ps
+
+Two targets are open. The tile's registers lie at 195 to 212 ps and the stage 7 registers at
+219 ps, against 190: with the tree builder's balancing, five to seven LVT stages remain. The
+renderer's latest registers are the output registers behind the moved clock gate, at 452.1 ps,
+and the tiles' registers reach 441.5 ps, because the tile pins lie up to 324 um from the port,
+behind five LVT stages of the trunk, at 227 to 235 ps. The stage margins stay at 10.5 and
+12.5 ps. The tile's tables ask for 10 + 0.07 ps, the top's for 10 + 0.61 ps, so the top keeps
+1.5 ps more than its tables ask, which shows in its setup slack; lowering it is left open.
+
 Drop
 ----
 

@@ -65,3 +65,18 @@ ci-011,all,dba45cf,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at
 release-7,all,dba45cf,signoff,,,,,0,,"make signoff SIGNOFF_FLAGS=--release from a clean clone; stopped 27 minutes in, in the 1.475 GHz tile's sign-off, after CI run ci-011 showed that the grade top's clock check would fail two fast skew bounds on its tree (re-based in d089279); the grade's layouts up to then equalled release-6's"
 ci-012,all,d089279,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-8: 57 steps passed in 24.3 min, the race at 625 and 678 ps among them, and the grade top's clock check on the re-based bounds"
 release-8,all,d089279,signoff,12.4,0.0,10.1,,0,,"release 1.3.1: make signoff SIGNOFF_FLAGS=--release from a clean clone, 96.6 min on 8 threads (the first 24 beside ci-012): both fingerprints passed, SIGNOFF PASS at rir_tile, rir_top-saturated, rir_tile_1600 (+10.46/+10.69 ps, 0.54%, 18.62 mW) and rir_top_1600 (+12.39/+10.14 ps, 1.62%, 255.48 mW); all 49 steps passed, every own check of both grades among them; flat +10.54/+10.70 ps; both hand-offs passed; the grade's layouts equal release-6's"
+base-1.3.1,all,d089279,signoff,12.4,0.0,10.1,,0,,"release 1.3.1 rebuilt: make signoff SIGNOFF_FLAGS=--release THREADS=8 from a fresh clone with an empty build folder, 181.6 min beside the trials of this job: all steps passed, SIGNOFF PASS at all four configurations, both fingerprints; its sign-off runs are the before of run record grade-1600 004 (power split and cells by origin)"
+tile1600-006,rir_tile_1600,2fccfdf,GDS,10.5,0.0,,,,,"trial, settings uncommitted: RVT tree of BUFx4 to BUFx24, root BUFx24, leaf clusters of 64 within 60 um at a 50 ps slew aim; registers 230.8-249.8 ps at SS, 310 buffers; 18.709 mW (power-only run)"
+tile1600-007,rir_tile_1600,2fccfdf,GDS,10.5,0.0,,,,,"trial, settings uncommitted: 006 with every clock gate split into copies of up to 64 registers as ICGx8DC (the stage 7 gate whole); registers 208.5-258.7 ps, skew 50.2 ps, 208 buffers; 18.647 mW, clock 2.27 mW"
+tile1600-008,rir_tile_1600,2fccfdf,GDS,10.5,0.0,,,,,"trial, settings uncommitted: 007 with the stage 7 gate split too and each copy delayed; registers 217.6-274.3 ps, skew 56.7 ps; power not run"
+tile1600-009,rir_tile_1600,2fccfdf,GDS,10.5,0.0,,,,,"trial, settings uncommitted: 007 with the upper tree by hand (root, six branch buffers, gates and buffers of free register groups at level two, trees built below them only); registers 209.8-272.4 ps, skew 62.5 ps; 18.847 mW, clock 3.19 mW"
+tile1600-010,rir_tile_1600,2fccfdf,GDS,10.5,0.0,6.7,,,,"trial, settings uncommitted: 006 in LVT; registers 195.2-219.0 ps, skew 23.9 ps, 337 buffers; 18.753 mW"
+tile1600-011,rir_tile_1600,2fccfdf,GDS,10.5,0.0,,,,,"trial, settings uncommitted: 006 with the router's power recovery on the global routes (port paths held) and up to 20 rounds of input hold trim: the recovery changed no cell, the second trim round took no buffer"
+tile1600-012,rir_tile_1600,2fccfdf,GDS,10.5,0.0,,,,,"trial, settings uncommitted: 006 with the repairs' area priced at 8%: 2,875 repair buffers; 18.120 mW"
+tile1600-013,rir_tile_1600,2fccfdf,GDS,10.5,0.0,10.7,,,,"trial, settings uncommitted: 006 with area priced at 3%: 2,187 repair buffers; 17.563 mW"
+tile1600-014,rir_tile_1600,78a50ff,signoff,10.4,0.0,10.5,,0,3539,"LVT tree of 010 and area priced at 3%, the release 1.4 settings: registers 194.8-218.7 ps at SS (skew 23.8), 111.6-126.8 ps at FF (15.2), 337 buffers; sign-off +10.44/+10.51 ps, 17.526 mW, figures recorded; the layout equals the trial's byte for byte"
+tile1600-015,rir_tile_1600,2fccfdf,GDS,10.5,0.0,8.3,,,,"trial, settings uncommitted: 014 with area priced at 1.2%: 17.519 mW, hold +8.3 ps after the threshold stage"
+top1600-010,rir_top_1600,2fccfdf,route,-13.2,-13.2,9.6,,,,"trial, settings uncommitted: tile pins off the tree and on an LVT trunk, RVT tree of five sizes, tile of tile1600-006; the threshold stage stopped at -12.9 ps: u_output.u_output_gate's enable from pix_ready"
+top1600-011,rir_top_1600,2fccfdf,GDS,12.0,0.0,11.9,,,,"trial, settings uncommitted: LVT tree, LVT trunk every 110 um, aim +2.5 ps, gates under 25 ps moved by a BUFx4, tile of tile1600-014; registers 397.4-455.1 ps, tiles' 408.4-438.5 ps, top minus tiles -8.4/-15.1 ps (FF out of bounds); sign-off slack passed"
+top1600-012,rir_top_1600,2fccfdf,cts,,,,,,,"trial, settings uncommitted: 011 with aim +10 ps and a BUFx2 for gates, trunk at 110 um and at one long hop; stopped after the tree step: the long hop read the pins 17 ps later, and the wait loop delayed both sides"
+top1600-013,rir_top_1600,78a50ff,signoff,12.2,0.0,7.6,,0,4831,"release 1.4 settings: registers 409.4-452.1 ps at SS, tiles' 409.3-441.5 ps, top minus tiles +2.5/-7.6 ps, chip skew 42.8/27.2 ps, 582 buffers; sign-off +12.19/+7.55 ps (hold on a broadcast scan link), figures recorded; flat +10.50/+8.13 ps; stage correlation 10 + 0.61 ps"
