@@ -23,12 +23,13 @@ PHYSICAL = ["taps", "fill", "decap"]
 # buffers clkbuf_*, the timing repair hold*, rebuffer* and remap* (a cone of logic rebuilt),
 # the repair of slew, load and wire length load_slew*, max_length* and wire*, the port
 # buffering input* and output*. post_cts.tcl adds clock_delay_* after a clock gate and
-# the top's sram_clock_* at each SRAM clock pin, spares.tcl the spare_gNN_* groups and the
-# scan stitching one scan_out_driver_N at each chain's end.
+# the top's sram_clock_* at each SRAM clock pin, tile_pins_on.tcl the tile trunk's
+# tile_clock_* and the clock_gate_wait_* in front of a clock gate, spares.tcl the spare_gNN_*
+# groups and the scan stitching one scan_out_driver_N at each chain's end.
 NAMED = [
     (re.compile(r"^spare_g\d+_(tie|[a-z0-9]+_\d+)$"), "spares", "group names"),
     (re.compile(r"^clkbuf_"), "clock tree", "tree builder"),
-    (re.compile(r"^(clock_delay|sram_clock)_"), "clock tree", "own buffers"),
+    (re.compile(r"^(clock_delay|sram_clock|tile_clock|clock_gate_wait)_"), "clock tree", "own buffers"),
     (re.compile(r"^hold\d+$"), "hold buffers", "hold"),
     (re.compile(r"^rebuffer\d+$"), "repair", "rebuffer"),
     (re.compile(r"^remap\d+$"), "repair", "remap"),
