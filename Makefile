@@ -277,6 +277,13 @@ $(BUILD)/$(DESIGN)_vt.png: $(STAMPS)/final.done flow/common/picture.py
 	LEFS="$(CHECK_CELL_LEFS) $(MACRO_LEFS)" DEF=$(BUILD)/$(DESIGN).def IMAGE=$@ VT=1 \
 	  $(PICTURE_PYTHON) flow/common/picture.py > $(BUILD)/picture_vt.log 2>&1
 
+# The clock trees drawn from driver to loads, coloured by depth from the clock port
+.PHONY: picture-clock
+picture-clock: $(BUILD)/$(DESIGN)_clock.png
+$(BUILD)/$(DESIGN)_clock.png: $(STAMPS)/final.done flow/common/clock_picture.py
+	LEFS="$(MACRO_LEFS)" DEF=$(BUILD)/$(DESIGN).def OUT=$@ \
+	  $(PICTURE_PYTHON) flow/common/clock_picture.py > $(BUILD)/picture_clock.log 2>&1
+
 # Routing gate for CI: unrouted nets, router DRC markers and slack not on the pending list
 # A level with a threshold stage after routing is judged on the slack that the stage leaves.
 check-route: $(STAMPS)/route.done $(if $(VT_SWAP_BACK),$(STAMPS)/final.done)
