@@ -34,6 +34,9 @@ a whole, with the eight tiles in the top. Each is a make target.
    * - Clock trees
      - ``check-clock``
      - each level
+   * - Power split and cells by origin
+     - ``power-split``, ``cell-origin``, ``check-power-split-cases``
+     - each level, the top by part
    * - Liberty views against flat timing
      - ``check-liberty``
      - the tile's views in the top
@@ -744,6 +747,116 @@ six registers, one of them 34 ps late at SS::
   FAIL: cannot check the clock trees of rir_tile: the fast report tests/cases/clock_tile_no_fast/fast.txt is missing
 
 Both are run with ``make check-clock DESIGN=rir_tile CLOCK_REPORTS=tests/cases/<case>``.
+
+The 1.6 GHz grade's top has two first tree cells on clk from release 1.4 on, the tile trunk's
+buffer at the port and the first delay buffer of the top's own tree, and the check reports the
+earlier as the tree's start. A tile's own report must still have one, since the tile's latency
+counts from it. With the hand-written top report ``tests/cases/clock_top_trunk`` (two first cells,
+one tile pin) and the tile report ``tests/cases/clock_tile_two_roots`` (two first cells) the check
+exits with 2::
+
+  FAIL: cannot check the clock trees of rir_top: the rir_tile report has 2 first tree cells of clk, expected 1
+
+and with the tile's one-root case ``clock_tile_skew`` it reads the top report
+(``make check-clock DESIGN=rir_top CLOCK_REPORTS=tests/cases/clock_top_trunk
+CLOCK_TILE_REPORTS=tests/cases/<case>``).
+
+.. list-table:: The grade's trees in release 1.4 (runs tile1600-014 and top1600-013), register arrival in ps
+   :header-rows: 1
+   :widths: 12 9 20 12 12 12 10 13
+
+   * - level
+     - corner
+     - sinks
+     - earliest
+     - mean
+     - latest
+     - skew
+     - buffers, levels
+   * - rir_tile_1600
+     - SS
+     - 3,916 registers
+     - 194.8
+     - 203.8
+     - 218.7
+     - 23.8
+     - 337, 7
+   * - rir_tile_1600
+     - FF
+     - 3,916 registers
+     - 111.6
+     - 118.6
+     - 126.8
+     - 15.2
+     - 337, 7
+   * - rir_top_1600
+     - SS
+     - 4,970 registers
+     - 409.4
+     - 424.3
+     - 452.1
+     - 42.8
+     - 582, 15
+   * - rir_top_1600
+     - SS
+     - 31,328 tile registers, pins at 226.7 to 235.0
+     - 409.3
+     - 421.8
+     - 441.5
+     - 32.2
+     -
+   * - rir_top_1600
+     - FF
+     - 4,970 registers
+     - 248.2
+     - 255.8
+     - 271.9
+     - 23.7
+     - 582, 15
+   * - rir_top_1600
+     - FF
+     - 31,328 tile registers, pins at 148.6 to 155.3
+     - 253.5
+     - 263.4
+     - 275.4
+     - 21.9
+     -
+
+The grade's top reads +2.5 ps of top minus tiles by the mean at SS and -7.6 ps at FF, with a skew
+over both levels of 42.8 and 27.2 ps.
+
+Power split and cells by origin
+===============================
+
+Sign-off gives one power figure for each level. ``make power-split`` splits it into the clock
+network (tree buffers and inverters, clock gates, and the power of the nets that they drive), the
+registers, the combinational logic and leakage, and the top's figure into its own cells, the SRAMs
+and the tiles, which sign-off counts as Liberty plus ``macro_mw`` for each SRAM and the tile's own
+run for each tile. It runs a timing session on exactly the netlist, parasitics, port loads and
+activity that sign-off's power run read, from the sign-off folder (``SIGNOFF_OUT``), after
+checking in sign-off's script that those were its inputs, and reports each instance's internal,
+switching and leakage power at TT. The clock network is found by a walk from the design's clock
+ports through buffers, inverters and clock gates. Every part must come within 2% of the part that
+sign-off uses, and the script exits with 1 when one does not, when an input or a report line is
+missing or unread, when an instance lies in only one of the two instance lists, or when a macro is
+neither a listed SRAM nor a listed block.
+
+``make cell-origin`` counts the placed cells of the final DEF by origin: synthesis (instance names
+of the synthesized netlist, resized or swapped or not), the clock tree (the tree builder's and the
+project's own buffers), hold buffers, the repairs' other buffers and rebuilt logic, spares, ties,
+port buffers and scan, with taps, fill and decap apart, and names the growth from the synthesized
+netlist to the layout. A cell whose name fits no origin is an error (exit 1), and where the
+sign-off report has the placed cells and their area they must agree.
+
+Both write into the level's build folder; a grade's run in its copy (``make grade-run GRADE=1600
+DESIGN=<level> GRADE_TARGETS="power-split cell-origin"``), and the release's change of the top with
+``ECO=<name>``. The release run writes both tables for every level. ``make
+check-power-split-cases`` runs both scripts on hand-written cases in ``tests/cases/power_split``
+and ``tests/cases/cell_origin`` (a report without totals, an unread line, an instance that only one
+side lists, a split that misses the total, a cell of unknown origin, a DEF without components):
+each good case passes and each bad one must end with 1. On every level of release 1.3.1 and
+release 1.2 each part came within 0.01% of sign-off, and the placed cells and their area equalled
+sign-off's (run record grade-1600 004).
 
 Vt report
 =========
