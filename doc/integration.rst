@@ -631,36 +631,112 @@ signed off from release 1.3.1 on. The table gives what differs.
      - 19 groups, 285 spares, 35 used
      - 19 groups, 285 spares, all free
 
-Figures of the grade (release 1.3.1, run release-8):
+Figures of the grade (release 1.4, run release-9, with release 1.3.1's of run release-8):
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - figure
      - release 1.2
-     - 1.6 GHz grade
+     - grade, release 1.3.1
+     - grade, release 1.4
    * - setup at SS, hold at FF (sign-off)
      - +10.34 ps, +11.21 ps
      - +12.39 ps, +10.14 ps (tile +10.46, +10.69 ps)
+     - +12.19 ps, +7.55 ps at apb_pwdata (tile +10.44, +10.51 ps)
    * - flat timing between registers
      - +10.23 ps, +10.16 ps
      - +10.54 ps, +10.70 ps
+     - +10.50 ps, +8.13 ps
    * - power at TT on the workload
-     - 227.6 mW (tiles 16.18 mW each, SRAMs 92.5 mW, own cells 5.7 mW)
-     - 255.5 mW (tiles 18.62 mW each)
+     - 227.6 mW
+     - 255.5 mW
+     - 246.7 mW
    * - static drop, top and tile
      - 1.41%, 0.53%
      - 1.62% of 2.0%, 0.54% of 1.0%
-   * - clk insertion at SS, the top's registers (sign-off's extraction)
-     - 436.9 to 469.4 ps
-     - 464.9 to 512.0 ps (tiles' registers 458.4 to 491.8 ps)
+     - 1.53% of 2.0%, 0.74% of 1.0%
    * - cells by flavour, whole renderer
      - 53.6% RVT, 46.4% LVT, no SLVT
      - 73.7% RVT, 23.3% LVT, 3.0% SLVT
+     - 73.6% RVT, 23.7% LVT, 2.7% SLVT
    * - buffers between the inputs and their first gates (polygon, scan)
      - 434, 51
      - 393, 41
+     - 405, 36
+
+Power by part
+-------------
+
+Sign-off's renderer figure is the top's own cells on the workload, the thirteen SRAMs (Liberty
+plus a fixed figure each) and eight times the tile's figure from the tile's own run. ``make
+power-split`` splits each part on the netlist, parasitics and activity that sign-off read, within
+0.01% of sign-off's figure in every case (run record grade-1600 004).
+
+.. list-table:: Power at TT on the workload, in mW
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - part
+     - release 1.2
+     - grade, release 1.3.1
+     - grade, release 1.4
+   * - renderer
+     - 227.58
+     - 255.48
+     - 246.74
+   * - eight tiles
+     - 129.46 (16.18 each)
+     - 148.94 (18.62 each)
+     - 140.21 (17.53 each)
+   * - a tile's clock network, registers, combinational logic, leakage
+     - 1.82, 5.34, 9.02, 0.01
+     - 2.07, 5.74, 10.79, 0.01
+     - 1.92, 5.76, 9.83, 0.01
+   * - thirteen SRAMs (3.0 and 3.3 mW each added)
+     - 92.44
+     - 100.66
+     - 100.64
+   * - the top's own cells
+     - 5.68
+     - 5.88
+     - 5.89
+   * - their clock network, registers, combinational logic, leakage
+     - 2.84, 1.64, 1.20, 0.02
+     - 2.94, 1.76, 1.18, 0.01
+     - 2.94, 1.75, 1.19, 0.01
+
+Insertion delay of the grade
+----------------------------
+
+From release 1.4 the grade's top gives the tile pins their clock over a trunk of its own from the
+clk pin, and its own registers wait for the tiles' (specification, Clock trees and power). The
+chip's tree must reach the renderer's clk pin earlier than the decompressor's and the comparator's
+link registers by these figures, at the midpoint of early and late arrival, one corner a session
+(the clock check on sign-off's extraction).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - from the clk pin to
+     - release 1.3.1 (release-8), SS
+     - release 1.4 (release-9), SS / FF
+   * - the top's 4,970 clk registers
+     - 464.9 to 512.0 ps
+     - 409.4 / 424.3 / 452.1 ps (min / mean / max); 248.2 / 255.8 / 271.9 ps
+   * - the tiles' clock pins
+     - about 245 ps
+     - 226.7 to 235.0 ps; 148.6 to 155.3 ps
+   * - the tiles' 31,328 registers
+     - 458.4 to 491.8 ps
+     - 409.3 / 421.8 / 441.5 ps; 253.5 / 263.4 / 275.4 ps
+
+The renderer's registers now sit 55 to 60 ps earlier at SS than in release 1.3.1, and
+earlier than release 1.2's at 1.475 GHz (17 to 28 ps), so the chip's tree can reach the clk pin later than it
+had to for release 1.3.1. The grade's Liberty views carry the new insertion delays as the clock
+pin's clock tree path arcs.
 
 The grade's inputs carry fewer hold buffers than release 1.3's. Its flow now counts the port
 budgets from the tree that each repair times and takes the last hold buffer out of an input where
@@ -673,8 +749,7 @@ buffers on the polygon inputs, 6 to 9 each, and 51 on the scan inputs. A chip th
 setup at those pins gains nothing from the extra hold.
 
 The interface's budgets count from the same mean arrival as before, so the chip's side of each
-port keeps its absolute budget. The renderer's clock pin sees 30 ps more insertion delay at SS,
-and the chip's tree must allow for it. The SRAM power for the drop is the 3.3 mW assumption.
+port keeps its absolute budget. The SRAM power for the drop is the 3.3 mW assumption.
 
 What was not checked
 ====================

@@ -79,4 +79,4 @@ tile1600-015,rir_tile_1600,2fccfdf,GDS,10.5,0.0,8.3,,,,"trial, settings uncommit
 top1600-010,rir_top_1600,2fccfdf,route,-13.2,-13.2,9.6,,,,"trial, settings uncommitted: tile pins off the tree and on an LVT trunk, RVT tree of five sizes, tile of tile1600-006; the threshold stage stopped at -12.9 ps: u_output.u_output_gate's enable from pix_ready"
 top1600-011,rir_top_1600,2fccfdf,GDS,12.0,0.0,11.9,,,,"trial, settings uncommitted: LVT tree, LVT trunk every 110 um, aim +2.5 ps, gates under 25 ps moved by a BUFx4, tile of tile1600-014; registers 397.4-455.1 ps, tiles' 408.4-438.5 ps, top minus tiles -8.4/-15.1 ps (FF out of bounds); sign-off slack passed"
 top1600-012,rir_top_1600,2fccfdf,cts,,,,,,,"trial, settings uncommitted: 011 with aim +10 ps and a BUFx2 for gates, trunk at 110 um and at one long hop; stopped after the tree step: the long hop read the pins 17 ps later, and the wait loop delayed both sides"
-top1600-013,rir_top_1600,78a50ff,signoff,12.2,0.0,7.6,,0,4831,"release 1.4 settings: registers 409.4-452.1 ps at SS, tiles' 409.3-441.5 ps, top minus tiles +2.5/-7.6 ps, chip skew 42.8/27.2 ps, 582 buffers; sign-off +12.19/+7.55 ps (hold on a broadcast scan link), figures recorded; flat +10.50/+8.13 ps; stage correlation 10 + 0.61 ps"
+top1600-013,rir_top_1600,78a50ff,signoff,12.2,0.0,7.6,,0,4831,"release 1.4 settings: registers 409.4-452.1 ps at SS, tiles' 409.3-441.5 ps, top minus tiles +2.5/-7.6 ps, chip skew 42.8/27.2 ps, 582 buffers; sign-off +12.19/+7.55 ps (hold at apb_pwdata), figures recorded; flat +10.50/+8.13 ps; stage correlation 10 + 0.61 ps"

@@ -28,18 +28,55 @@ tile's figure.
      - combinational
      - leakage
      - total
+   * - tile, release 1.2 at 678 ps
+     - 1.818
+     - 5.343
+     - 9.021
+     - 0.012
+     - 16.183
+   * - the same scaled by 678/625
+     - 1.972
+     - 5.796
+     - 9.786
+     - 0.013
+     - 17.555
    * - tile, release 1.3.1
      - 2.070
-     - 5.739
-     - 10.794
+     - 5.740
+     - 10.807
      - 0.014
      - 18.618
-   * - tile, release 1.2 at 678 ps
-     - see 004/
-     -
-     -
-     -
-     - 16.183
+   * - tile, release 1.4 (tile1600-014)
+     - 1.924
+     - 5.761
+     - 9.841
+     - 0.015
+     - 17.526
+   * - top's own cells, release 1.2
+     - 2.839
+     - 1.636
+     - 1.201
+     - 0.017
+     - 5.675
+   * - top's own cells, release 1.3.1
+     - 2.939
+     - 1.757
+     - 1.182
+     - 0.011
+     - 5.879
+   * - top's own cells, release 1.4 (top1600-013)
+     - 2.936
+     - 1.755
+     - 1.195
+     - 0.014
+     - 5.886
+
+Each group's figure is its cells' internal, switching and leakage power together; the leakage
+column repeats the leakage of all cells. The SRAM part is 92.440 mW in release 1.2 (Liberty
+53.44 mW and 13 x 3.0 mW), 100.656 mW in release 1.3.1 and 100.642 mW in release 1.4 (13 x
+3.3 mW), and the tiles' part eight times the tile's figure. Every part came within 0.01% of
+sign-off's: the renderer 227.579 mW (release 1.2), 255.476 mW (release 1.3.1) and 246.738 mW
+(release 1.4).
 
 The tile's excess over release 1.2 scaled by the clock (17.55 mW) lay almost all in the
 combinational part: 10.79 mW against 9.79 mW scaled. Counted by origin (``make cell-origin``),
@@ -49,6 +86,77 @@ placement with about 1,200, and the 1.475 GHz repair added 930 while the grade's
 That repair prices area at 20% of a 1% gain in period (router settings), which the tile needed
 at 678 ps to close behind the tree; at 625 ps with SLVT in the netlist it bought timing with
 buffers that switch with the data.
+
+.. list-table:: Placed cells by origin (``make cell-origin``), cells
+   :header-rows: 1
+
+   * - level
+     - synthesized
+     - kept from synthesis
+     - clock tree
+     - hold buffers
+     - other repair
+     - spares, ties, port buffers, scan
+     - placed
+   * - tile, release 1.2
+     - 16,513
+     - 15,945
+     - 419
+     - 1,768
+     - 2,633
+     - 240, 4, 248, 4
+     - 21,261
+   * - tile, release 1.3.1
+     - 16,561
+     - 14,981
+     - 379
+     - 1,510
+     - 5,310
+     - 240, 4, 248, 4
+     - 22,676
+   * - tile, release 1.4
+     - 16,561
+     - 15,673
+     - 337
+     - 1,386
+     - 3,350
+     - 240, 4, 248, 4
+     - 21,242
+   * - top, release 1.2
+     - 15,796
+     - 15,444
+     - 724
+     - 4,900
+     - 12,868
+     - 285, 113, 219, 9
+     - 34,562
+   * - top, release 1.3.1
+     - 15,893
+     - 14,651
+     - 711
+     - 5,755
+     - 16,044
+     - 285, 113, 219, 9
+     - 37,787
+   * - top, release 1.4
+     - 15,885
+     - 15,237
+     - 608
+     - 4,212
+     - 14,261
+     - 330, 113, 213, 9
+     - 34,983
+
+The top's own cells grew from 15,893 synthesized to 37,787 placed in release 1.3.1. 1,242 of
+the synthesized cells were taken out by the repairs, and 23,136 came in: 711 for the clock tree
+(698 from the tree builder, 13 SRAM clock buffers), 5,755 hold buffers (among them those on the SRAM
+inputs, which need about 50 ps of hold each, and 393 on the polygon and 41 on the scan inputs),
+16,044 from the other repairs (6,909 buffers of setup repair, 3,886 cells of rebuilt logic, 5,132
+buffers of slew and load repair and 117 of wire-length repair), 285 spares in 19
+groups, 113 tie cells, 219 port buffers and 9 scan output drivers. In release 1.4 the top holds
+2,804 cells fewer: 1,543 fewer hold buffers, 1,783 fewer repair cells and 103 fewer clock cells,
+with 45 spares more (22 groups on the new placement). The ``004/`` tables list each group with its
+area.
 
 Trees tried in the tile
 =======================
@@ -186,10 +294,10 @@ own from the port (``tile_pins_on.tcl``), and the early side waits behind delay 
      - tile registers
      - top minus tiles SS / FF
      - result
-   * - base-1.3.1
+   * - release-8
      - release 1.3.1
      - 464.9-512.0 (47.1)
-     - about 480-500
+     - 458.4-491.8
      - within bounds
      - signed off
    * - top1600-010
