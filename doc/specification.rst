@@ -869,7 +869,10 @@ took 12 and the 1.475 GHz lane, with the change of release 1.2 and its sign-off,
 that lane 7 threads and the grade's 3 made the run longer (run ci-010), because the three lanes
 already fill the machine's cores, so both layout lanes keep 5. The function lane also runs the
 change's CLEAR race alone at 625 and 678 ps, about 5 seconds each. Run ci-012 (57 steps) took
-24.3 minutes at low priority beside a release run. The run table gives each run's time.
+24.3 minutes at low priority beside a release run. With release 1.4's trees (run ci-013, 58
+steps, the power split's cases among them) the grade's lane took 25 minutes and the whole run 42.7
+minutes at low priority beside a release run, of which the 1.475 GHz lane took all. The run table
+gives each run's time.
 
 Verification
 ============

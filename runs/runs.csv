@@ -80,3 +80,6 @@ top1600-010,rir_top_1600,2fccfdf,route,-13.2,-13.2,9.6,,,,"trial, settings uncom
 top1600-011,rir_top_1600,2fccfdf,GDS,12.0,0.0,11.9,,,,"trial, settings uncommitted: LVT tree, LVT trunk every 110 um, aim +2.5 ps, gates under 25 ps moved by a BUFx4, tile of tile1600-014; registers 397.4-455.1 ps, tiles' 408.4-438.5 ps, top minus tiles -8.4/-15.1 ps (FF out of bounds); sign-off slack passed"
 top1600-012,rir_top_1600,2fccfdf,cts,,,,,,,"trial, settings uncommitted: 011 with aim +10 ps and a BUFx2 for gates, trunk at 110 um and at one long hop; stopped after the tree step: the long hop read the pins 17 ps later, and the wait loop delayed both sides"
 top1600-013,rir_top_1600,78a50ff,signoff,12.2,0.0,7.6,,0,4831,"release 1.4 settings: registers 409.4-452.1 ps at SS, tiles' 409.3-441.5 ps, top minus tiles +2.5/-7.6 ps, chip skew 42.8/27.2 ps, 582 buffers; sign-off +12.19/+7.55 ps (hold at apb_pwdata), figures recorded; flat +10.50/+8.13 ps; stage correlation 10 + 0.61 ps"
+release-9a,all,9e85121,synthesis,,,,,,,"make signoff SIGNOFF_FLAGS=--release from a fresh clone; stopped 3 minutes in, because the cell origin of the grade's top would fail on the tile trunk's buffers (fixed in 630088f); the stopped script went on to later steps, which wrote a sign-off folder of the tile"
+release-9b,all,630088f,signoff,,,,,,,"make signoff SIGNOFF_FLAGS=--release from a fresh clone, started beside ci-013; stopped after 49 minutes: the tile's sign-off refused an out folder that held the files of release-9a's stopped steps, and so the changed top's power would have counted the tile from Liberty; every flow step and both fingerprints had passed"
+ci-013,all,630088f,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-9b and release-9: 58 steps passed in 42.7 min; the 1.475 GHz lane set the time, the grade's lane (the new trees, both levels through routing and their checks) took 25 min"
