@@ -784,8 +784,8 @@ clusters of up to 64 registers within 60 um, aimed at a 50 ps slew, so that fewe
 leaf buffers drive the registers. At SS an RVT buffer stage costs 40 to 50 ps, and the tree with
 RVT buffers reached no register before 231 ps. The stage 7 registers keep their clock one BUFx4
 late: the 5% derates act on the gated branches that launch and capture do not share, which are
-now about 150 ps long, and the stage 7 registers lie 14.6 ps after the others' mean, what the
-derates take. Splitting the clock gates by register group and building the upper levels by
+shorter on the new tree, and the stage 7 registers lie 14.6 ps after the others' mean (16.6 ps in
+release 1.3.1). Splitting the clock gates by register group and building the upper levels by
 hand were tried and dropped, since the large gates drew more clock power and the hand-built
 levels were not balanced by the tree builder (run record grade-1600 004).
 

@@ -213,17 +213,17 @@ Trees tried in the tile
 The tree builder places each clock gate on its own schedule and balances the branches behind
 gates against the rest, so an RVT tree stays at five to seven stages of 40 to 50 ps each at SS
 (on the tree step's estimate the root alone took 57 ps, behind the clock port's 54 ps slew). Splitting the
-gates (007) took a fifth of the latency off the mean, but the big ICGs cost 0.3 mW of clock
+gates (007) took 20 ps off the mean, but the big ICGs cost 0.3 mW of clock
 power and the late stage 7 branch spread the skew to 50 ps. Building the upper levels by hand
 (009) put every gate at level two, and without the builder's balancing the branches lay 62 ps
-apart and the gates drew 3.2 mW. LVT buffers (010) took 35 ps off every register and kept the
+apart and the clock network drew 3.2 mW. LVT buffers (010) took 31 to 36 ps off the registers and kept the
 skew. The tile's registers never reached the 190 ps target: run 010's others lie at 195 to
 212 ps, and the stage 7 registers 14.6 ps after their mean on purpose.
 
 The stage 7 registers' delayed clock stays one BUFx4 behind their gate. Its reason scales with
-the tree: the 5% derates act on the gated branches that launch and capture do not share, about
-150 ps of the new tree against 200 ps of the old, and the stage 7 registers now lie 14.6 ps
-after the others' mean (16.6 ps in release 1.3.1), which is what the derates take.
+the tree: the 5% derates act on the gated branches that launch and capture do not share, which
+are shorter on the new tree, and the stage 7 registers now lie 14.6 ps
+after the others' mean (16.6 ps in release 1.3.1).
 
 Repair and power
 ================
