@@ -83,3 +83,4 @@ top1600-013,rir_top_1600,78a50ff,signoff,12.2,0.0,7.6,,0,4831,"release 1.4 setti
 release-9a,all,9e85121,synthesis,,,,,,,"make signoff SIGNOFF_FLAGS=--release from a fresh clone; stopped 3 minutes in, because the cell origin of the grade's top would fail on the tile trunk's buffers (fixed in 630088f); the stopped script went on to later steps, which wrote a sign-off folder of the tile"
 release-9b,all,630088f,signoff,,,,,,,"make signoff SIGNOFF_FLAGS=--release from a fresh clone, started beside ci-013; stopped after 49 minutes: the tile's sign-off refused an out folder that held the files of release-9a's stopped steps, and so the changed top's power would have counted the tile from Liberty; every flow step and both fingerprints had passed"
 ci-013,all,630088f,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside release-9b and release-9: 58 steps passed in 42.7 min; the 1.475 GHz lane set the time, the grade's lane (the new trees, both levels through routing and their checks) took 25 min"
+release-9,all,ef55568,signoff,12.2,0.0,7.6,,0,,"release 1.4: make signoff SIGNOFF_FLAGS=--release THREADS=8 from a fresh clone, 156.2 min: all 53 steps passed, both fingerprints, SIGNOFF PASS at rir_tile, rir_top-saturated, rir_tile_1600 (+10.44/+10.51 ps, 0.74%, 17.53 mW) and rir_top_1600 (+12.19/+7.55 ps, 1.53%, 246.74 mW); every own check of both grades and the power split and cells by origin of every level; the grade's layouts equal tile1600-014's and top1600-013's"

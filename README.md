@@ -5,7 +5,7 @@ fractured trapezoids into 8-bit area coverage, convolves the raster with eight c
 complex kernels and streams the weighted sum of their squared magnitudes as 16-bit intensity. It is
 built in ASAP7 as a top level (rir_top) with thirteen 256x64 SRAMs and eight copies of one
 hardened convolution tile (rir_tile), at 1.475 GHz (release 1.2) and, in the same slot, as a
-1.6 GHz grade (release 1.3.1).
+1.6 GHz grade (release 1.4).
 
 ![rir_top of release 1.2, run release-4](runs/release-4/rir_top.png)
 
@@ -13,57 +13,64 @@ hardened convolution tile (rir_tile), at 1.475 GHz (release 1.2) and, in the sam
 standard cells; blue to violet, signal wiring on M2 to M6; cyan, M7; light stripes, the M7
 tracks reserved for the chip; blue frames, the tiles; green, the SRAMs.*
 
-![rir_top of the 1.6 GHz grade by threshold voltage, run release-8](runs/release-8/rir_top_1600_vt.png)
-![rir_tile of the 1.6 GHz grade by threshold voltage, run release-8](runs/release-8/rir_tile_1600_vt.png)
+![rir_top of the 1.6 GHz grade by threshold voltage, run release-9](runs/release-9/rir_top_1600_vt.png)
+![rir_tile of the 1.6 GHz grade by threshold voltage, run release-9](runs/release-9/rir_tile_1600_vt.png)
 
 *The 1.6 GHz grade's top (its own cells) and tile after the threshold stage, cells coloured by
-flavour: grey-blue RVT, amber LVT, red SLVT.*
+flavour: grey-blue RVT, amber LVT, red SLVT. The clock trees of both levels are drawn in
+runs/release-9 (rir_top_1600_clock.png, rir_tile_1600_clock.png).*
 
-**Status: release 1.3.1.** Release 1.3.1 is commit d089279. On that commit one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-8, 97 minutes on 8
-threads) rebuilt release 1.2 exactly (both fingerprints passed) and gave SIGNOFF PASS with the
-release bars at all four configurations: rir_tile, release 1.2's changed top (rir_top-saturated),
-and the 1.6 GHz grade's tile (rir_tile_1600) and top (rir_top_1600). Every one of the project's own
-checks passed on both grades. The grade's top is signed off for the first time: the revision 0x02
-bench's CLEAR race now reaches the boundary cycle at any clock ratio, and the grade's flow reads
-port budgets and parasitics as sign-off does (below). Release 1.3 remains at commit 0081586,
-release 1.2 at 151a7d6, release 1.1 at 7a44639 and release 1.0 at 37859ba. The table gives
-release-8's figures; later commits change only documents, run records and the record of the
-grade's top figures (from a `--record` run on release-8's layout).
+**Status: release 1.4.** Release 1.4 is commit ef55568. On that commit one
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-9, 156 minutes on 8
+threads; all 53 steps passed)
+rebuilt release 1.2 exactly (both fingerprints passed) and gave SIGNOFF PASS with the release
+bars at all four configurations: rir_tile, release 1.2's changed top (rir_top-saturated), and
+the 1.6 GHz grade's tile (rir_tile_1600) and top (rir_top_1600). Every one of the project's own
+checks passed on both grades. Release 1.4 rebuilds the grade's clock trees for latency and
+prices area lower in the repairs (below): the tile draws 17.53 mW (18.62) and the renderer
+246.74 mW (255.48), and the renderer's registers see 409 to 452 ps of insertion at SS (465 to
+512). Release 1.3.1 remains at commit d089279, release 1.3 at 0081586, release 1.2 at 151a7d6,
+release 1.1 at 7a44639 and release 1.0 at 37859ba. The table gives release-9's figures, with
+release 1.3.1's (run release-8) in brackets; later commits change only documents and run records.
 
 ## Targets and results
 
 Figures that rest on the SRAM abstract and its typical-only timing view (paths through the SRAMs,
 their power, and so the drop) are estimates. The 1.475 GHz columns are release 1.2's layouts as
-release-8 rebuilt them (the same as release-4, by both fingerprints), the 1.6 GHz columns the
-grade's layouts of release-8, with release 1.3's (run release-5) in brackets.
+release-9 rebuilt them (the same as release-4, by both fingerprints), the 1.6 GHz columns the
+grade's layouts of release-9, with release 1.3.1's (run release-8) in brackets.
 
 | target | specification | rir_tile | rir_top (release 1.2) | rir_tile_1600 | rir_top_1600 |
 |---|---|---|---|---|---|
 | clk period at SS, 0.63 V, 100 C | 678 ps; grade 625 ps | 678 ps | 678 ps | 625 ps | 625 ps |
-| setup at SS | met, 20 ps uncertainty, 5% OCV | +12.38 ps | +10.34 ps | +10.46 ps (+9.66) | +12.39 ps (+10.59) |
-| hold at FF, 0.77 V, 0 C | met, 8 ps uncertainty | +10.12 ps | +11.21 ps | +10.69 ps (+7.16) | +10.14 ps (+11.89) |
-| flat timing between registers | met | | setup +10.23, hold +10.16 ps | | setup +10.54, hold +10.70 ps (+9.74, +7.17) |
-| tile views against flat timing | at most 2 ps optimistic | | two listed hold pins | | none above 2 ps (both listed pins within 2 ps) |
-| static IR drop | 1.5% a level; grade 1.0% tile, 2.0% top | 0.53% | 1.41% | 0.54% (0.58%) of 1.0% | 1.62% (1.65%) of 2.0% |
-| power at TT, workload | | 16.18 mW | 227.58 mW | 18.62 mW (18.94) | 255.48 mW (258.72) with the tiles and SRAMs (SRAMs at 3.3 mW) |
-| Vt mix by cells | SLVT at most 32%, RVT at least 35% | 49.6% RVT, 0 SLVT | own 73.2% RVT, whole 53.6% RVT, 0 SLVT | 70.0% RVT, 26.4% LVT, 3.5% SLVT (routed: 42.4, 51.5, 6.1%) | own 91.4% RVT, 8.3% LVT, 0.3% SLVT (routed: 63.0, 36.6, 0.4%); whole 73.7% RVT, 3.0% SLVT (77.9%, 2.5%) |
+| setup at SS | met, 20 ps uncertainty, 5% OCV | +12.38 ps | +10.34 ps | +10.44 ps (+10.46) | +12.19 ps (+12.39) |
+| hold at FF, 0.77 V, 0 C | met, 8 ps uncertainty | +10.12 ps | +11.21 ps | +10.51 ps (+10.69) | +7.55 ps at apb_pwdata (+10.14) |
+| flat timing between registers | met | | setup +10.23, hold +10.16 ps | | setup +10.50, hold +8.13 ps (+10.54, +10.70) |
+| tile views against flat timing | at most 2 ps optimistic | | two listed hold pins | | none above 2 ps |
+| static IR drop | 1.5% a level; grade 1.0% tile, 2.0% top | 0.53% | 1.41% | 0.74% (0.54%) of 1.0% | 1.53% (1.62%) of 2.0% |
+| power at TT, workload | grade: tile at most 17.55 mW, renderer about 247 mW | 16.18 mW | 227.58 mW | 17.53 mW (18.62) | 246.74 mW (255.48) with the tiles and SRAMs (SRAMs at 3.3 mW) |
+| power by part (clock network, registers, combinational, leakage) | | 1.82, 5.34, 9.02, 0.01 mW | own cells 2.84, 1.64, 1.20, 0.02 mW | 1.92, 5.76, 9.83, 0.01 mW (2.07, 5.74, 10.79, 0.01) | own cells 2.94, 1.75, 1.19, 0.01 mW (2.94, 1.76, 1.18, 0.01); SRAMs 100.64 mW |
+| clock insertion at SS, registers (sign-off's extraction) | grade: renderer at most 420 ps, tile at most 190 ps | 222.3 to 249.5 ps | 436.9 to 469.4 ps | 194.8 to 218.7 ps (235.1 to 260.6), open | 409.4 to 452.1 ps, tiles' registers 409.3 to 441.5 ps (464.9 to 512.0), open |
+| register skew SS / FF | grade: no larger than release 1.3.1's | | | 23.8 / 15.2 ps (25.5 / 15.7) | over both levels 42.8 / 27.2 ps (53.6 / 41.3) |
+| clock tree: buffers, clock gates, levels at SS | | 419, 42, 7 | | 337 LVT, 42, 7 (379 RVT, 42, 7) | 608 (580 LVT, 28 own), 206, 15 (711, 206, 12) |
+| placed cells by origin: synthesis, clock tree, hold, other repair | | 15,945, 419, 1,768, 2,633 | 15,444, 724, 4,900, 12,868 | 15,673, 337, 1,386, 3,350 (14,981, 379, 1,510, 5,310) | 15,237, 608, 4,212, 14,261 (14,651, 711, 5,755, 16,044) |
+| Vt mix by cells | SLVT at most 32%, RVT at least 35% | 49.6% RVT, 0 SLVT | own 73.2% RVT, whole 53.6% RVT, 0 SLVT | 70.0% RVT, 26.8% LVT, 3.2% SLVT (70.0, 26.4, 3.5%) | own 91.1% RVT, 8.3% LVT, 0.5% SLVT (91.4, 8.3, 0.3%); whole 73.6% RVT, 2.7% SLVT (73.7%, 3.0%) |
 | throughput, tile latency | 18,432 cycles a tile at 2 lanes; 14 cycles | 14 | 18,432 | 14 | 18,432 |
 | outline | 2:1, fixed at RTL freeze | 69.012 x 69.120 um | 405.000 x 202.500 um | as release 1.1, pins too | as release 1.1, pins, macro places and bands too |
 | routing layers | tile M2 to M6, top to M7 | M2 to M6 | M2 to M7, 2,110 of 6,328 M7 tracks reserved in 76 bands | M2 to M6 | the same bands |
-| spare cells | 1% to 2% of cells | 240 (1.36%) | 285 (1.68%), 35 used | 240 (1.24%) | 20 groups, 300 (1.59%) |
-| clock insertion at SS, registers (sign-off's extraction) | | 222.3 to 249.5 ps | 436.9 to 469.4 ps | 235.1 to 260.6 ps | 464.9 to 512.0 ps, tiles' registers 458.4 to 491.8 ps |
-| input hold buffers (polygon, scan) | | | 434, 51 | | 393, 41 (481, 50); polygon hold +27.5 ps (+34.0) |
+| spare cells | 1% to 2% of cells | 240 (1.36%) | 285 (1.68%), 35 used | 240 | 330 (285) |
+| input hold buffers (polygon, scan) | | | 434, 51 | | 405, 36 (393, 41); polygon hold +18.65 ps (+27.5) |
 | scan | full scan, chains by domain | 4 chains of 979 | 9 chains, 1, 2, 6 and 7 inverting | 4 chains of 979 | 9 chains of 4538 (0 to 4), 4536 (5 to 7) and 193 (8), none inverting |
-| synthesized cells | at most 34,000 and 32,000 | 16,513 | 15,840 | 16,561 | 15,893 (15,845) |
-| sign-off verdict (release-8, --release) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| synthesized cells | at most 34,000 and 32,000 | 16,513 | 15,840 | 16,561 | 15,885 (15,893) |
+| sign-off verdict (release-9, --release) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv). The run table
 [runs/runs.csv](runs/runs.csv) lists every run; runs/rir_tile and runs/rir_top hold the records
 of the 1.475 GHz levels, runs/eco those of the ECO flow and release 1.2's change, runs/grade-1600
-the grade's trial, closure and correlation records (the worst paths by class, each step's before
-and after, the clear_race runs, and the port budgets and the stage against sign-off), and
-runs/release-8 the release run with excerpts of its reports (runs/release-5 release 1.3's).
+the grade's trial, closure, correlation and clock tree records (the worst paths by class, each
+step's before and after, the clear_race runs, the port budgets and the stage against sign-off,
+the power split and the trees tried), and runs/release-9 the release run with excerpts of its
+reports (runs/release-8 release 1.3.1's, runs/release-5 release 1.3's).
 
 ## The 1.6 GHz grade
 
@@ -78,27 +85,28 @@ then swaps every other cell back towards RVT while setup at SS keeps the margin 
 does not fall. In release-8 it took the tile from 42.4% to 70.0% RVT and the top's own cells from
 63.0% to 91.4% (specification, The 1.6 GHz grade).
 
-Release 1.3.1 changed three things against release 1.3 (design review G6 to G8, run record
-grade-1600 003):
+Release 1.4 changed the grade's clock trees and the price of area in its repairs (design review
+P1 to P5, run record grade-1600 004); the function, outlines, pins, macro places, bands and limits
+are release 1.3.1's:
 
-- The revision 0x02 bench's CLEAR race lengthens one pclk low phase before each CLEAR so that its
-  setup edge lands where the sweep aims it, so the sweep reaches the boundary cycle at any ratio of
-  the clocks (53 lines added and 23 removed in the patched bench). Run alone it passes at every clk
-  period from 600 to 700 ps in 5 ps steps and at 678 ps, and it fails at 625 and 678 ps on a mutant
-  that loses a clamp six cycles after CLEAR acts, which the old sweep passes at 678 ps
-  (runs/grade-1600/clear_race.txt). CI runs it at 625 and 678 ps (`make race-run PERIOD=<ns>`).
-- The grade's repairs on global-route and routed wires read the constraints again, so the port
-  budgets count from a register at the mean arrival of the tree that they time (the tree step's
-  choice lay 12 ps early at SS by global route), and the last hold buffer of an input comes out
-  where every corner keeps the margin without it. The polygon inputs went from 481 to 393 buffers,
-  the scan inputs from 50 to 41. The flow's final report, one corner a session, equals sign-off at
-  every port group within 0.01 ps (limit 2 ps).
-- The threshold stage and the level's SPEF use the extraction that sign-off uses; the router's own
-  read the top's worst ends up to 8 ps high and others 21 ps low. The stage then reads each level's
-  worst endpoints within -0.2 to +2.0 ps of sign-off, so the margins are 10.5 ps in the tile and
-  12.5 ps at the top (10 ps that sign-off keeps plus the most that the stage read above it), where
-  release 1.3 needed 15 ps at the top for +10.59 ps. In release-8 the stage read within -10.9 to
-  +0.7 ps of sign-off over the top's 1,689 ends within 30 ps of the worst.
+- Where the power went. `make power-split` splits each level's sign-off figure into the clock
+  network, the registers, the combinational logic and leakage from the netlist, parasitics and
+  activity that sign-off read, and the top's into its own cells, the SRAMs and eight tiles, each
+  within 2% of sign-off (within 0.01% on every level); `make cell-origin` counts the placed cells
+  by origin. Release 1.3.1's tile drew 1.0 mW more in combinational logic than release 1.2's
+  scaled by the clock: the repair behind the tree had added 2,400 buffers, at an area price set
+  for 678 ps.
+- The tile's tree is LVT (BUFx4 to BUFx24) with leaf clusters of up to 64 registers aimed at a
+  50 ps slew: 337 buffers, registers at 195 to 219 ps from the pin (235 to 261). Split clock gates
+  and an upper tree built by hand were tried and dropped (more clock power, less balance).
+- The repairs price area at 3% for 1% of the period, so they swap thresholds before they buffer:
+  the tile keeps 2,442 repair buffers (3,606) and draws 17.53 mW.
+- The top's tile pins take their clock from the port over a trunk of their own, and the early
+  side waits behind delay buffers until the top's registers lie with the tiles' (+2.5 ps at SS,
+  -7.6 ps at FF by the mean); the top's own tree is LVT and has 580 buffers; a clock gate whose
+  enable would miss is moved down a buffer (one: u_output.u_output_gate).
+- The clock check reads a tree with several first cells, and its bounds come from the new trees;
+  the fast skew bounds are back at 33 and 36 ps.
 
 ## What is closed and what is open
 
@@ -108,28 +116,35 @@ the metal-only change of release 1.2; both levels through routing, fill and GDS 
 release 1.2's change, held to the fingerprints of releases 1.1 and 1.2; the 1.6 GHz grade of both
 levels through routing, the threshold stage and GDS in release 1.1's slot, with every own check
 on the grade (floorplan and bands, spares, scan, reset, Vt, equivalence, clock trees, flat timing,
-Liberty, Vt reports, drop-in, stage and port correlation); the grade's top signed off with the
-revision 0x02 bench, coverage, mutants and gate-level runs at 625 ps; the ECO flow, whose change
-hands off its own abstract, equal to release 1.1's; the hand-off views of both grades; CI from a
-clean checkout with an empty HOME (57 steps in 24.3 minutes at low priority beside release-8,
-run ci-012 on commit d089279, whose CI scripts the landing commit keeps).
+Liberty, Vt reports, drop-in, stage and port correlation, power split and cells by origin); the
+grade's tile at 17.53 mW (target 17.55 mW) and the renderer at 246.74 mW (target about 247 mW);
+the grade's register skew at both corners within release 1.3.1's; the ECO flow; the hand-off
+views of both grades; CI from a clean checkout with an empty HOME (58 steps in 42.7 minutes at
+low priority beside a release run, run ci-013 on commit 630088f, whose CI scripts the release
+commit keeps; the 1.475 GHz lane set the time, the grade's lane took 25 minutes).
 
 Open, and noticed:
 
-- The grade's top keeps +12.39 ps of setup in sign-off, 2.4 ps more than the 10 ps that its stage
-  margin aims at, because the margin covers the input paths that the stage read 2 ps high in run
-  top1600-009 and that are not the worst in release-8. Hold at FF is +10.14 ps (release 1.3
-  +11.89 ps), on pix_ready, whose single buffer already meets the 11 ps margin on the global routes.
-- The polygon inputs still keep +27.5 ps of hold at FF against the 11 ps margin. The trim takes
-  out at most one buffer an input, on global-route estimates that read hold 3 to 8 ps below the
-  final layout, and the tree step pads on placement estimates first; leaving the inputs to the
-  repair on global routes put in more buffers, not fewer (run top1600-007).
+- The tile's registers lie 194.8 to 218.7 ps from its pin at SS against the release 1.4 target of
+  190 ps. Four trees were tried (RVT with larger leaves, split clock gates, an upper tree by hand,
+  LVT); the tree builder keeps five to seven stages, and the stage 7 registers lie 14.6 ps after
+  the mean on purpose (run record grade-1600 004).
+- Every register of the renderer lies at 409.3 to 452.1 ps at SS against the target of 420 ps.
+  The tile pins lie up to 324 um from the clock port, behind five LVT stages, at 227 to 235 ps,
+  so the tiles' registers reach 441.5 ps, and the output registers behind the moved clock gate
+  452.1 ps. An RVT trunk, an LVT trunk with one long hop and other aims were tried.
+- The grade's clock buffers are LVT, where the plan's threshold section names RVT for clock
+  buffers: an RVT stage costs 40 to 50 ps at SS, and the latency targets could not be approached
+  otherwise. Leakage is under 0.1% of the power at TT; clock gates and flops stay RVT.
+- The grade top's hold at FF is +7.55 ps at apb_pwdata (release 1.3.1 +10.14 ps on pix_ready), and
+  flat hold +8.13 ps on a broadcast scan link into the rasterizer (+10.70 ps).
+- The tile's drop rose from 0.54% to 0.74% of its 1.0% share, at the first buffer behind
+  g_stage_gate[1], which drives the largest gated branch (482 registers).
+- The top's stage margin stays at 12.5 ps, 1.5 ps more than its correlation tables now ask
+  (10 + 0.61 ps), so its setup reads +12.19 ps.
+- The polygon inputs keep +18.65 ps of hold at FF against the 11 ps margin, with 405 buffers.
 - The grade's repairs still run with both corners loaded and choose one reference register for
-  both, 0.7 ps off the slow corner's mean at the top and 2.1 ps in the tile; the final report and
-  the stage time one corner a session.
-- The grade's clock bounds were re-based again, on trees read on sign-off's extraction: the top's
-  fast register skew is 37.1 ps and its chip register skew at FF 41.3 ps (bounds 40 and 45 ps),
-  run top1600-009's tree read 532.0 ps at SS (bound 548 ps); each bound names its runs.
+  both; the final report and the stage time one corner a session.
 - The 1.475 GHz flow is unchanged, so release 1.2's inputs carry the tree step's padding (434
   buffers on the polygon inputs, 51 on the scan inputs) and its level SPEF is the router's
   extraction.
@@ -162,7 +177,8 @@ change's floorplan, equivalence and scan checks and its frozen, equiv and slack 
 the change's function checks beside. A third lane builds the 1.6 GHz grade's levels from the
 grade's copy of the project through routing, with the routing gate, the drop-in check and the
 same checks of each level, and the function lane runs the change's CLEAR race alone at 625 and
-678 ps (`make race-run`). Its last line reads `ci: N passed, N failed`.
+678 ps (`make race-run`) and the power split's and cell origin's cases
+(`make check-power-split-cases`). Its last line reads `ci: N passed, N failed`.
 
 `make eco DESIGN=<level> ECO=<name>` implements a change described in `eco/<name>/` on the level's
 signed-off database, and `make eco-signoff` runs the change's frozen, equiv and slack checks
@@ -175,7 +191,8 @@ release's change of the top (`RELEASE_ECO_rir_top` in the Makefile), checks the 
 against release 1.2's fingerprint (`make check-change`), builds the 1.6 GHz grade's levels, runs
 the whole sign-off one level at a time (rir_tile, the changed top, rir_tile_1600, rir_top_1600)
 and then the project's own checks of both grades (Project checks), the grade's among them the
-threshold stage and the port paths against sign-off (`stage-correlation`); `SIGNOFF_FLAGS=--release`
+threshold stage and the port paths against sign-off (`stage-correlation`), and each level's power
+split and cells by origin (`power-split`, `cell-origin`); `SIGNOFF_FLAGS=--release`
 adds the release bars. `make grade GRADE=1600 DESIGN=<level>` builds one level of the grade, and
 `make grade-run GRADE=1600 GRADE_TARGETS=<target>` runs any target in the grade's copy. `make final DESIGN=rir_tile` (or `rir_top`) runs one level's flow. Each stage keeps a
 hash of its inputs under `build/`, so one command rebuilds every result from the committed files
