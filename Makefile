@@ -1,6 +1,7 @@
 # Boatbill-RIR implementation flow
 #
 #   make synth | floorplan | place | cts | grt | route | final | views | picture    (DESIGN=rir_tile)
+#   make record                                   SPEF and views of record (flow/common/record.mk)
 #   make check | early | check-route | ci-route
 #   make ci | signoff                                                   (every level)
 #
@@ -60,12 +61,13 @@ picture:   $(BUILD)/$(DESIGN).png
 
 # Input hashes
 # A stage's hash file is rewritten only when its content changes, so make sees it as
-# new exactly when an input file or setting has changed.
+# new exactly when an input file or setting has changed. Each make writes its own
+# temporary file, since CI runs checks of a level beside each other.
 define stage_hash
 $(STAMPS)/$(1).hash: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); { sha256sum $(2); echo '$(3)'; } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 .PHONY: FORCE
 
@@ -95,8 +97,10 @@ LEVEL_RTL_FILES := $(RTL_FILES)
 include tools/equivalence.mk
 include tools/flat_timing.mk
 include flow/common/clock.mk
+include flow/common/handoff_timing.mk
 include flow/common/handoff.mk
 include flow/common/eco.mk
+include flow/common/record.mk
 include flow/common/layout_compare.mk
 include flow/common/grade.mk
 include flow/common/power_split.mk

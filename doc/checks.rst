@@ -964,15 +964,20 @@ target`` when one is missing. Both Vt reports are written first, into the hand-o
    * - ``<level>.lef``
      - ``views/<level>.lef``, the top's with the reserved M7 bands open
    * - ``<level>_ss.lib``, ``_tt.lib``, ``_ff.lib``
-     - ``views/``, each written in a session of its own corner
+     - ``record/views/`` (1.475 GHz) or ``views/`` (the grade), each written in a session of its
+       own corner from the SPEF below
    * - ``<level>.v``, ``<level>.spef``
-     - the final netlist and parasitics
+     - the final netlist, and the final layout extracted as sign-off extracts it:
+       ``record/<level>.spef`` (1.475 GHz, ``make record``) or the level's SPEF (the grade, whose
+       final report extracts it so)
    * - ``sdc/func.sdc``, ``sdc/shift.sdc``, ``sdc/<level>.sdc``
      - the mode constraints of ``flow/<level>`` as written, and the file that they source
-   * - ``sdc/<level>_func.sdc``, ``sdc/<level>_shift.sdc``
-     - each mode resolved on the final database and SPEF with the SS views. The budgets count from
-       the clock arrival at one named register (``-reference_pin``), the one nearest the mean SS
-       arrival of this build, so these files hold for this build only
+   * - ``sdc/<level>_<mode>_ss.sdc``, ``_tt.sdc``, ``_ff.sdc``
+     - each mode resolved at each corner, one corner a session, on the hand-off's netlist and SPEF
+       in OpenSTA with the corner's cells, the SRAM's view and, for the top, the tile's view of the
+       corner. The budgets count from the clock arrival at one named register
+       (``-reference_pin``), the one nearest the mean arrival at that corner in this build, so
+       these files hold for this build only
    * - ``<level>_vt.txt``
      - the Vt report
 
@@ -1015,6 +1020,34 @@ and no manifest::
 
   FAIL: hand-off of run missing-file is incomplete, no manifest written
     rir_tile: parasitics .../missing/build/rir_tile/rir_tile.spef is missing or empty
+
+Hand-off timed against sign-off
+===============================
+
+``make check-handoff-timing`` times each level of a hand-off folder from its own files, as a chip
+team would: the netlist, the SPEF, the resolved constraints of each mode and corner, the tile's
+Liberty views and the kit's cell and SRAM libraries. Each mode is timed at SS for setup and at FF
+for hold, one corner a session, in OpenSTA (``sta``), the timer that sign-off runs. The router's
+own timer applies an output delay's reference pin at the register's early arrival and adds a delay
+for inputs that switch together, so it read the grade's outputs up to 41 ps below sign-off. The
+sequential libraries are read from copies without the condition on the clock gate's falling clock
+arc (``build/kit``), as sign-off reads them: under case analysis OpenSTA evaluates that condition,
+and with test_mode at 1 it timed 709 of the tile's 7,967 endpoints in shift mode.
+
+The worst path of every endpoint is kept, and the endpoints of both sources fall in the same
+groups: register to register (SRAMs and clock gates count as registers), each input and each
+output port by name, and at the top each tile pin by name into and out of the tiles and the SRAM
+pins. A group misses when its worst slack differs from sign-off's worth (``sta.tsv`` of the level's
+sign-off run, at the same mode and corner) by more than ``HANDOFF_TIMING_LIMIT`` (0.5 ps), or
+when it holds endpoints that one source does not time. A session that stops, times out or leaves
+no ``end`` line, an unreadable line and a sign-off file without slack of both sides end the check
+with exit 2. The table goes to ``HANDOFF_TIMING_OUT`` (``build/handoff_timing``).
+
+``make check-handoff-timing-cases`` runs the check on results written by hand
+(``tests/cases/handoff_timing``): the clean case passes with one group exactly 0.5 ps apart, a
+group 0.6 ps apart and a group in one source only fail with 1, and an unparsed line, a result
+without its end line and a sign-off file with one side only stop with 2. On release-9's hand-off
+of release 1.2, as written, the check failed on 140 of its groups (run record release-10).
 
 Liberty views against flat timing
 =================================

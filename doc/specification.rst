@@ -658,6 +658,27 @@ flop shifts through its inverting output, so a chain that gains an odd number of
 its scan output from this revision on. The integration notes give the new lengths and
 polarities.
 
+Parasitics and views of the hand-off
+====================================
+
+The top of release 1.1 was laid out on the tile's Liberty views as the layout flow writes them,
+from the router's own extraction of the routed tile. Both releases must rebuild exactly, so the
+1.475 GHz flow keeps that extraction as each level's SPEF and keeps those views for the top's
+layout. The router's extraction is not sign-off's, though. On the grade's top it read sign-off's
+worst ends 5 to 8 ps too well and others up to 21 ps too badly (run record grade-1600 003), and
+a chip team that timed release 1.2's hand-off as release-9 wrote it read the top's worst
+register-to-register path 6.6 ps below sign-off and the tile's 3.8 ps below (run record
+release-10).
+
+From release 1.4.1 the hand-off carries a second extraction of each final layout, made as sign-off
+makes it (the kit's rules and cut resistances, in openroad), and the Liberty views written from
+it, one corner a session (``make record``). The top's sign-off and the Liberty check read the tile
+through these views of record, so the tile that the top sees has the parasitics that the tile's
+sign-off timed. Flat timing reads no view: it times both netlists on sign-off's own parasitics. The layout itself and the views that the top was built on stay as they
+were. The mode constraints are resolved for each corner from the hand-off's own netlist and SPEF
+in the timer that sign-off runs, so each names the register that sign-off counts the port budgets
+from at that corner.
+
 The 1.6 GHz grade
 =================
 

@@ -53,7 +53,7 @@ rir_top-saturated,hold_slack_ns,0.011212
 rir_top-saturated,max_delays_ns,0.678
 rir_top-saturated,period_ns,0.678
 rir_top-saturated,power_mw,227.579
-rir_top-saturated,setup_slack_ns,0.010344
+rir_top-saturated,setup_slack_ns,0.010673
 rir_top-saturated,synth_cells,15840
 rir_top-saturated,timed_endpoints,25518
 rir_top-saturated,wire_length_um,405955

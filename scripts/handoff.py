@@ -2,6 +2,7 @@
 """Hand-off of the built levels with a manifest: exit 0 when complete, 1 when a file or check is missing"""
 
 import argparse
+import concurrent.futures
 import datetime
 import hashlib
 import json
@@ -15,6 +16,9 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from flat_timing import CannotRun, run  # noqa: E402
 
 # Level files: what, where in the level's build folder, name in the hand-off
+# With --record the parasitics and views come from the level's record folder.
+RECORD_FILES = {"views/{level}.lef", "views/{level}_ss.lib", "views/{level}_tt.lib", "views/{level}_ff.lib",
+                "{level}.spef"}
 LEVEL_FILES = [
     ("GDS", "{level}.gds", "{level}.gds"),
     ("abstract LEF", "views/{level}.lef", "{level}.lef"),
@@ -28,6 +32,7 @@ LEVEL_FILES = [
 STAMPS = ["final.done", "views.done"]
 CORNERS = ["slow", "typical", "fast"]
 MODES = ["func", "shift"]
+RESOLVE_CORNERS = ["ss", "tt", "ff"]
 SOURCE = re.compile(r"^\s*source\s+(.+?)\s*$")
 SOURCE_BESIDE = re.compile(r"^\[file join \[file dirname \[info script\]\] (\S+)\]$")
 HASH_LINE = re.compile(r"^([0-9a-f]{64})  (.+)$")
@@ -155,17 +160,22 @@ def worst_slack(path):
     return found if lines and lines[-1] == "end" and len(found) == 6 else None
 
 
-def resolved_constraints(level, mode, sdc, session, paths, problems):
-    """Write the mode's constraints back from the level's final database, then read them back.
-    Return {clock: reference register} and the worst slack, or None."""
-    resolved = paths["target"] / "sdc" / f"{level}_{mode}.sdc"
+def resolved_constraints(level, mode, sdc, session, paths, problems, corner=""):
+    """Write the mode's constraints back from the level's final database, or for one corner from
+    its netlist, then read them back. Return {clock: reference register} and the worst slack, or None."""
+    name = f"{level}_{mode}_{corner}" if corner else f"{level}_{mode}"
+    resolved = paths["target"] / "sdc" / f"{name}.sdc"
     resolved.unlink(missing_ok=True)
     slacks = {}
     for step, source, output in (("written", sdc, resolved), ("resolved", resolved, "")):
-        stem = f"{level}_{mode}_{step}"
-        env = {"ODB": str(paths["odb"]), "SPEF": str(paths["spef"]), "LIBS": " ".join(paths["libs"]),
+        stem = f"{name}_{step}"
+        env = {"SPEF": str(paths["spef"]), "LIBS": " ".join(paths["libs"]),
                "SDC": str(source.resolve()), "RESOLVED": str(output.resolve()) if output else "",
                "SLACK": str((paths["sessions"] / f"{stem}.txt").resolve())}
+        if corner:
+            env.update({"DEF": str(paths["def"]), "LEFS": " ".join(paths["lefs"])})
+        else:
+            env["ODB"] = str(paths["odb"])
         (paths["sessions"] / f"{stem}.txt").unlink(missing_ok=True)
         try:
             run(session, paths["script"], env, paths["sessions"] / f"{stem}.log", paths["timeout"])
@@ -264,6 +274,14 @@ def main():
                         help="a level's final files from a change's folder in place of its build folder")
     parser.add_argument("--level-flow", nargs="*", default=[], metavar="LEVEL=FOLDER",
                         help="folder holding a level's constraints folder, for a change's patched copy")
+    parser.add_argument("--resolve-session", help="timer command with {script}: resolve the constraints of each "
+                        "corner from the final DEF and SPEF, one corner a session, in place of once from the database")
+    parser.add_argument("--lefs", nargs="*", default=[], help="technology, cell and SRAM LEFs for --resolve-session")
+    for corner in RESOLVE_CORNERS:
+        parser.add_argument(f"--{corner}-libs", nargs="*", default=[], help=f"{corner.upper()} cell and SRAM "
+                            "libraries for --resolve-session")
+    parser.add_argument("--record", default="", help="folder in each level's folder with the SPEF and views of "
+                        "record, extracted as sign-off extracts the level")
     parser.add_argument("--repository", default=".", help="checkout whose commit the manifest names, for a build "
                         "made from a patched copy of it")
     args = parser.parse_args()
@@ -288,6 +306,7 @@ def main():
         (out / old).unlink(missing_ok=True)
     problems = []
     levels = {}
+    pool = concurrent.futures.ThreadPoolExecutor(max_workers=len(RESOLVE_CORNERS))
 
     for level in args.levels:
         folder = files_of[level]
@@ -313,6 +332,8 @@ def main():
         for what, source, name in LEVEL_FILES:
             # A change keeps its own chain list beside its final files.
             path = folder / source.format(level=level)
+            if args.record and source in RECORD_FILES:
+                path = folder / args.record / source.format(level=level)
             if folder != build / level and source.startswith("flow/"):
                 path = folder / source[len("flow/"):].format(level=level)
             if not present(path):
@@ -325,7 +346,7 @@ def main():
         # A library that a session could not find leaves the macros behind it without timing
         # in that corner's view, and the view is still written.
         for corner in CORNERS:
-            log = folder / "views" / f"{corner}.log"
+            log = folder / args.record / "views" / f"{corner}.log"
             if not present(log):
                 problems.append(f"{level}: view session log {log} is missing or empty")
                 continue
@@ -342,7 +363,7 @@ def main():
             entries.append((what, f"sdc/{name}", path))
 
         # The same modes resolved on the final database at SS
-        paths = {"target": target, "odb": folder / f"{level}.odb", "spef": folder / f"{level}.spef",
+        paths = {"target": target, "odb": folder / f"{level}.odb", "spef": folder / args.record / f"{level}.spef",
                  "libs": [str(pathlib.Path(lib).resolve()) for lib in
                           args.sdc_libs + (args.macro_libs if level != args.block else [])],
                  "sessions": sessions, "script": script, "timeout": args.timeout}
@@ -357,11 +378,41 @@ def main():
             if missing_libs or not all(present(path) for path in (paths["odb"], paths["spef"], sdc)):
                 problems.append(f"{level}: {mode} constraints not resolved")
                 continue
-            found = resolved_constraints(level, mode, sdc, args.session, paths, problems)
-            if found:
-                resolved[mode] = {"file": f"sdc/{level}_{mode}.sdc", "as_written": f"sdc/{mode}.sdc",
-                                  "reference_registers": found[0], "worst_slack_ss_ps": found[1]}
-                entries.append((f"SDC, {mode} mode resolved on this build", f"sdc/{level}_{mode}.sdc", sdc))
+            if not args.resolve_session:
+                found = resolved_constraints(level, mode, sdc, args.session, paths, problems)
+                if found:
+                    resolved[mode] = {"file": f"sdc/{level}_{mode}.sdc", "as_written": f"sdc/{mode}.sdc",
+                                      "reference_registers": found[0], "worst_slack_ss_ps": found[1]}
+                    entries.append((f"SDC, {mode} mode resolved on this build", f"sdc/{level}_{mode}.sdc", sdc))
+                continue
+
+            # One file a corner, since the register nearest the mean arrival differs by corner
+            jobs = {}
+            for corner in RESOLVE_CORNERS:
+                libs = getattr(args, f"{corner}_libs") + ([str(files_of[args.block] / args.record / "views" /
+                                                             f"{args.block}_{corner}.lib")]
+                                                           if level != args.block else [])
+                libs = [str(pathlib.Path(lib).resolve()) for lib in libs]
+                missing = [lib for lib in libs if not present(pathlib.Path(lib))]
+                if missing or len(libs) < 2:
+                    problems.append(f"{level}: {corner.upper()} libraries are missing: {', '.join(missing) or 'none given'}")
+                    continue
+                lefs = args.lefs + ([str(files_of[args.block] / args.record / "views" / f"{args.block}.lef")]
+                                    if level != args.block else [])
+                corner_paths = dict(paths, libs=libs, script=script,
+                                    lefs=[str(pathlib.Path(lef).resolve()) for lef in lefs])
+                corner_paths["def"] = (folder / f"{level}.def").resolve()
+                jobs[corner] = pool.submit(resolved_constraints, level, mode, sdc, args.resolve_session,
+                                           corner_paths, problems, corner)
+            for corner, job in jobs.items():
+                found = job.result()
+                if found:
+                    resolved[f"{mode}_{corner}"] = {"file": f"sdc/{level}_{mode}_{corner}.sdc",
+                                                    "as_written": f"sdc/{mode}.sdc", "corner": corner.upper(),
+                                                    "reference_registers": found[0],
+                                                    f"worst_slack_{corner}_ps": found[1]}
+                    entries.append((f"SDC, {mode} mode resolved on this build at {corner.upper()}",
+                                    f"sdc/{level}_{mode}_{corner}.sdc", sdc))
 
         # Vt mix report, written by the make target before this script
         report = target / f"{level}_vt.txt"
@@ -482,12 +533,27 @@ def main():
                      for mode, entry in found["resolved"].items()}
         registers = (next(iter(registers.values())) if len(set(registers.values())) == 1 else
                      "; ".join(f"{mode}: {text}" for mode, text in registers.items()))
-        lines.append(f"{level}: {resolved_files} are the same modes read on this build's final database and parasitics "
-                     "with the SS libraries and written back, and need no other file. Their port budgets are fixed "
-                     "numbers counted from the clock arrival at the register that was nearest the mean SS arrival "
-                     f"in this build, named with -reference_pin ({registers}), so they hold for this build only. "
-                     "Read back at SS they give the same worst setup and hold slack, overall and from and to the "
-                     "ports, as the constraints as written.")
+        if args.resolve_session:
+            lines.append(f"{level}: {resolved_files} are the same modes read at SS, TT and FF, one corner a session, "
+                         "on the final layout and the hand-off's SPEF in the timer that sign-off runs, and written back. They "
+                         "need no other file. Their port budgets are fixed numbers counted from the clock arrival at "
+                         "the register that was nearest the mean arrival at that corner in this build, named with "
+                         f"-reference_pin ({registers}), so they hold for this build only. Read back, each gives the "
+                         "same worst setup and hold slack, overall and from and to the ports, as the constraints as "
+                         "written at its corner.")
+        else:
+            lines.append(f"{level}: {resolved_files} are the same modes read on this build's final database and "
+                         "parasitics with the SS libraries and written back, and need no other file. Their port "
+                         "budgets are fixed numbers counted from the clock arrival at the register that was nearest "
+                         f"the mean SS arrival in this build, named with -reference_pin ({registers}), so they hold "
+                         "for this build only. Read back at SS they give the same worst setup and hold slack, overall "
+                         "and from and to the ports, as the constraints as written.")
+        if args.record:
+            lines.append(f"{level}: {level}.spef is the final layout extracted as sign-off extracts it (openroad, "
+                         "the kit's extraction rules, the same cut resistances), and the Liberty views are written "
+                         "from it, one corner a session. The layout flow keeps the router's own extraction and the "
+                         f"views written from that ({files_of[level] / 'views'}), on which the level above was laid "
+                         "out; the hand-off does not carry them.")
         if merged.get(level):
             lines.append(f"{level}: its GDS holds the {args.block} layout, {merged[level][0]} shapes as in "
                          f"{args.block}.gds")

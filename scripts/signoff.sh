@@ -8,6 +8,8 @@ set -uo pipefail
 THREADS=${THREADS:-8}
 # SIGNOFF_FLAGS=--release for a release run
 SIGNOFF_FLAGS=${SIGNOFF_FLAGS:-}
+# The hand-offs' manifests name the run.
+RUN=${RUN:-signoff-$(git rev-parse --short=7 HEAD)}
 OUT=build/signoff-logs
 mkdir -p "$OUT"
 failed=()
@@ -36,14 +38,15 @@ else
 fi
 
 # Layout of every level, as signed off before the change
-run tile-flow make final views picture DESIGN=rir_tile THREADS="$THREADS"
-run top-flow make final views picture DESIGN=rir_top THREADS="$THREADS"
+run tile-flow make final views picture record DESIGN=rir_tile THREADS="$THREADS"
+run top-flow make final views picture record DESIGN=rir_top THREADS="$THREADS"
 
 # The change starts only from the layouts that were signed off.
 if [ -n "$TOP_ECO" ]; then
   run base-fingerprint make check-base
   if [ ${#failed[@]} -eq 0 ]; then
     run top-eco make eco DESIGN=rir_top ECO="$TOP_ECO" THREADS="$THREADS"
+    run top-eco-record make record DESIGN=rir_top ECO="$TOP_ECO" THREADS="$THREADS"
     run change-fingerprint make check-change CHANGE_NAME="$TOP_ECO"
   else
     echo "   the change is not applied to a layout that differs from the signed-off one"
@@ -114,6 +117,15 @@ for grade in "${GRADES[@]}"; do
   for design in rir_tile rir_top; do
     run "$design-$grade-power-split" make grade-run GRADE="$grade" DESIGN="$design" GRADE_TARGETS="power-split cell-origin"
   done
+done
+
+# Both hand-offs, each timed from its own files as a chip team times it, against sign-off
+run handoff make handoff RUN="$RUN"
+run handoff-timing make check-handoff-timing
+for grade in "${GRADES[@]}"; do
+  run "handoff-$grade" make grade-run GRADE="$grade" GRADE_TARGETS="handoff RUN=$RUN"
+  run "handoff-timing-$grade" make check-handoff-timing HANDOFF_TIMING_DIR="build/handoff_$grade" \
+    HANDOFF_TIMING_TILE_SIGNOFF="build/signoff/rir_tile_$grade" HANDOFF_TIMING_TOP_SIGNOFF="build/signoff/rir_top_$grade"
 done
 
 # What the change did to the masks, and the sign-off's DRC windows over its wiring

@@ -2,8 +2,11 @@
 # configuration, since a change may patch the constraints.
 include = ["signoff/rir_top.limits.toml", "signoff/rir_top.shared.toml"]
 
+# The tile is timed by its views of record, written from its layout extracted as sign-off
+# extracts it. The top was laid out on the views in build/rir_tile/views, from the router's
+# own extraction, which the top's layout flow keeps reading.
 [vars]
-tile_views = "build/rir_tile/views"
+tile_views = "build/rir_tile/record/views"
 tile_layout = "build/rir_tile/rir_tile.gds"
 tile_report = "build/signoff/rir_tile/report.json"
 

@@ -4,7 +4,7 @@
 #   make handoff RUN=release-1
 #   make check-vt-report DESIGN=rir_tile|rir_top
 #   make check-liberty
-#   make check-liberty LIBERTY_SLOW_VIEW=build/rir_tile/views/rir_tile_tt.lib    to see it fail
+#   make check-liberty LIBERTY_SLOW_VIEW=build/rir_tile/record/views/rir_tile_tt.lib    to see it fail
 #   bash tests/cases/liberty_bad_inputs.sh SCRATCH                                 both bad inputs
 
 # Inputs: the level build folders as they are
@@ -15,7 +15,11 @@ HANDOFF_BUILD  ?= $(CURDIR)/build
 HANDOFF_OUT    ?= build/handoff
 HANDOFF_LEVELS  = rir_tile rir_top
 HANDOFF_BLOCK   = rir_tile
-HANDOFF_STAMPS  = $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,final views,$(HANDOFF_BUILD)/$(level)/stamps/$(stage).done))
+# A level without a threshold stage hands off its SPEF and views of record (record.mk).
+HANDOFF_RECORD  = $(if $(VT_SWAP_BACK),,record)
+HANDOFF_STAMPS  = $(foreach level,$(HANDOFF_LEVELS),$(foreach stage,final views $(HANDOFF_RECORD),$(HANDOFF_BUILD)/$(level)/stamps/$(stage).done))
+HANDOFF_BLOCK_VIEWS = $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/$(if $(HANDOFF_RECORD),$(HANDOFF_RECORD)/)views
+record_spef = $(call level_files,$(1))/$(if $(HANDOFF_RECORD),$(HANDOFF_RECORD)/)$(1).spef
 HANDOFF_FLAT   ?= $(FLAT_OUT)/summary.txt
 HANDOFF_REPOSITORY ?= .
 
@@ -24,7 +28,7 @@ level_files = $(HANDOFF_BUILD)/$(1)$(if $(RELEASE_ECO_$(1)),/eco/$(RELEASE_ECO_$
 level_flow  = $(if $(RELEASE_ECO_$(1)),$(HANDOFF_BUILD)/$(1)/eco/$(RELEASE_ECO_$(1))/src/flow,flow)
 
 ifneq ($(filter handoff check-liberty,$(MAKECMDGOALS)),)
-ifneq ($(filter $(HANDOFF_STAMPS),$(STAMPS)/final.done $(STAMPS)/views.done),)
+ifneq ($(filter $(HANDOFF_STAMPS),$(STAMPS)/final.done $(STAMPS)/views.done $(STAMPS)/record.done),)
 $(error BUILD is the absolute path of a level that the hand-off reads, so its stage rules would run: give BUILD relative to the checkout)
 endif
 endif
@@ -56,15 +60,23 @@ HANDOFF_SESSIONS ?= $(HANDOFF_OUT)_sessions
 
 # The mode constraints are also written back resolved, read with the SS cells and, for
 # the top, the SRAM and the tile's SS view.
+# The constraints are resolved for each corner in openroad, as sign-off reads them, from the
+# final DEF, so that the mean arrival leaves the macros out as sign-off's does.
+HANDOFF_RESOLVE_SESSION = openroad -no_init -threads $(HANDOFF_THREADS) -exit {script}
+lc = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
 handoff: THREADS = $(HANDOFF_THREADS)
-handoff: $(HANDOFF_STAMPS)
+handoff: $(HANDOFF_STAMPS) $(foreach corner,SS TT FF,$(call seq_libs,$(corner)))
 	@test -n "$(RUN)" || { echo "FAIL: name the run, for example RUN=release-1"; exit 1; }
 	$(foreach level,$(HANDOFF_LEVELS),$(call vt_report,$(level)) --out $(HANDOFF_OUT)/$(level)/$(level)_vt.txt || true;)
 	python3 scripts/handoff.py --build $(HANDOFF_BUILD) --out $(HANDOFF_OUT) --run $(RUN) \
 	  --levels $(HANDOFF_LEVELS) --block $(HANDOFF_BLOCK) \
 	  --session "$(call layout_script,{script})" --sessions $(HANDOFF_SESSIONS) --repository $(HANDOFF_REPOSITORY) \
 	  --sdc-libs $(call kit_libs,SS,$(FLAT_VT_FLAVOURS)) \
-	  --macro-libs $(FLAT_SRAM_LIB) $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ss.lib \
+	  --macro-libs $(FLAT_SRAM_LIB) $(HANDOFF_BLOCK_VIEWS)/$(HANDOFF_BLOCK)_ss.lib \
+	  $(if $(HANDOFF_RECORD),--record $(HANDOFF_RECORD)) --resolve-session "$(HANDOFF_RESOLVE_SESSION)" \
+	  --lefs $(TECH_LEF) $(FLAT_CELL_LEFS) $(KIT_DIR)/lef/fakeram_256x64.lef \
+	  $(foreach corner,SS TT FF,--$(call lc,$(corner))-libs $(call corner_cell_libs,$(corner)) $(FLAT_SRAM_LIB)) \
 	  $(foreach level,$(HANDOFF_LEVELS),$(if $(RELEASE_ECO_$(level)),--level-files $(level)=$(call level_files,$(level)) \
 	  --level-flow $(level)=$(call level_flow,$(level))))
 
@@ -73,17 +85,17 @@ LIBERTY_THREADS   ?= 4
 LIBERTY_TIMEOUT   ?= 900
 LIBERTY_LIMIT     ?= 2
 LIBERTY_OUT       ?= $(call level_files,rir_top)/liberty
-LIBERTY_SLOW_VIEW ?= $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ss.lib
-LIBERTY_FAST_VIEW ?= $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_ff.lib
+LIBERTY_SLOW_VIEW ?= $(HANDOFF_BLOCK_VIEWS)/$(HANDOFF_BLOCK)_ss.lib
+LIBERTY_FAST_VIEW ?= $(HANDOFF_BLOCK_VIEWS)/$(HANDOFF_BLOCK)_ff.lib
 LIBERTY_MISSES    ?= flow/rir_top/liberty_misses.json
 
 check-liberty: THREADS = $(LIBERTY_THREADS)
 check-liberty: $(HANDOFF_STAMPS)
 	python3 scripts/liberty_check.py --session "$(call layout_script,{script})" \
 	  --top rir_top --block $(HANDOFF_BLOCK) --copies 8 \
-	  --top-netlist $(call level_files,rir_top)/rir_top.v --top-spef $(call level_files,rir_top)/rir_top.spef \
+	  --top-netlist $(call level_files,rir_top)/rir_top.v --top-spef $(call record_spef,rir_top) \
 	  --block-netlist $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).v \
-	  --block-spef $(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/$(HANDOFF_BLOCK).spef \
+	  --block-spef $(call record_spef,$(HANDOFF_BLOCK)) \
 	  --slow-libs $(call kit_libs,SS,$(FLAT_VT_FLAVOURS)) $(FLAT_SRAM_LIB) \
 	  --fast-libs $(call kit_libs,FF,$(FLAT_VT_FLAVOURS)) $(FLAT_SRAM_LIB) \
 	  --slow-view $(LIBERTY_SLOW_VIEW) --fast-view $(LIBERTY_FAST_VIEW) \

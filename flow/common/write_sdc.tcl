@@ -1,8 +1,21 @@
 # Mode constraints of a final level, written back with the port budgets resolved
 
-read_db $::env(ODB)
-foreach lib $::env(LIBS) {
-  read_liberty $lib
+# A corner's constraints are resolved from the final DEF, the rest from the final database.
+# The budgets' procedures leave macros out of the mean arrival only where the database
+# knows them as blocks.
+if {[info exists ::env(DEF)]} {
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
+  foreach lef $::env(LEFS) {
+    read_lef $lef
+  }
+  read_def $::env(DEF)
+} else {
+  read_db $::env(ODB)
+  foreach lib $::env(LIBS) {
+    read_liberty $lib
+  }
 }
 read_spef $::env(SPEF)
 

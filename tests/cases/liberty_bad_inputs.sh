@@ -28,7 +28,7 @@ expect_fail() {
   fi
 }
 
-# The view path is expanded by make, so it follows HANDOFF_BUILD when that is given.
-expect_fail tt_as_ss 'LIBERTY_SLOW_VIEW=$(HANDOFF_BUILD)/$(HANDOFF_BLOCK)/views/$(HANDOFF_BLOCK)_tt.lib' "$@"
+# The view path is expanded by make, so it follows HANDOFF_BUILD and the views of record.
+expect_fail tt_as_ss 'LIBERTY_SLOW_VIEW=$(HANDOFF_BLOCK_VIEWS)/$(HANDOFF_BLOCK)_tt.lib' "$@"
 expect_fail low_figure LIBERTY_MISSES=tests/cases/liberty_misses_low.json "$@"
 exit $status
