@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Continuous-integration steps, run by `make ci`
 # Three lanes run side by side: the function checks, the 1.475 GHz layout flow and the
-# 1.6 GHz grade's layout flow, on 4, 5 and 5 cores.
+# 1.6 GHz grade's layout flow, on 4, 5 and 5 cores, with the layout checks on 2 more.
 # Every step runs even when an earlier one failed, unless it needs that step's output,
 # so one run shows every miss.
 set -uo pipefail
@@ -9,6 +9,7 @@ set -uo pipefail
 LAYOUT_THREADS=${LAYOUT_THREADS:-5}
 GRADE_THREADS=${GRADE_THREADS:-5}
 FUNCTION_JOBS=${FUNCTION_JOBS:-2}
+CHECK_JOBS=${CHECK_JOBS:-2}
 OUT=build/ci-logs
 rm -rf "$OUT"
 mkdir -p "$OUT/steps"
@@ -46,6 +47,7 @@ function_lane() {
   step function fingerprint-cases make check-fingerprint-cases
   step function layout-compare-tests make test-layout-compare
   step function power-split-cases make check-power-split-cases
+  step function handoff-timing-cases make check-handoff-timing-cases
   # The change's CLEAR race at the grade's clock and at release 1.2's, so that a ratio of
   # the clocks can't hide a fault of the sweep
   step function race-625 make race-run PERIOD=0.625 RACE_BUILD=build/ci-race/625
@@ -71,6 +73,9 @@ eco_function() {
   fi
 }
 
+# A level's checks and its parasitics and views of record run in the background, one at a
+# time, since each make rewrites the level's stage hashes. The next level's flow and the
+# change go on meanwhile.
 layout_level() {
   local design=$1
   step layout "$design-flow" make final views picture DESIGN="$design" THREADS="$LAYOUT_THREADS"
@@ -78,17 +83,27 @@ layout_level() {
     return
   fi
   step layout "$design-route" make check-route DESIGN="$design" THREADS="$LAYOUT_THREADS"
+  layout_checks "$design" &
+  if [ "$design" = rir_top ]; then
+    layout_eco
+  fi
+}
+
+# The top's sign-off configurations time the tiles by the tile's views of record.
+layout_checks() {
+  local design=$1
+  if [ "$design" = rir_top ]; then
+    wait_step rir_tile-record
+  fi
   step layout "$design-floorplan" make check DESIGN="$design"
   step layout "$design-early" signoff run "signoff/$design.toml" --early "build/$design/placed.def" \
-    -j "$LAYOUT_THREADS" --out "$OUT/$design-early"
+    -j "$CHECK_JOBS" --out "$OUT/$design-early"
   step layout "$design-equivalence" make equivalence DESIGN="$design"
   step layout "$design-scan" make check-scan DESIGN="$design"
   step layout "$design-reset" make check-reset DESIGN="$design"
   step layout "$design-vt" make check-vt DESIGN="$design"
   step layout "$design-clock" make check-clock DESIGN="$design"
-  if [ "$design" = rir_top ]; then
-    layout_eco
-  fi
+  step layout "$design-record" make record DESIGN="$design" THREADS="$CHECK_JOBS"
 }
 
 # The release's change of the top, built from the base after checking that the base is
@@ -102,11 +117,14 @@ layout_eco() {
   if ! passed top-eco; then
     return
   fi
+  wait_step rir_tile-record
+  step layout top-eco-signoff make eco-signoff DESIGN=rir_top ECO="$eco" THREADS="$CHECK_JOBS" &
   step layout change-fingerprint make check-change CHANGE_NAME="$eco"
   step layout top-eco-floorplan make check DESIGN=rir_top ECO="$eco"
   step layout top-eco-equivalence make equivalence DESIGN=rir_top ECO="$eco"
   step layout top-eco-scan make check-scan DESIGN=rir_top ECO="$eco"
-  step layout top-eco-signoff make eco-signoff DESIGN=rir_top ECO="$eco" THREADS="$LAYOUT_THREADS"
+  step layout top-eco-record make record DESIGN=rir_top ECO="$eco" THREADS="$CHECK_JOBS"
+  wait
 }
 
 layout_lane() {
@@ -117,6 +135,7 @@ layout_lane() {
     echo "FAIL rir_top-flow 0" > "$OUT/steps/rir_top-flow"
     echo "[layout] rir_top-flow not run: the tile's views were not built"
   fi
+  wait
 }
 
 # The 1.6 GHz grade's levels, from the grade's copy of the project, in build folders of
