@@ -1209,6 +1209,21 @@ it failed on that pin in both modes::
   MISS (listed, beyond +2.50 ps) func hold at fast, u_tile_1/coef_data[43] (top to tile): Liberty 162.55 ps, flat 159.82 ps, +2.73 ps
   FAIL: 0 unlisted misses, 2 listed misses beyond their figures, 0 listed misses within them (tests/cases/liberty_misses_low.json)
 
+From release 1.4.1 the check reads the tile's views of record and both levels' SPEF of record
+(``make record``), the extraction that sign-off makes, for release 1.2. On them coef_data[43] of
+u_tile_1 is within 2 ps, and four pins of the same kind miss, each driving one buffer over a long
+wire inside the tile (run record hand-off 001)::
+
+  MISS (listed) func hold at fast, u_tile_3/coef_data[0] (top to tile): Liberty 163.26 ps, flat 161.04 ps, +2.23 ps, listed up to +2.23 ps
+  MISS (listed) func hold at fast, u_tile_7/coef_data[0] (top to tile): Liberty 144.28 ps, flat 142.14 ps, +2.14 ps, listed up to +2.14 ps
+  MISS (listed) func hold at fast, u_tile_3/coef_data[45] (top to tile): Liberty 149.26 ps, flat 147.16 ps, +2.09 ps, listed up to +2.10 ps
+  MISS (listed) func hold at fast, u_tile_7/coef_data[45] (top to tile): Liberty 140.56 ps, flat 138.10 ps, +2.46 ps, listed up to +2.47 ps
+  PASS: no unlisted Liberty slack above flat by more than 2 ps, 8 listed misses within their figures (flow/rir_top/liberty_misses.json)
+
+The low-figure case now lists u_tile_7/coef_data[45] at +2.30 ps, and the check fails on it in
+both modes (``FAIL: 0 unlisted misses, 2 listed misses beyond their figures, 6 listed misses
+within them``); the typical view given as the slow one fails with 1,556 misses.
+
 Base of a change
 ================
 
