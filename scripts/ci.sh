@@ -75,7 +75,8 @@ eco_function() {
 
 # A level's checks and its parasitics and views of record run in the background, one at a
 # time, since each make rewrites the level's stage hashes. The next level's flow and the
-# change go on meanwhile.
+# change go on meanwhile. A step that reads the stage stamps takes the flow's thread count,
+# which the synthesis stage's hash holds, or it would build the level again.
 layout_level() {
   local design=$1
   step layout "$design-flow" make final views picture DESIGN="$design" THREADS="$LAYOUT_THREADS"
@@ -95,7 +96,7 @@ layout_checks() {
   if [ "$design" = rir_top ]; then
     wait_step rir_tile-record
   fi
-  step layout "$design-floorplan" make check DESIGN="$design"
+  step layout "$design-floorplan" make check DESIGN="$design" THREADS="$LAYOUT_THREADS"
   step layout "$design-early" signoff run "signoff/$design.toml" --early "build/$design/placed.def" \
     -j "$CHECK_JOBS" --out "$OUT/$design-early"
   step layout "$design-equivalence" make equivalence DESIGN="$design"
@@ -103,7 +104,7 @@ layout_checks() {
   step layout "$design-reset" make check-reset DESIGN="$design"
   step layout "$design-vt" make check-vt DESIGN="$design"
   step layout "$design-clock" make check-clock DESIGN="$design"
-  step layout "$design-record" make record DESIGN="$design" THREADS="$CHECK_JOBS"
+  step layout "$design-record" make record DESIGN="$design" THREADS="$LAYOUT_THREADS"
 }
 
 # The release's change of the top, built from the base after checking that the base is
@@ -120,10 +121,10 @@ layout_eco() {
   wait_step rir_tile-record
   step layout top-eco-signoff make eco-signoff DESIGN=rir_top ECO="$eco" THREADS="$CHECK_JOBS" &
   step layout change-fingerprint make check-change CHANGE_NAME="$eco"
-  step layout top-eco-floorplan make check DESIGN=rir_top ECO="$eco"
+  step layout top-eco-floorplan make check DESIGN=rir_top ECO="$eco" THREADS="$LAYOUT_THREADS"
   step layout top-eco-equivalence make equivalence DESIGN=rir_top ECO="$eco"
   step layout top-eco-scan make check-scan DESIGN=rir_top ECO="$eco"
-  step layout top-eco-record make record DESIGN=rir_top ECO="$eco" THREADS="$CHECK_JOBS"
+  step layout top-eco-record make record DESIGN=rir_top ECO="$eco" THREADS="$LAYOUT_THREADS"
   wait
 }
 
