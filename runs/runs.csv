@@ -87,3 +87,4 @@ release-9,all,ef55568,signoff,12.2,0.0,7.6,,0,,"release 1.4: make signoff SIGNOF
 handoff-001,all,486f0ab,signoff,,,,,,,"release-9's hand-offs timed from their own files in OpenSTA against sign-off by group of paths, setup at SS and hold at FF, both modes (run record hand-off 001): release 1.2's missed on 140 groups (tile setup read 8.60 against 12.38 ps, top 6.52 against 10.34 ps; the router's timer read the top at -29.70 ps), the grade's on its port groups by 0.79 to 2.88 ps (one reference register for both corners)"
 handoff-002,all,486f0ab,signoff,10.7,0.0,11.2,,,,"on release-9's build: make record on the tile, the top and the changed top (each SPEF equal to sign-off's after the header), the changed top's sign-off timing on the tile's views of record (+10.673/+11.212 ps, recorded), Liberty check (four listed hold pins, +2.09 to +2.46 ps), both hand-offs with constraints resolved for each corner, every group of both hand-offs equal to sign-off to 0.000 ps"
 ci-014a,all,6816f6b,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, alone; stopped after 34 min: the record steps ran with the checks' thread count, which the synthesis stage's hash holds, so the tile's record rebuilt the tile and the top's rebuilt the top (fixed in 18342c4); every step that had ended had passed"
+ci-014,all,18342c4,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, with nothing else running: 62 steps passed in 35.8 min (aim 30); the change's chain set the time (tile flow 312 s, top flow 485 s, base fingerprint 64 s, the change 748 s, its sign-off 536 s), with each level's checks and record beside it; the floorplan checks took 3 and 24 s (209 and 360 s in ci-014a)"
