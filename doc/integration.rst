@@ -30,14 +30,15 @@ every file's hash.
    * - Liberty
      - rir_top_ss.lib, rir_top_tt.lib, rir_top_ff.lib
      - SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each written from a session
-       with that corner alone and the SRAM's and tile's views of it
+       with that corner alone and the SRAM's and tile's views of it, on the SPEF below
    * - netlist, SPEF
      - rir_top.v, rir_top.spef
-     - the routed netlist and its parasitics
+     - the routed netlist, and its parasitics extracted as sign-off extracts them
    * - SDC
-     - sdc/func.sdc, sdc/shift.sdc; sdc/rir_top_func.sdc, sdc/rir_top_shift.sdc
+     - sdc/func.sdc, sdc/shift.sdc; sdc/rir_top_func_ss.sdc, _tt.sdc, _ff.sdc and the same for
+       shift
      - the constraints of each mode as written, which source the sign-off installation's
-       procedures, and the same resolved on the final database with plain numbers
+       procedures, and the same resolved for each corner with plain numbers
    * - Vt report
      - rir_top_vt.txt
      - cells and area by threshold voltage, the top's own and the whole renderer's
@@ -742,14 +743,70 @@ The grade's inputs carry fewer hold buffers than release 1.3's. Its flow now cou
 budgets from the tree that each repair times and takes the last hold buffer out of an input where
 every corner keeps the hold margin without it (run record grade-1600 003), so the polygon inputs
 went from 481 buffers, with +34.0 ps of hold in sign-off, to 393 with +27.5 ps, and the scan
-inputs from 50 to 41. The grade's hand-off SPEF of each level is now the extraction that sign-off
-uses, the same as its Liberty views were written from. The 1.475 GHz flow is
+inputs from 50 to 41. The grade's hand-off SPEF of each level is the extraction that sign-off
+uses, the same as its Liberty views were written from, and from release 1.4.1 release 1.2's is
+too (above). The 1.475 GHz layout flow is
 unchanged, so release 1.2's inputs still carry the padding of the tree step's estimate: 434
 buffers on the polygon inputs, 6 to 9 each, and 51 on the scan inputs. A chip that needs more
 setup at those pins gains nothing from the extra hold.
 
 The interface's budgets count from the same mean arrival as before, so the chip's side of each
 port keeps its absolute budget. The SRAM power for the drop is the 3.3 mW assumption.
+
+Timing the renderer from the hand-off
+=====================================
+
+The hand-off is meant to be timed on its own files: each level's netlist and SPEF, the resolved
+constraints of the mode and corner, the tile's Liberty view of the corner, fakeram_256x64.lib and
+the kit's cell libraries in all three flavours. Time setup at SS and hold at FF, one corner a
+session. Two points matter:
+
+- Read the kit's sequential libraries without the condition on the falling clock arc of the ICG
+  cells (``when : "(ENA) + (!ENA * SE)"``, ten arcs a library). OpenSTA evaluates it under case
+  analysis, and in shift mode, with test_mode at 1, it then turns every gated clock off. The
+  tile then has 709 of its 7,967 endpoints timed, and no message says so. Sign-off reads such
+  copies, and ``make check-handoff-timing`` writes them to ``build/kit``.
+- The resolved constraints of a corner name the register that sign-off counts the port budgets
+  from at that corner, so the SS file must be read at SS and the FF file at FF. The registers
+  differ by corner, and a file read at the other corner moves every port budget by up to 2.9 ps.
+
+Timed so, in OpenSTA, every group of paths of both levels (register paths, each input and output
+port, each tile pin in and out, the SRAM pins) reads sign-off's worst slack to 0.000 ps, in both
+modes and at both corners (run record hand-off 001).
+
+.. list-table:: Worst end of each level as the hand-off reads it (ps)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - hand-off
+     - tile setup SS
+     - tile hold FF
+     - top setup SS
+     - top hold FF
+   * - sign-off (release-10)
+     - +12.38
+     - +10.12
+     - +10.67
+     - +11.21
+   * - release 1.4.1
+     - +12.38
+     - +10.12
+     - +10.67
+     - +11.21
+   * - release 1.4 and earlier
+     - +8.60
+     - +11.85
+     - +6.52
+     - +12.19
+
+The hand-off of release 1.4 and earlier carried the router's own extraction of each level, on
+which the tile's worst ends read 3.8 ps short for setup and 1.7 ps long for hold, and the top's
+outputs up to 5.7 ps long for hold at FF. The layout of release 1.2 was built on that
+extraction and is kept as it was, so both releases rebuild exactly. Only the hand-off, the top's
+sign-off and the Liberty check take the extraction of record (specification, Parasitics and
+views of the hand-off). On the tile views of record the renderer's sign-off reads +10.673 ps of
+setup at SS, against +10.344 ps on the views that the top was built on, and the same +11.212 ps
+of hold at FF.
 
 What was not checked
 ====================
@@ -765,14 +822,17 @@ What was not checked
   failures.
 - The renderer's sign-off sees the tiles through their Liberty views. The flat timing check times
   the paths between registers across both levels and leaves the port paths to the renderer's own
-  sign-off. The Liberty check compares the views with flat timing at every tile pin. In release 1.1 one input
-  (u_tile_7/coef_data[45]) reads 2.36 ps more optimistic for hold in the view, with 139 ps of slack,
-  and u_tile_1/coef_data[43], which read 2.73 ps in release 1.0, is now within 2 ps.
+  sign-off. The Liberty check compares the views with flat timing at every tile pin. On the views
+  of record four inputs read more optimistic for hold in the view than flat, by 2.09 to 2.46 ps at
+  138 ps of slack or more (u_tile_7/coef_data[45], u_tile_3/coef_data[0], u_tile_7/coef_data[0],
+  u_tile_3/coef_data[45]). Each drives one buffer over a long wire, which the view lumps into the
+  pin capacitance.
   Nothing has timed the ports against the chip's real tree.
 - Current density is not judged.
-- The resolved constraints of the hand-off count each port budget from one named register, the
-  one nearest the mean SS arrival of run release-3. At FF that register lies up to 2 ps off the
-  mean, so hold budgets read with those files move by as much.
+- The resolved constraints of the hand-off count each port budget from one named register for
+  each corner, the one nearest the mean arrival at that corner in the release run. They hold for
+  that build only. The TT files were written but not compared with anything, since sign-off
+  times SS and FF.
 - Margins are thin in places. The top's drop (1.41%) is close to its 1.5% limit, and the routed
   setup slack of each level is under 2% of the clock period (+11.05 ps at the top, +12.38 ps in the
   tile).

@@ -88,3 +88,4 @@ handoff-001,all,486f0ab,signoff,,,,,,,"release-9's hand-offs timed from their ow
 handoff-002,all,486f0ab,signoff,10.7,0.0,11.2,,,,"on release-9's build: make record on the tile, the top and the changed top (each SPEF equal to sign-off's after the header), the changed top's sign-off timing on the tile's views of record (+10.673/+11.212 ps, recorded), Liberty check (four listed hold pins, +2.09 to +2.46 ps), both hand-offs with constraints resolved for each corner, every group of both hand-offs equal to sign-off to 0.000 ps"
 ci-014a,all,6816f6b,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, alone; stopped after 34 min: the record steps ran with the checks' thread count, which the synthesis stage's hash holds, so the tile's record rebuilt the tile and the top's rebuilt the top (fixed in 18342c4); every step that had ended had passed"
 ci-014,all,18342c4,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, with nothing else running: 62 steps passed in 35.8 min (aim 30); the change's chain set the time (tile flow 312 s, top flow 485 s, base fingerprint 64 s, the change 748 s, its sign-off 536 s), with each level's checks and record beside it; the floorplan checks took 3 and 24 s (209 and 360 s in ci-014a)"
+release-10,all,53a2c6b,signoff,12.2,0.0,7.6,,0,,"release 1.4.1: make signoff SIGNOFF_FLAGS=--release THREADS=8 RUN=release-10 from a fresh clone, 205.4 min: all 58 steps passed, both fingerprints, SIGNOFF PASS at rir_tile (+12.379/+10.124 ps), rir_top-saturated on the tile's views of record (+10.673/+11.212 ps; release-9 +10.344), rir_tile_1600 (+10.435/+10.507) and rir_top_1600 (+12.194/+7.554); SPEF of record equal to sign-off's on the tile and the changed top; Liberty check with four listed pins; both hand-offs timed against sign-off, every group 0.000 ps"

@@ -67,14 +67,16 @@ Fix
 ---
 
 - ``make record`` extracts each 1.475 GHz level's final layout again as sign-off does (openroad,
-  the kit's rules, the same cut resistances). On the tile, the top and the changed top the SPEF
-  equals sign-off's line for line after the header. The Liberty views of the tile and the top are
+  the kit's rules, the same cut resistances). On the tile and the changed top the SPEF equals
+  sign-off's line for line after the header (release 1.2 signs off the changed top, so the
+  unchanged top has no sign-off extraction to compare with). The Liberty views of the tile and the top are
   written from it, one corner a session. The top's layout flow keeps the views that release 1.1's
   top was built on.
 - The hand-off carries the SPEF and views of record, and resolves each mode for each corner
   (``sdc/<level>_<mode>_ss.sdc``, ``_tt``, ``_ff``) in openroad from the final DEF, so that the
   mean arrival leaves the macros out as sign-off's does. The grade's hand-off is resolved the same
-  way. Its netlists, SPEFs, views, LEFs and GDS are byte for byte release-9's.
+  way. Its netlists, views and LEFs are byte for byte release-9's, and its SPEFs but for the
+  date line.
 - The top's sign-off and the Liberty check read the tile's views of record.
 
 After

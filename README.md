@@ -20,33 +20,36 @@ tracks reserved for the chip; blue frames, the tiles; green, the SRAMs.*
 flavour: grey-blue RVT, amber LVT, red SLVT. The clock trees of both levels are drawn in
 runs/release-9 (rir_top_1600_clock.png, rir_tile_1600_clock.png).*
 
-**Status: release 1.4.** Release 1.4 is commit ef55568. On that commit one
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-9, 156 minutes on 8
-threads; all 53 steps passed)
-rebuilt release 1.2 exactly (both fingerprints passed) and gave SIGNOFF PASS with the release
-bars at all four configurations: rir_tile, release 1.2's changed top (rir_top-saturated), and
-the 1.6 GHz grade's tile (rir_tile_1600) and top (rir_top_1600). Every one of the project's own
-checks passed on both grades. Release 1.4 rebuilds the grade's clock trees for latency and
-prices area lower in the repairs (below): the tile draws 17.53 mW (18.62) and the renderer
-246.74 mW (255.48), and the renderer's registers see 409 to 452 ps of insertion at SS (465 to
-512). Release 1.3.1 remains at commit d089279, release 1.3 at 0081586, release 1.2 at 151a7d6,
-release 1.1 at 7a44639 and release 1.0 at 37859ba. The table gives release-9's figures, with
-release 1.3.1's (run release-8) in brackets; later commits change only documents and run records.
+**Status: release 1.4.1.** Release 1.4.1 is commit 53a2c6b. It changes no layout: release
+1.2 rebuilds exactly, the grade's netlists and views equal release-9's, and the hand-off of release 1.2 now carries each
+level's SPEF as sign-off extracts it, Liberty views written from that SPEF and mode constraints
+resolved for each corner, so that a chip team that times the hand-off reads sign-off's slack
+(below). On that commit one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run
+release-10, 205 minutes on 8 threads; all 58 steps passed) rebuilt release 1.2 exactly
+(both fingerprints passed) and gave SIGNOFF PASS with the release bars at all four
+configurations: rir_tile, release 1.2's changed top (rir_top-saturated), and the 1.6 GHz grade's
+tile (rir_tile_1600) and top (rir_top_1600). Every one of the project's own checks passed on both
+grades, and both hand-offs were written and timed against sign-off. Release 1.4 remains at commit
+ef55568, release 1.3.1 at d089279, release 1.3 at 0081586, release 1.2 at 151a7d6, release 1.1 at
+7a44639 and release 1.0 at 37859ba. The table gives release-10's figures, with release 1.3.1's
+(run release-8) in brackets where the grade's differ; later commits change only documents and run
+records.
 
 ## Targets and results
 
 Figures that rest on the SRAM abstract and its typical-only timing view (paths through the SRAMs,
 their power, and so the drop) are estimates. The 1.475 GHz columns are release 1.2's layouts as
-release-9 rebuilt them (the same as release-4, by both fingerprints), the 1.6 GHz columns the
-grade's layouts of release-9, with release 1.3.1's (run release-8) in brackets.
+release-10 rebuilt them (the same as release-4, by both fingerprints), the 1.6 GHz columns the
+grade's layouts of release-10, the same as release-9's, with release 1.3.1's (run release-8) in brackets.
 
 | target | specification | rir_tile | rir_top (release 1.2) | rir_tile_1600 | rir_top_1600 |
 |---|---|---|---|---|---|
 | clk period at SS, 0.63 V, 100 C | 678 ps; grade 625 ps | 678 ps | 678 ps | 625 ps | 625 ps |
-| setup at SS | met, 20 ps uncertainty, 5% OCV | +12.38 ps | +10.34 ps | +10.44 ps (+10.46) | +12.19 ps (+12.39) |
+| setup at SS | met, 20 ps uncertainty, 5% OCV | +12.38 ps | +10.67 ps on the tile's views of record (+10.34 ps on the views that it was built on) | +10.44 ps (+10.46) | +12.19 ps (+12.39) |
 | hold at FF, 0.77 V, 0 C | met, 8 ps uncertainty | +10.12 ps | +11.21 ps | +10.51 ps (+10.69) | +7.55 ps at apb_pwdata (+10.14) |
 | flat timing between registers | met | | setup +10.23, hold +10.16 ps | | setup +10.50, hold +8.13 ps (+10.54, +10.70) |
-| tile views against flat timing | at most 2 ps optimistic | | two listed hold pins | | none above 2 ps |
+| tile views against flat timing | at most 2 ps optimistic | | four listed hold pins, +2.09 to +2.46 ps | | none above 2 ps |
+| hand-off timed against sign-off, every group of paths | within 0.5 ps at SS and FF | 0.000 ps | 0.000 ps | 0.000 ps | 0.000 ps |
 | static IR drop | 1.5% a level; grade 1.0% tile, 2.0% top | 0.53% | 1.41% | 0.74% (0.54%) of 1.0% | 1.53% (1.62%) of 2.0% |
 | power at TT, workload | grade: tile at most 17.55 mW, renderer about 247 mW | 16.18 mW | 227.58 mW | 17.53 mW (18.62) | 246.74 mW (255.48) with the tiles and SRAMs (SRAMs at 3.3 mW) |
 | power by part (clock network, registers, combinational, leakage) | | 1.82, 5.34, 9.02, 0.01 mW | own cells 2.84, 1.64, 1.20, 0.02 mW | 1.92, 5.76, 9.83, 0.01 mW (2.07, 5.74, 10.79, 0.01) | own cells 2.94, 1.75, 1.19, 0.01 mW (2.94, 1.76, 1.18, 0.01); SRAMs 100.64 mW |
@@ -62,15 +65,17 @@ grade's layouts of release-9, with release 1.3.1's (run release-8) in brackets.
 | input hold buffers (polygon, scan) | | | 434, 51 | | 405, 36 (393, 41); polygon hold +18.65 ps (+27.5) |
 | scan | full scan, chains by domain | 4 chains of 979 | 9 chains, 1, 2, 6 and 7 inverting | 4 chains of 979 | 9 chains of 4538 (0 to 4), 4536 (5 to 7) and 193 (8), none inverting |
 | synthesized cells | at most 34,000 and 32,000 | 16,513 | 15,840 | 16,561 | 15,885 (15,893) |
-| sign-off verdict (release-9, --release) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| sign-off verdict (release-10, --release) | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
 
 The sign-off figures are recorded in [runs/signoff.csv](runs/signoff.csv). The run table
 [runs/runs.csv](runs/runs.csv) lists every run; runs/rir_tile and runs/rir_top hold the records
 of the 1.475 GHz levels, runs/eco those of the ECO flow and release 1.2's change, runs/grade-1600
 the grade's trial, closure, correlation and clock tree records (the worst paths by class, each
 step's before and after, the clear_race runs, the port budgets and the stage against sign-off,
-the power split and the trees tried), and runs/release-9 the release run with excerpts of its
-reports (runs/release-8 release 1.3.1's, runs/release-5 release 1.3's).
+the power split and the trees tried), runs/handoff the hand-off timed against sign-off before
+and after the extraction of record, and runs/release-10 the release run with excerpts of its
+reports (runs/release-9 release 1.4's, with the layout pictures, which release-10 repeats;
+runs/release-8 release 1.3.1's, runs/release-5 release 1.3's).
 
 ## The 1.6 GHz grade
 
@@ -119,9 +124,10 @@ on the grade (floorplan and bands, spares, scan, reset, Vt, equivalence, clock t
 Liberty, Vt reports, drop-in, stage and port correlation, power split and cells by origin); the
 grade's tile at 17.53 mW (target 17.55 mW) and the renderer at 246.74 mW (target about 247 mW);
 the grade's register skew at both corners within release 1.3.1's; the ECO flow; the hand-off
-views of both grades; CI from a clean checkout with an empty HOME (58 steps in 42.7 minutes at
-low priority beside a release run, run ci-013 on commit 630088f, whose CI scripts the release
-commit keeps; the 1.475 GHz lane set the time, the grade's lane took 25 minutes).
+views of both grades, release 1.2's from the extraction of record, with every group of paths of
+both levels timed from the hand-off's own files equal to sign-off's at both corners (run record
+hand-off 001); CI from a clean checkout with an empty HOME (62 steps in 35.8 minutes with
+nothing else running, run ci-014 on commit 18342c4, whose CI scripts and code the release commit keeps; the aim is 30 minutes).
 
 Open, and noticed:
 
@@ -145,9 +151,22 @@ Open, and noticed:
 - The polygon inputs keep +18.65 ps of hold at FF against the 11 ps margin, with 405 buffers.
 - The grade's repairs still run with both corners loaded and choose one reference register for
   both; the final report and the stage time one corner a session.
-- The 1.475 GHz flow is unchanged, so release 1.2's inputs carry the tree step's padding (434
-  buffers on the polygon inputs, 51 on the scan inputs) and its level SPEF is the router's
-  extraction.
+- The 1.475 GHz layout flow is unchanged, so release 1.2's inputs carry the tree step's padding
+  (434 buffers on the polygon inputs, 51 on the scan inputs), and its levels keep the router's
+  own extraction and the views written from it, on which the top was built. The hand-off, the
+  top's sign-off and the Liberty check read the extraction of record instead; the top's setup
+  reads +10.67 ps there and +10.34 ps on the build's views.
+- On the tile's views of record the Liberty check lists four hold pins 2.09 to 2.46 ps more
+  optimistic than flat timing (u_tile_7/coef_data[45] +2.46 ps, release-9 +2.36 ps), each a
+  tile input that drives one buffer over a long wire, which the view lumps into the pin
+  capacitance; each has 138 ps of hold slack or more.
+- OpenSTA with the kit's own sequential libraries times 709 of the tile's 7,967 endpoints in
+  shift mode, because it evaluates the clock gate's arc condition under case analysis. The
+  hand-off check reads copies without that condition, as sign-off does, and the integration notes
+  tell the chip team to. The resolved constraints at TT were written but not compared.
+- CI takes 35.8 minutes alone against its 30-minute aim (run ci-014). The change's chain sets the
+  time: the tile and top flows, the base fingerprint, the change (12.5 minutes beside the other
+  lanes) and its frozen, equivalence and slack sign-off (9 minutes on two jobs), in series.
 - The bench's 1 ps time step makes a 625 ps clk 626 ps long; the race run measures the period
   that it simulates.
 - The top's setup margin in release 1.2 is 10.34 ps against release 1.1's 11.05 ps (the same path,
@@ -177,8 +196,10 @@ change's floorplan, equivalence and scan checks and its frozen, equiv and slack 
 the change's function checks beside. A third lane builds the 1.6 GHz grade's levels from the
 grade's copy of the project through routing, with the routing gate, the drop-in check and the
 same checks of each level, and the function lane runs the change's CLEAR race alone at 625 and
-678 ps (`make race-run`) and the power split's and cell origin's cases
-(`make check-power-split-cases`). Its last line reads `ci: N passed, N failed`.
+678 ps (`make race-run`), the power split's and cell origin's cases
+(`make check-power-split-cases`) and the hand-off timing's (`make check-handoff-timing-cases`).
+Each level's checks and its SPEF and views of record (`make record`) run beside the next step of
+the flow. Its last line reads `ci: N passed, N failed`.
 
 `make eco DESIGN=<level> ECO=<name>` implements a change described in `eco/<name>/` on the level's
 signed-off database, and `make eco-signoff` runs the change's frozen, equiv and slack checks
@@ -191,9 +212,10 @@ release's change of the top (`RELEASE_ECO_rir_top` in the Makefile), checks the 
 against release 1.2's fingerprint (`make check-change`), builds the 1.6 GHz grade's levels, runs
 the whole sign-off one level at a time (rir_tile, the changed top, rir_tile_1600, rir_top_1600)
 and then the project's own checks of both grades (Project checks), the grade's among them the
-threshold stage and the port paths against sign-off (`stage-correlation`), and each level's power
-split and cells by origin (`power-split`, `cell-origin`); `SIGNOFF_FLAGS=--release`
-adds the release bars. `make grade GRADE=1600 DESIGN=<level>` builds one level of the grade, and
+threshold stage and the port paths against sign-off (`stage-correlation`), each level's power
+split and cells by origin (`power-split`, `cell-origin`), and last both hand-offs, each timed
+from its own files against sign-off (`check-handoff-timing`); `SIGNOFF_FLAGS=--release`
+adds the release bars and `RUN=<name>` names the hand-offs' run. `make grade GRADE=1600 DESIGN=<level>` builds one level of the grade, and
 `make grade-run GRADE=1600 GRADE_TARGETS=<target>` runs any target in the grade's copy. `make final DESIGN=rir_tile` (or `rir_top`) runs one level's flow. Each stage keeps a
 hash of its inputs under `build/`, so one command rebuilds every result from the committed files
 and a change reruns only the stages after it. The top needs the tile's views, so the tile is built
@@ -201,10 +223,12 @@ first.
 
 ## Hand-off
 
-After `make signoff`, `make handoff RUN=<name>` writes to `build/handoff/` each level's GDS (the
-top's with the tile merged), abstract LEF (the top's with the reserved M7 bands open), Liberty at
-SS, TT and FF, netlist, SPEF, mode constraints as written and resolved, and Vt report, with a
-manifest of the files, the run and the commit. `make grade-run GRADE=1600 GRADE_TARGETS="handoff
+`make signoff` writes, and `make handoff RUN=<name>` writes again, to `build/handoff/` each
+level's GDS (the top's with the tile merged), abstract LEF (the top's with the reserved M7 bands
+open), netlist, SPEF as sign-off extracts it, Liberty at SS, TT and FF written from that SPEF,
+mode constraints as written and resolved for each corner, and Vt report, with a manifest of the
+files, the run and the commit. `make check-handoff-timing` times the hand-off from its own files
+in OpenSTA and compares every group of paths with the levels' sign-off runs. `make grade-run GRADE=1600 GRADE_TARGETS="handoff
 RUN=<name>"` writes the grade's into `build/handoff_1600/`. The integration notes (Boatbill-RIR integration) give the
 chip team the pins, clocks, budgets, resets, supplies, scan and what was not checked.
 
