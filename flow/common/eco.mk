@@ -3,6 +3,10 @@
 ECO ?=
 ECO_SRC     = eco/$(ECO)
 ECO_DIR     = $(BUILD)/eco/$(ECO)
+# A change with a base (settings.json) is made on the layout of that change, built first.
+ECO_BASE   := $(if $(ECO),$(shell python3 scripts/eco/eco_config.py --eco $(ECO_SRC) --design $(DESIGN) --base-of 2>/dev/null))
+ECO_START   = $(if $(ECO_BASE),$(BUILD)/eco/$(ECO_BASE),$(BUILD))
+ECO_START_SDC = $(if $(ECO_BASE),$(BUILD)/eco/$(ECO_BASE)/src/$(SDC),$(SDC))
 ECO_WORK    = $(abspath $(ECO_DIR))/flow
 ECO_RESULTS = $(ECO_WORK)/results/asap7/$(DESIGN)/base
 ECO_TAG     = $(subst -,_,$(ECO))
@@ -19,7 +23,7 @@ ECO_MOVE_TEST    ?= 0
 
 # Spare flops for new registers join the level's scan chains. Long patch nets get spare
 # repeaters under the slew target, and their paths are estimated against these periods.
-ECO_CHAINS   ?= $(wildcard $(WORK)/scan_chains.txt)
+ECO_CHAINS   ?= $(wildcard $(if $(ECO_BASE),$(ECO_START),$(WORK))/scan_chains.txt)
 ECO_PERIODS  ?= clk=678 pclk=10000
 ECO_MAX_SLEW ?= 240
 
@@ -42,8 +46,8 @@ ECO_MIN_LAYER     = $(call level_setting,MIN_ROUTING_LAYER)
 ECO_MAX_LAYER     = $(call level_setting,MAX_ROUTING_LAYER)
 ECO_MIN_CLK_LAYER = $(call level_setting,MIN_CLK_ROUTING_LAYER)
 
-ECO_START_FILES = $(BUILD)/$(DESIGN).odb $(BUILD)/$(DESIGN).def $(BUILD)/$(DESIGN).v \
-                  $(BUILD)/$(DESIGN).spef $(BUILD)/$(DESIGN).sdc $(WORK)/floorplan.mk
+ECO_START_FILES = $(ECO_START)/$(DESIGN).odb $(ECO_START)/$(DESIGN).def $(ECO_START)/$(DESIGN).v \
+                  $(ECO_START)/$(DESIGN).spef $(ECO_START)/$(DESIGN).sdc $(WORK)/floorplan.mk
 
 ECO_TIMING = LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)" \
 	SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
@@ -73,14 +77,14 @@ eco: eco-check-name
 	  --design-json $(DESIGN_JSON_$(DESIGN)) --copy $(ECO_DIR)/src --out $(ECO_DIR)/change.json
 
 # Start copy, kept for the frozen check
-	cp $(BUILD)/$(DESIGN).odb $(ECO_DIR)/start.odb
-	cp $(BUILD)/$(DESIGN).def $(ECO_DIR)/start.def
+	cp $(ECO_START)/$(DESIGN).odb $(ECO_DIR)/start.odb
+	cp $(ECO_START)/$(DESIGN).def $(ECO_DIR)/start.def
 
 # Synthesis of the changed RTL
 	$(call synthesize,$(DESIGN),$$(cat $(ECO_DIR)/change.rtl),$(ECO_SDC),$(ECO_DIR)/synth) > $(ECO_DIR)/synth.log 2>&1
 
 # Patch
-	FLOW_HOME=$(FLOW_HOME) python3 scripts/eco/eco_patch.py --final $(BUILD)/$(DESIGN).v \
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/eco/eco_patch.py --final $(ECO_START)/$(DESIGN).v \
 	  --new $(ECO_DIR)/synth/$(DESIGN).v --top $(DESIGN) --lib $(SLOW_LIBS) --lib-cache $(ECO_DIR)/cells.json \
 	  --kind $$(python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["kind"])' $(ECO_DIR)/change.json) \
 	  --tag $(ECO_TAG) --def $(ECO_DIR)/start.def --hold $(ECO_HOLD) \
@@ -91,6 +95,8 @@ eco: eco-check-name
 	  --wire-rc flow/common/wire_rc.tcl --periods $(ECO_PERIODS) --max-slew $(ECO_MAX_SLEW) --detour $(ECO_DETOUR) \
 	  $(if $(ECO_AVOID_SPARES),--avoid $(ECO_AVOID_SPARES)) \
 	  --json $(ECO_DIR)/patch.json --tcl $(ECO_DIR)/patch.tcl | tee $(ECO_DIR)/patch.log
+# The spares of the layout's earlier changes stay used, under the names that they gave them.
+	$(if $(ECO_BASE),grep -v '^#' $(ECO_START)/spares_used.txt >> $(ECO_DIR)/spares_used.txt)
 
 # Layout: the patch, its nets routed again, fill
 	test "$(ECO_ROUTE)" = held -o "$(ECO_ROUTE)" = router || { echo "eco: ECO_ROUTE is held or router"; exit 1; }
@@ -124,7 +130,7 @@ endif
 
 # Final stage of the stock flow on the patched database: DEF, netlist, SPEF, GDS. Its
 # constraints are the change's, written out on the patched database with the tree built.
-	ODB=$(ECO_RESULTS)/6_1_fill.odb LIBS="$(SLOW_LIBS)" SPEF=$(BUILD)/$(DESIGN).spef SDC=$(ECO_SDC) \
+	ODB=$(ECO_RESULTS)/6_1_fill.odb LIBS="$(SLOW_LIBS)" SPEF=$(ECO_START)/$(DESIGN).spef SDC=$(ECO_SDC) \
 	  RESOLVED=$(ECO_RESULTS)/6_1_fill.sdc SLACK=$(ECO_DIR)/route_sdc_slack.txt \
 	  $(call layout_script,flow/common/write_sdc.tcl) > $(ECO_DIR)/route_sdc.log 2>&1
 	cp $(ECO_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/5_route.sdc
@@ -155,7 +161,7 @@ endif
 	cat $(ECO_DIR)/hold.txt
 
 # Timing before and after, from the level's routed report
-	SDC=$(SDC) DEF=$(BUILD)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_before.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_before.log 2>&1
+	SDC=$(ECO_START_SDC) DEF=$(ECO_START)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_before.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_before.log 2>&1
 	SDC=$(ECO_SDC) DEF=$(ECO_DIR)/$(DESIGN).def REPORT=$(ECO_DIR)/timing_after.rpt $(ECO_TIMING) > $(ECO_DIR)/timing_after.log 2>&1
 	cp $(ECO_DIR)/timing_after.rpt $(ECO_DIR)/routed_timing.rpt
 	if [ -f $(ECO_DIR)/timing_after.rpt.paths ]; then cp $(ECO_DIR)/timing_after.rpt.paths $(ECO_DIR)/routed_timing.rpt.paths; fi

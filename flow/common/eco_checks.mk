@@ -14,7 +14,8 @@ CHECK_DEF     = $(ECO_FINAL_DIR)/$(DESIGN).def
 CHECK_CHAINS  = $(ECO_FINAL_DIR)/scan_chains.txt
 RESET_NETLIST = $(ECO_FINAL_DIR)/synth/$(DESIGN).v
 DESIGN_JSON  := $(ECO_FINAL_DIR)/design.json
-RTL_FILES    := $(addprefix $(ECO_FINAL_DIR)/src/,$(RTL_FILES))
+# The change's design JSON lists its sources in the copy, a file that it adds included.
+RTL_FILES    := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(addprefix $(ECO_FINAL_DIR)/src/,$(RTL_FILES)))
 
 SPARE_DEF    = $(ECO_FINAL_DIR)/$(DESIGN).def
 SPARE_CHAINS = $(ECO_FINAL_DIR)/scan_chains.txt

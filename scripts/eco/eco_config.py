@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 KINDS = ('metal-only', 'all-layer')
-SETTINGS = {'level', 'kind', 'registers', 'avoid', 'untapped'}
+SETTINGS = {'level', 'kind', 'base', 'registers', 'avoid', 'untapped', 'term_near_um'}
 
 # What a change may patch: the level's sources, benches, vectors, model and constraints
 COPIED = ('rtl', 'tb', 'tests', 'model', 'sim', 'designs', 'design.json')
@@ -40,7 +40,28 @@ def read_settings(folder, level):
         raise ConfigError(f'{settings_path}: the change is for level {settings.get("level")!r}, not {level}')
     if not os.path.isfile(os.path.join(folder, 'README.rst')):
         raise ConfigError(f'{folder}/README.rst is missing')
+    base = settings.get('base')
+    if base is not None:
+        if not isinstance(base, str) or not base or os.sep in base:
+            raise ConfigError(f'{settings_path}: base names one change folder beside this one')
+        if not os.path.isdir(os.path.join(os.path.dirname(folder), base)):
+            raise ConfigError(f'{settings_path}: no change folder for the base {base}')
     return settings
+
+
+def base_chain(folder, level):
+    """The changes under this one, the first applied first: a change with a base is made on
+    the layout of its base, whose own patches come before its own."""
+    chain = []
+    current = folder
+    while True:
+        base = read_settings(current, level).get('base')
+        if base is None:
+            return chain
+        current = os.path.join(os.path.dirname(current), base)
+        if current in chain or current == folder:
+            raise ConfigError(f'the bases of {folder} form a loop')
+        chain.insert(0, current)
 
 
 def make_copy(copy, level):
@@ -56,10 +77,17 @@ def make_copy(copy, level):
             raise ConfigError(f'{item} is missing from the checkout')
 
 
-def apply_patches(folder, copy):
+def change_patches(folder):
     patches = sorted(glob.glob(os.path.join(folder, '*.patch')))
     if not patches:
         raise ConfigError(f'{folder} holds no patch')
+    return patches
+
+
+def apply_patches(folder, copy, bases=()):
+    patches = []
+    for base in list(bases) + [folder]:
+        patches += change_patches(base)
     for path in patches:
         with open(path) as handle:
             result = subprocess.run(['patch', '-p1', '--batch', '--forward', '--no-backup-if-mismatch', '--fuzz=0',
@@ -108,7 +136,7 @@ def copied_design(copy, design_json):
 def read_change(folder, level, rtl_files, design_json, copy):
     settings = read_settings(folder, level)
     make_copy(copy, level)
-    patches = apply_patches(folder, copy)
+    patches = apply_patches(folder, copy, base_chain(folder, level))
     changed = changed_files(copy, level)
     if not any(path.startswith('rtl/') for path in changed):
         raise ConfigError(f'the patches of {folder} change no RTL file')
@@ -116,20 +144,28 @@ def read_change(folder, level, rtl_files, design_json, copy):
         if not os.path.isfile(os.path.join(copy, path)):
             raise ConfigError(f'the copy lost the level\'s RTL file {path}')
     design = copied_design(copy, design_json)
-    return {'level': level, 'kind': settings['kind'], 'registers': settings.get('registers', {}),
+    # The patched design JSON gives the list, since a change may add a source file.
+    return {'level': level, 'kind': settings['kind'], 'base': settings.get('base'),
+            'registers': settings.get('registers', {}),
             'patches': patches, 'changed': changed, 'copy': copy,
-            'rtl_files': [os.path.join(copy, path) for path in rtl_files]}, design
+            'rtl_files': design['files']}, design
 
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--eco', required=True, help='change folder')
     parser.add_argument('--design', required=True, help='level')
-    parser.add_argument('--rtl', nargs='+', required=True, help="the level's RTL files")
-    parser.add_argument('--design-json', required=True, help="the level's design JSON")
-    parser.add_argument('--copy', required=True, help='folder of the patched copy, made afresh')
-    parser.add_argument('--out', required=True, help='JSON written; the RTL list and design JSON go beside it')
+    parser.add_argument('--base-of', action='store_true', help="print the name of the change's base and stop")
+    parser.add_argument('--rtl', nargs='+', help="the level's RTL files")
+    parser.add_argument('--design-json', help="the level's design JSON")
+    parser.add_argument('--copy', help='folder of the patched copy, made afresh')
+    parser.add_argument('--out', help='JSON written; the RTL list and design JSON go beside it')
     args = parser.parse_args(argv)
+    if args.base_of:
+        print(read_settings(os.path.normpath(args.eco), args.design).get('base') or '')
+        return 0
+    if not (args.rtl and args.design_json and args.copy and args.out):
+        parser.error('--rtl, --design-json, --copy and --out are needed to make the copy')
     change, design = read_change(os.path.normpath(args.eco), args.design, args.rtl, args.design_json,
                                  os.path.normpath(args.copy))
     folder = os.path.dirname(os.path.abspath(args.out))
