@@ -13,7 +13,7 @@ THREADS ?= 8
 BUILD   ?= build/$(DESIGN)
 
 # Changes that the release applies to a signed-off level (eco/NAME), by level
-RELEASE_ECO_rir_top = saturated
+RELEASE_ECO_rir_top = reset-repair
 
 SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
@@ -340,7 +340,7 @@ signoff:
 clean:
 	rm -rf $(BUILD)
 
-# The project's checks of a change: make check-scan DESIGN=rir_top ECO=saturated
+# The project's checks of a change: make check-scan DESIGN=rir_top ECO=reset-repair
 include flow/common/eco_checks.mk
 
 .PHONY: print-release-eco

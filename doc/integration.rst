@@ -117,7 +117,9 @@ The supply pins are the M7 straps described under Supplies.
 Clocks
 ======
 
-clk and pclk are asynchronous to each other, so the chip may run them from any sources.
+clk and pclk are asynchronous to each other, so the chip may run them from any sources. Both clocks
+may run slower than rated, with the pclk period no shorter than the clk period. pclk may stop
+between APB transfers.
 
 .. list-table::
    :header-rows: 1
@@ -253,37 +255,41 @@ installation, which a chip-level session that reads them must provide or replace
 Resets and bring-up
 ===================
 
-No flop has an asynchronous reset. Both resets act on clock edges, and both clocks must run
-while a reset is low. Each reset pin enters a two-flop synchronizer in its own domain. The core
-reset is registered once more after its synchronizer and reaches each tile through a registered
-copy of its own. poly_ready, pix_valid and pix_last are 0 from the fourth rising clk edge after
-rst_n falls, and apb_pready and apb_pslverr from the third rising pclk edge after presetn falls.
-The interface specification sets no minimum width beyond these latencies. The project's reset
-check, which starts from unknown register values, holds both resets low for 160 clk cycles.
+No flop has an asynchronous reset. Both resets act on clock edges, and both clocks must run while a
+reset is low. Each reset pin enters a two-flop synchronizer in its own domain and is registered once
+more after it. The core reset reaches each tile through a registered copy of its own, and the APB
+reset reaches the core's load engine through a synchronizer on clk. poly_ready, pix_valid and
+pix_last are 0 from the fourth rising clk edge after rst_n falls, and apb_pready and apb_pslverr
+from the fourth rising pclk edge after presetn falls. A reset that is low at one rising edge of its
+clock is a full reset. A shorter pulse may be missed. The project's reset check, which starts from
+unknown register values, holds both resets low for 160 clk cycles.
 
 A normal start goes as follows:
 
 #. With scan_en and test_mode at 0 and both clocks running, hold rst_n and presetn low together,
-   at power-up for at least as long as the reset check does.
-#. Release both, in either order. The core leaves reset within four clk edges, and poly_ready
-   rises once the input port is ready.
-#. Read ID (0x5249_5201) and CONFIG, which reads two lanes, eight tiles and a tile latency of 14.
+   at power-up for at least as long as the reset check does and for at least five pclk cycles.
+   The core then owes a load, and it copies whatever the kernel SRAM holds once it leaves reset.
+#. Release both, in either order. poly_ready rises at the fourth rising clk edge after rst_n
+   rises.
+#. Read ID (0x5249_5202 in revision 0x02, 0x5249_5201 in revision 0x01) and CONFIG, which reads
+   two lanes, eight tiles and a tile latency of 14.
 #. Poll STATUS until CORE_READY (bit 3) is 1 and LOAD_PENDING (bit 0) is 0. CORE_READY rises 32
-   clk cycles after the core leaves reset, plus the two pclk cycles of its synchronizer. After
-   presetn, LOAD_PENDING reads 1 until the APB slave has seen the load engine idle.
+   clk cycles after the core leaves reset, plus the two pclk cycles of its synchronizer.
+   LOAD_PENDING reads 1 until the load owed from step 1 has finished.
 #. Load the kernels as in the next section, then start the polygon link. The first word accepted
    after the reset starts tile 0.
 
 The decompressor's and the comparator's links should be reset with rst_n. After a core reset the
-renderer starts a new tile with the first polygon word it takes, and a comparator that was not
-reset finds the next tile boundary by pix_last. A core reset keeps the kernel SRAM's contents, but
-the tiles must be loaded again before their results are used. Software therefore writes LOAD
-after every core reset. A kernel write or CLEAR that was waiting on the core completes once the
-reset ends, and a load that the reset cut short starts again from its first word.
+renderer starts a new tile with the first polygon word it takes, and a comparator that was not reset
+finds the next tile boundary by pix_last. A core reset alone keeps the kernel SRAM's contents and
+the tiles' coefficients, so the tiles keep the set of the last load that finished. A kernel write or
+CLEAR that was waiting on the core completes once the reset ends. A load that the core has taken is
+not lost. If the reset cut its copy short, the copy starts again from its first word and finishes
+before the next tile.
 
-The APB master should be reset with presetn, and the core keeps running through it. After presetn
-the renderer refuses kernel writes and LOAD until any running load has finished (they complete
-with pslverr).
+The APB master should be reset with presetn, and the core keeps running through it. A load that the
+core has taken survives presetn too, and after presetn the renderer refuses kernel writes and LOAD
+until it has finished (they complete with pslverr).
 
 Kernel load
 ===========
@@ -299,16 +305,18 @@ half, weight in bits [11:0]) and then 0xDDC (high half, zero).
 #. Write the 28 words of each kernel, each word's low half immediately before its high half. The
    APB slave holds the low half in a register and writes the whole word into the SRAM with the
    high half, because the SRAM has no write mask. The halves of two words must therefore not be
-   interleaved. A high-half write waits on apb_pready until the core acknowledges it, about four
-   pclk cycles longer than a plain write.
+   interleaved. A high-half write waits on apb_pready until the core acknowledges it, which at
+   the rated clocks takes three pclk cycles longer than a plain write.
 #. Write 1 to CONTROL (0x004), which requests the load and sets LOAD_PENDING.
-#. Poll STATUS until LOAD_PENDING is 0. This takes at least about 300 clk cycles, and longer when
-   the feeder is in the middle of a tile, because the load waits for the end of that tile.
+#. Poll STATUS until LOAD_PENDING is 0. Its earliest fall is given in the interface
+   specification, APB registers. It comes later when the feeder is in the middle of a tile,
+   because the load waits for the end of that tile.
 
-A transfer that completes with apb_pslverr has had no effect and must be repeated once its cause
-has cleared. Kernel writes and a second LOAD are refused while LOAD_PENDING is 1, and high-half
-writes, LOAD and CLEAR while CORE_READY is 0. A LOAD during traffic holds the feeder for about 260
-clk cycles between two tiles and changes no output word of the tile that is running.
+A transfer that completes with apb_pslverr has had no effect and must be repeated once its cause has
+cleared. Kernel writes and a second LOAD are refused while LOAD_PENDING is 1, and high-half writes,
+LOAD and CLEAR while CORE_READY is 0. A LOAD during traffic holds the feeder between two tiles for
+the time given in the specification, Kernel store and load, and changes no output word of the tile
+that is running.
 
 Clamped values
 --------------

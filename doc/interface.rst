@@ -130,11 +130,12 @@ apb_*, input and output, in func mode.
 Polygon link
 ------------
 
-The renderer accepts one word per cycle while it has room. poly_ready can fall for several cycles
-when a trapezoid spans several bins (one cycle per extra bin) and when both bin buffers are in use.
-Words of one tile are followed by the end-of-tile word. A tile may be empty. A word never needs the
-next word to be processed, and a tile's output starts without further input once its end-of-tile
-word is accepted and the buffers ahead of it are free.
+The renderer accepts one word per cycle while it has room. poly_valid may fall before its word is
+taken. poly_ready can fall for several cycles when a trapezoid spans several bins (one cycle per
+extra bin) and when both bin buffers are in use. Words of one tile are followed by the end-of-tile
+word. A tile may be empty. A word never needs the next word to be processed, and a tile's output
+starts without further input once its end-of-tile word is accepted and the buffers ahead of it are
+free.
 
 Output link
 -----------
@@ -149,10 +150,14 @@ APB registers
 =============
 
 APB3 transfers with a setup and an access phase. The bus inputs are registered at the edge like
-every other input, so reads and writes of the plain registers complete after one wait state, in
-the second access cycle. A high-half kernel write or a CLEAR waits on apb_pready until the core has
-acknowledged it, about four more pclk cycles. paddr[1:0] are ignored, since every register is 32
-bits wide.
+every other input, so reads and writes of the plain registers complete after one wait state, in the
+second access cycle. A high-half kernel write or a CLEAR waits on apb_pready until the core has
+acknowledged it. While the core is out of reset, it completes more than 3 clk cycles plus 4 pclk
+cycles and at most 4 clk cycles plus 5 pclk cycles after the edge that registers its setup phase
+(psel high, penable low). At the rated clocks that is four wait states, three more than a plain
+write. The bounds hold when the previous high-half write or CLEAR completed at least four pclk
+cycles before that edge, as in a kernel write with its low half, and at the rated clocks also for
+such transfers back to back. paddr[1:0] are ignored, since every register is 32 bits wide.
 
 .. list-table::
    :header-rows: 1
@@ -208,26 +213,39 @@ Unused register bits read 0. A write of 1 to both LOAD and CLEAR does both.
    * - a high-half KERNEL write, LOAD or CLEAR while CORE_READY is 0
      - the core is in reset
 
-LOAD_PENDING rises with the LOAD write and falls once the load has finished and its handshake has
-closed, at least about 300 clk cycles later. After presetn it reads 1 until the slave has seen the
-core's load engine idle through its synchronizer, so a load that started before presetn keeps it
-at 1 until that load is done. CORE_READY is 0 while the core is in reset and for 32 clk cycles
-after, as seen through a two-flop synchronizer. A core reset clears POOL_OVERFLOW, BAD_WORD,
-OVERFLOW_TILE and SATURATED.
+A refused transfer completes like a plain one.
+
+LOAD_PENDING rises with the LOAD write and reads 1 until the load has finished and its handshake has
+closed. It falls no earlier than 233 clk cycles plus 2 pclk cycles after the LOAD write completes,
+and later when the load waits for the end of a tile. On an idle core at 1.475 GHz and a 10 ns pclk
+it falls 18 or 19 pclk cycles after the write completes. The core keeps a record of every LOAD that
+it has taken until the load's handshake has closed, and neither reset clears it. Such a load is done
+with the set written before it whatever resets follow, and LOAD_PENDING reads 1 until it has
+finished, also after presetn. A core reset just as the copy ends can run the copy a second time, of
+the same set, and LOAD_PENDING stays 1 through it. CORE_READY is 0
+while the core is in reset and for 32 clk cycles after, as seen through a two-flop synchronizer. A
+core reset clears POOL_OVERFLOW, BAD_WORD, OVERFLOW_TILE and SATURATED.
+
+A read returns the status as the APB slave has sampled it. CORE_READY, BAD_WORD, SATURATED and the
+core's load activity, which LOAD_PENDING includes, are taken at the pclk rising edge one period
+before the edge that registers the read's setup phase. POOL_OVERFLOW and OVERFLOW_TILE are taken one
+pclk edge earlier. A change in the core is therefore seen by every read whose setup phase is
+registered at the second pclk edge after it or later, and at the third for POOL_OVERFLOW and
+OVERFLOW_TILE.
 
 SATURATED (revision 0x02)
 -------------------------
 
-SATURATED tells the comparator that an intensity was clamped, since a clamped pixel and a true
-65535 read alike on pix_data. The sum's stage 3 computes each lane's rounded intensity, the sum of
-the eight weighted magnitudes plus 2^23, shifted right by 24, and clamps it to 65535 when it is
-larger. SATURATED is a sticky bit in the core. Each lane's clamp is registered beside stage 3,
-so the bit is set at the rising clk edge after the one that loads a clamped intensity of a valid
-lane group into stage 3. A core reset clears it from the third clk edge of the reset on, and it
-stays 0 while the reset lasts. A rounded intensity of exactly 65535 is not a clamp
-and leaves the bit alone, so a sum of at most 65535 x 2^24 + 2^23 - 1 never sets it. The bit
-covers the intensity only. The amplitude clamp inside the tiles is not reported, and the
-integration notes give the check on a kernel set that rules it out.
+SATURATED tells the comparator that an intensity was clamped, since a clamped pixel and a true 65535
+read alike on pix_data. The sum's stage 3 computes each lane's rounded intensity, the sum of the
+eight weighted magnitudes plus 2^23, shifted right by 24, and clamps it to 65535 when it is larger.
+SATURATED is a sticky bit in the core. Each lane's clamp is registered beside stage 3, so the bit is
+set at the rising clk edge after the one that loads a clamped intensity of a valid lane group into
+stage 3. A core reset clears it at the fourth rising clk edge after rst_n falls, the edge at which
+the outputs fall, and it stays 0 while the reset lasts. A rounded intensity of exactly 65535 is not
+a clamp and leaves the bit alone, so a sum of at most 65535 x 2^24 + 2^23 - 1 never sets it. The bit
+covers the intensity only. The amplitude clamp inside the tiles is not reported, and the integration
+notes give the check on a kernel set that rules it out.
 
 At the output, the edge that sets SATURATED comes at least one clk cycle before the word with the
 clamped pixel is first presented on pix_data. It is exactly one cycle when the clamped pixel is in
@@ -235,16 +253,16 @@ the word's upper lane group (pixels 2 and 3), the output FIFO is empty and pix_v
 pix_ready high. A clamp in the lower lane group (pixels 0 and 1) sets the bit at least one more
 cycle ahead of its word.
 
-The APB side reads SATURATED through its own two-flop synchronizer on pclk. A STATUS read returns
-the value that SATURATED had at the pclk rising edge one period before the edge that registers the
-read's setup phase (psel high, penable low). A read whose setup phase is registered two or more
-pclk edges after the word with the clamped pixel left pix_data therefore reads bit 4 as 1. The bit
-stays 1 until CLEAR or a core reset. CLEAR reaches the sum through one more register as well, so
-it clears SATURATED at the clk edge after the one at which it clears POOL_OVERFLOW and raises the
-acknowledge. A clamp loaded into stage 3 at the edge where CLEAR clears POOL_OVERFLOW therefore
-sets SATURATED at the same edge where CLEAR would clear it, and the bit stays set. That is one clk period, against at least one pclk period before the acknowledge is
-seen through its synchronizer, so a STATUS read that starts after the CLEAR transfer has
-completed reads 0 unless another clamp has happened since. presetn does not clear SATURATED.
+The APB side reads SATURATED through its own two-flop synchronizer on pclk and samples it like
+CORE_READY. A read whose setup phase is registered two or more pclk edges after the word with the
+clamped pixel left pix_data therefore reads bit 4 as 1. The bit stays 1 until CLEAR or a core reset.
+CLEAR reaches the sum through one more register as well, so it clears SATURATED at the clk edge
+after the one at which it clears POOL_OVERFLOW and raises the acknowledge. A clamp loaded into stage
+3 at the edge where CLEAR clears POOL_OVERFLOW therefore sets SATURATED at the same edge where CLEAR
+would clear it, and the bit stays set. That is one clk period, against at least one pclk period
+before the acknowledge is seen through its synchronizer, so a STATUS read that starts after the
+CLEAR transfer has completed reads 0 unless another clamp has happened since. presetn does not clear
+SATURATED.
 
 Where requests meet
 ===================
@@ -260,7 +278,9 @@ Where requests meet
        load. If they met, the load engine would win and the write would wait.
    * - LOAD while the feeder is in the middle of a tile
      - the load waits for the end of that tile's segments, then holds the feeder. The tile's
-       output words are not changed.
+       output words are not changed. A feeder that has changed to the next tile's buffer is in
+       the middle of that tile, even before its first segment, so a load can wait for a whole
+       tile while the output is stalled.
    * - LOAD while the feeder is idle
      - the load starts at once and holds the feeder until it is done. Because it starts at
        once, the first word of a tile that becomes ready during the load comes out the same
@@ -280,8 +300,9 @@ Where requests meet
      - the clamp wins, so SATURATED stays set. Both reach SATURATED one clk cycle later than a
        clamp reaches stage 3 and CLEAR reaches POOL_OVERFLOW
    * - core reset and a clamped intensity (revision 0x02)
-     - the reset wins. SATURATED is 0 while the core is in reset, and the reset empties the sum's
-       pipeline, so a lane group in flight at the reset sets nothing
+     - the reset wins. SATURATED is 0 from the fourth rising clk edge after rst_n falls to the
+       fourth after rst_n rises, and the reset empties the sum's pipeline, so no lane group from
+       before the reset sets it afterwards
    * - LOAD and CLEAR written together
      - both happen
 
@@ -298,24 +319,42 @@ Resets
      - poly_ready, pix_valid and pix_last are 0 from the fourth rising clk edge after rst_n falls
        at the latest, and stay 0 while rst_n is low
    * - rst_n rises
-     - the core leaves reset within four clk edges. poly_ready rises when the input port is ready.
-       A word offered in the first cycle that poly_ready is high is accepted and starts tile 0.
+     - poly_ready rises at the fourth rising clk edge after rst_n rises. A word offered in the
+       first cycle that poly_ready is high is accepted and starts tile 0.
    * - rst_n during a kernel write or CLEAR
      - the transfer keeps waiting, and the write or CLEAR is performed once the core is out of
        reset, then the transfer completes
    * - rst_n during a load
-     - the load starts again from its first word once the core is out of reset, and LOAD_PENDING
-       stays 1 until it is done
+     - the core keeps its record of the load. A copy that the reset cut, or that had ended before
+       the handshake closed, starts again from its first word once the core is out of reset, and
+       LOAD_PENDING stays 1 until the load has finished.
    * - presetn low
-     - apb_pready and apb_pslverr are 0 from the third rising pclk edge after presetn falls, and
+     - apb_pready and apb_pslverr are 0 from the fourth rising pclk edge after presetn falls, and
        while presetn is low. The core keeps running. SATURATED (revision 0x02) keeps its value.
-   * - presetn during a kernel write
-     - the word may or may not reach the SRAM
+   * - presetn during a kernel write, a CLEAR or a LOAD write
+     - the word may or may not reach the SRAM, the CLEAR may or may not take effect, and the load
+       may or may not happen
    * - presetn during a load
-     - the load completes. Kernel writes and LOAD complete with pslverr until the slave has seen
-       the core idle, so no word of the running load's set changes.
+     - the core finishes the load. LOAD_PENDING reads 1 after presetn until the load has
+       finished, so kernel writes and LOAD complete with pslverr meanwhile and no word of the
+       load's set changes.
+   * - rst_n and presetn low together
+     - a reset of both sides cannot tell whether a load was owed, so the core owes one when it
+       sees the APB slave in reset while it is itself in reset. That is certain when both pins are
+       low together for at least five pclk cycles, as at power-up. Once out of reset the core
+       loads the set that the kernel SRAM holds, and LOAD_PENDING reads 1 until that load has
+       finished. The slave's reset reaches the core through a two-flop synchronizer on clk that
+       the core reset does not reset. With pclk as fast as clk, a presetn pulse of a few pclk
+       cycles near the end of the core reset can make LOAD_PENDING read 0 and then 1 while
+       CORE_READY reads 0.
    * - first APB access after presetn rises
-     - completes normally, reads and writes alike, apart from the LOAD_PENDING rule above
+     - the slave decodes its first transfer at the seventh rising pclk edge after presetn rises at
+       the earliest, once every synchronizer holds a sampled value. A transfer whose setup phase is registered at
+       the sixth edge or earlier is handled as if registered at the sixth. A plain transfer then
+       completes at the eighth edge, with up to six wait states, and at the rated clocks a
+       high-half write or CLEAR at the eleventh, with up to nine. A read so held samples
+       CORE_READY, BAD_WORD, SATURATED and the load activity at the fifth edge and POOL_OVERFLOW
+       and OVERFLOW_TILE at the fourth, so it returns valid values.
 
 rir_tile ports
 ==============

@@ -133,7 +133,8 @@ Words arrive over the polygon link, one per transfer. A trapezoid is clipped to 
 (xl = max(x_left, 0), xr = min(x_right, 1152), likewise for y). If nothing is left
 (xl >= xr or yb >= yt) the word is dropped silently, because trapezoids outside the window are
 normal in a fractured database. The end-of-tile word closes the tile. A rejected control word is
-dropped and sets the sticky status bit BAD_WORD.
+dropped and sets the sticky status bit BAD_WORD one clk cycle after the bin sorter takes it. The
+sorter takes a word in the cycle after the input port accepts it when no earlier word is waiting.
 
 The raster rows are split into eight bins of nine rows, bin b holding rows 9b to 9b+8. A
 trapezoid touches rows r0 = yb >> 4 to r1 = (yt - 1) >> 4 and is written, as its clipped word,
@@ -152,6 +153,12 @@ and all 64 pages are taken. The sticky bit POOL_OVERFLOW is then set and, on the
 since it was cleared, OVERFLOW_TILE latches the number of the tile being sorted. Tiles are
 numbered by the end-of-tile words accepted since the core reset, starting from 0. Entries of the
 same trapezoid for other bins are still written if those bins have room.
+
+POOL_OVERFLOW and OVERFLOW_TILE are set 3 to 17 clk cycles after the sorter takes the trapezoid, not
+counting cycles in which the sorter waits for a free bin buffer. The longer times come from a
+trapezoid that waits behind the bins of the one before it and from a drop in one of its later bins.
+Like BAD_WORD, both are set before the tile's end-of-tile word has passed the sorter, and so well
+before the tile's first output word.
 
 The pool therefore holds every tile for which the sum over bins of ceil(entries / 8) is at most
 64. The guaranteed capacity is 463 entries. The worst case is seven bins holding one entry each,
@@ -273,12 +280,31 @@ kernel k for n from 0 to 27, and words 28 to 31 are unused. Software writes the 
 two 32-bit halves. The low half is held in a pclk register and the whole word is written when the
 high half is written, because the SRAM has no write mask.
 
-A LOAD copies the whole set into the tiles. The load engine waits for a tile boundary, which is
-either the last segment of the feeder's current tile or an idle feeder, and holds the feeder there.
-It then waits until every segment already sent has left the tiles, copies the 224 words (kernel k
-to tile k), and releases the feeder. A load costs about 260 cycles between two tiles. Kernel writes
-and a second LOAD while a load is pending complete with pslverr and change nothing, so a load
-copies exactly the set that was written before it and every tile gets the same set.
+A LOAD copies the whole set into the tiles. The load engine records the LOAD in a register
+(load_active), waits for a tile boundary, which is either the last segment of the feeder's current
+tile or an idle feeder, and holds the feeder there. It then waits until every segment already sent
+has left the tiles, copies the 224 words (kernel k to tile k) and releases the feeder. The record
+is cleared when the LOAD handshake closes. A load between two tiles adds exactly 249 clk cycles to the interval between the two tiles'
+first output words. Kernel writes and a second LOAD while a load is pending complete with pslverr
+and change nothing, so a load copies exactly the set that was written before it and every tile gets
+the same set.
+
+The handshake is built so that a reset of either side at any point never loses a load. The record
+is set while the engine sees the request and cleared only when the handshake closes, after load_done
+has risen and the slave's request has fallen, and the core reset does not clear it. A core reset
+returns the engine to idle, and the request's synchronizer gives the record in place of the request
+while the reset lasts, so the engine starts again from the first word while the load is owed.
+presetn clears the slave's request, but a load that the core has recorded stays owed. A core reset
+that comes after load_done has risen but before the handshake has closed runs the copy a second
+time, of the same set, since kernel writes are refused until the record clears. LOAD_PENDING is the
+OR of the slave's request and the synchronized record, so it reads 1 from the LOAD write until the
+load has finished and its handshake has closed, and it never falls and rises again without a new
+LOAD, apart from the case of both resets given below.
+
+A reset of both sides at once cannot tell whether a load was owed. When the core sees the APB slave
+in reset while it is itself in reset, as at power-up, it therefore owes a load and copies the set
+that the kernel SRAM holds once it leaves reset. The core sees the slave's reset, the registered
+presetn, through a two-flop synchronizer on clk that the core reset does not reset.
 
 Clocks, resets and modes
 ========================
@@ -302,7 +328,8 @@ Clocks, resets and modes
        registered copy to each tile
    * - presetn
      - APB reset, active low
-     - synchronized in the pclk domain
+     - synchronized and registered in the pclk domain, and synchronized again to clk for the load
+       engine
    * - func
      - mode
      - scan_en = 0, test_mode = 0
@@ -312,8 +339,9 @@ Clocks, resets and modes
 
 Every register is a scan flop, and no flop has an asynchronous reset, because ASAP7's scan flops
 have none. Resets act on control state only. Coefficients, pipeline data and SRAM contents keep
-their values through a reset, so a kernel set survives a core reset in the kernel SRAM but the
-tiles must be loaded again before their results are used.
+their values through a reset, so a kernel set survives a core reset in the kernel SRAM, and the
+tiles keep the set of the last load that finished. A load that the reset cut is finished before the
+next tile.
 
 Each clock domain has its own scan chains. The tile has four chains, and the top has nine, one per
 tile in the clk domain (each taking in its tile's four chains and a share of the top's flops) and
@@ -321,22 +349,27 @@ one in the pclk domain. No chain crosses a domain, so no lockup latch is needed.
 ICGs behind rir_clock_gate with their test enable driven by scan_en or test_mode, and
 synchronizers sit behind rir_sync.
 
-Resets of one domain
---------------------
+Resets
+------
 
-A core reset alone (rst_n) clears the input port, both pipelines of buffers, the feeder, the
-tiles' valid bits, the sum and the output FIFO. poly_ready and pix_valid are low while the core is
-in reset, and the interface specification gives in cycles how soon they fall. The first polygon word
+A core reset alone (rst_n) clears the input port, both pipelines of buffers, the feeder, the tiles'
+valid bits, the sum and the output FIFO. poly_ready and pix_valid are low while the core is in
+reset, and the interface specification gives in cycles how soon they fall. The first polygon word
 after the reset starts a new tile, numbered 0. The comparator finds the next tile boundary by
-pix_last. A kernel write or CLEAR that was waiting for the core is performed once the reset ends,
-and a LOAD that the reset interrupted starts again from its first word. APB accesses that need the
-core while it is in reset complete with pslverr.
+pix_last. A kernel write or CLEAR that was waiting for the core is performed once the reset ends. A
+LOAD that the core has recorded survives the reset, and if the reset interrupted its copy, the copy
+starts again from its first word. APB accesses that need the core while it is in reset complete with
+pslverr.
 
 An APB reset alone (presetn) clears the APB slave and the pclk side of the crossings. The core keeps
-running, and a load in progress completes. The clk side's load activity is synchronized back to
-pclk through a synchronizer that resets to busy, so after presetn the slave refuses kernel writes
-and LOAD until it has seen the core idle. Without this, a write issued right after presetn could
-reach the kernel SRAM during a running load and give the tiles a mixed set.
+running and finishes any load that it has recorded. The record is synchronized back to pclk through
+a synchronizer that resets to busy, so after presetn the slave refuses kernel writes and LOAD until
+it has seen the record clear. Without this, a write issued right after presetn could reach the
+kernel SRAM during a running load and give the tiles a mixed set. The slave decodes its first
+transfer only once every synchronizer holds a sampled value and its copy of POOL_OVERFLOW has taken
+one, so the first read returns valid values.
+
+Both resets at once make the core owe a load, as described under Kernel store and load.
 
 Crossings
 ---------
@@ -357,11 +390,15 @@ source domain and qualified by such a synchronizer.
        the request is up, and qualified in clk by the synchronized request.
    * - LOAD request and done
      - both
-     - four-phase, load_req from pclk and load_done from clk
-   * - load activity
+     - four-phase, load_req from pclk and load_done from clk. While the core is in reset, the clk
+       side's synchronizer gives the load record in place of the request.
+   * - load record (load_active)
      - clk to pclk
      - synchronizer, reset value busy
-   * - POOL_OVERFLOW, BAD_WORD, CORE_READY
+   * - APB slave reset (registered presetn)
+     - pclk to clk
+     - synchronizer, not reset by the core reset
+   * - POOL_OVERFLOW, BAD_WORD, CORE_READY, SATURATED (revision 0x02)
      - clk to pclk
      - synchronizers
    * - OVERFLOW_TILE

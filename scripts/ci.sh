@@ -108,12 +108,20 @@ layout_checks() {
 }
 
 # The release's change of the top, built from the base after checking that the base is
-# the signed-off layout
+# the signed-off layout. A change made on an earlier change's layout builds that one first.
 layout_eco() {
-  local eco
+  local eco base
   eco=$(make -s --no-print-directory print-release-eco DESIGN=rir_top)
   [ -n "$eco" ] || return 0
   step layout base-fingerprint make check-base
+  base=$(python3 scripts/eco/eco_config.py --eco "eco/$eco" --design rir_top --base-of)
+  if [ -n "$base" ]; then
+    step layout top-eco-base make eco DESIGN=rir_top ECO="$base" THREADS="$LAYOUT_THREADS"
+    if ! passed top-eco-base; then
+      return
+    fi
+    step layout base-change-fingerprint make check-change CHANGE_NAME="$base" &
+  fi
   step layout top-eco make eco DESIGN=rir_top ECO="$eco" THREADS="$LAYOUT_THREADS"
   if ! passed top-eco; then
     return

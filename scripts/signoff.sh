@@ -45,6 +45,12 @@ run top-flow make final views picture record DESIGN=rir_top THREADS="$THREADS"
 if [ -n "$TOP_ECO" ]; then
   run base-fingerprint make check-base
   if [ ${#failed[@]} -eq 0 ]; then
+    # A change made on an earlier change's layout builds that one first, as released.
+    TOP_ECO_BASE=$(python3 scripts/eco/eco_config.py --eco "eco/$TOP_ECO" --design rir_top --base-of)
+    if [ -n "$TOP_ECO_BASE" ]; then
+      run top-eco-base make eco DESIGN=rir_top ECO="$TOP_ECO_BASE" THREADS="$THREADS"
+      run base-change-fingerprint make check-change CHANGE_NAME="$TOP_ECO_BASE"
+    fi
     run top-eco make eco DESIGN=rir_top ECO="$TOP_ECO" THREADS="$THREADS"
     run top-eco-record make record DESIGN=rir_top ECO="$TOP_ECO" THREADS="$THREADS"
     run change-fingerprint make check-change CHANGE_NAME="$TOP_ECO"
@@ -128,9 +134,14 @@ for grade in "${GRADES[@]}"; do
     HANDOFF_TIMING_TILE_SIGNOFF="build/signoff/rir_tile_$grade" HANDOFF_TIMING_TOP_SIGNOFF="build/signoff/rir_top_$grade"
 done
 
-# What the change did to the masks, and the sign-off's DRC windows over its wiring
+# What the change did to the masks of the layout that it was made on, and the sign-off's DRC
+# windows over its wiring
 if [ -n "$TOP_ECO" ]; then
-  run top-masks make compare-masks BEFORE_GDS=build/rir_top/rir_top.gds \
+  before_gds=build/rir_top/rir_top.gds
+  if [ -n "${TOP_ECO_BASE:-}" ]; then
+    before_gds="build/rir_top/eco/$TOP_ECO_BASE/rir_top.gds"
+  fi
+  run top-masks make compare-masks BEFORE_GDS="$before_gds" \
     AFTER_GDS="build/rir_top/eco/$TOP_ECO/rir_top.gds" OUT="build/rir_top/eco/$TOP_ECO/masks"
   eco_dir="build/rir_top/eco/$TOP_ECO"
   sed -n 's/^rerouted //p' "$eco_dir/layout.txt" > "$eco_dir/rerouted_nets.txt"

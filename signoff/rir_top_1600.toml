@@ -68,6 +68,13 @@ from = ["u_sum.saturated*"]
 to = ["u_control.u_apb.u_saturated_sync.stage1*"]
 reason = "sticky status level SATURATED"
 
+# pclk to clk (release 1.5)
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb.presetn_register*"]
+to = ["u_control.u_load.u_slave_reset_n_sync.stage1*"]
+reason = "the APB slave's reset level, which the load engine reads while the core is in reset"
+
 # Drop-in: the same outline and pins as release 1.1's top, which the release run builds
 # first and holds to its fingerprint (make check-base); make check-dropin adds the macro
 # places and the reserved bands.

@@ -35,10 +35,14 @@ first sample only once the acknowledge synchronizer, which resets to 1, has seen
 slave now decodes no transfer before that sample, one pclk edge later than before, so the first
 read returns both values.
 
-SATURATED. The clamp flags and the sticky bit took the core reset through ``clear_delayed``,
-one edge late, so a lane group in stage 2 at the reset set the bit although the reset dropped
-it. The reset now clears both registers at once, at the fourth rising clk edge after rst_n
-falls.
+SATURATED. The sticky bit took the core reset only through ``clear_delayed``, one edge late,
+so a lane group that the reset dropped from stage 2 or 3 still set it from its clamp flag. A new
+register, ``saturated_enable``, is low while the core reset or the synchronized rst_n is
+asserted, registered. The synchronized rst_n leads the core reset by one edge, so
+``saturated_enable`` is low from the fourth rising clk edge after rst_n falls until one edge
+after the core reset ends, over both edges at which a dropped lane group's flag reaches the
+bit, and it holds the bit at 0. The clamp flags stay as ``saturated`` made them, so the
+clamp's path, the slowest of stage 3, is untouched.
 
 We wrote the change so that each changed register keeps its old logic and gains one term
 (the ECO flow's resubstitution), which is why the record enters through the synchronizer's
@@ -56,17 +60,19 @@ The patches and settings
      - ``rir_load_engine``: the load record and the synchronizer ``u_slave_reset_n_sync``;
        ``rir_request_sync`` (new, listed in the design JSON): the request's synchronizer;
        ``rir_apb``: the slave's reset out to the core and the wait for the first sample;
-       ``rir_reset``, ``rir_control`` and ``rir_top``: the synchronized rst_n and the slave's
-       reset to the engine; ``rir_sum``: the reset on ``clamp_flag`` and ``saturated``
+       ``rir_reset``, ``rir_control`` and ``rir_top``: the synchronized rst_n to the engine and
+       the sum, and the slave's reset to the engine; ``rir_sum``: ``saturated_enable``
    * - ``constraints.patch``
      - the new crossing into ``u_slave_reset_n_sync.stage1``, bounded like the other pclk to
        clk crossings at one core period with no hold check
    * - ``tests.patch``
      - the top testbench's new tests (``bench.rst``)
    * - ``settings.json``
-     - the base change (``saturated``), where the two new registers go, the radius in which
+     - the base change (``saturated``), where the three new registers go, the radius in which
        the flow looks for resubstitution terms (60 um, since ``load_active`` lies 47 um from
-       the engine's state), and ``saturated``'s untapped net
+       the engine's state), the margin of 60 ps that long patch paths must keep to the period
+       in the flow's estimate (the routed report and sign-off judge them), one spare left out
+       (its pins could not be routed apart), and ``saturated``'s untapped net
    * - ``spares_used.txt``
      - the spares that release 1.5's top uses, this change's and ``saturated``'s, written by
        the ECO flow and held by the spare check

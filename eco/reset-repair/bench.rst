@@ -119,9 +119,7 @@ clock, so no edge of theirs meets an edge of the clock that samples them.
 For k = 4 the bit is set at T-1 by a lane group loaded before the reset reaches the sum, and
 the reset clears it at T, so the read 250 ps after T-1 must return 1. This follows from the
 rule that SATURATED is 0 from the fourth rising clk edge after rst_n falls, the edge at which
-the other outputs fall. The interface specification's section SATURATED still says that a
-core reset clears the bit from the third clk edge of the reset, which can be read as the edge
-before. That sentence should be brought in line before the run is relied on at k = 4.
+the other outputs fall.
 
 Runs
 ----

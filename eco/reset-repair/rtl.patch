@@ -194,14 +194,14 @@
 +  // LOAD_PENDING on the APB side. A core reset after load_done has risen runs
 +  // the copy again, of the same set, since writes wait for the record to clear.
 +  // With both sides in reset at once (power-up) nothing tells whether a load
-+  // was owed, so one is. That case reads the synchronized rst_n, which leads
-+  // reset by an edge, so the request's synchronizer takes the record before
-+  // the core leaves reset.
++  // was owed, so one is. Both terms read the synchronized rst_n, which leads
++  // reset by an edge: the record reaches the request's synchronizer before the
++  // core leaves reset, and it is not cleared while the synchronizer holds it.
    always_ff @(posedge clk) begin
 -    if (reset) begin
 +    if (load_request_sync || (!reset_sync_n && !slave_reset_n_sync)) begin
 +      load_active <= 1'b1;
-+    end else if (!reset && state == DONE) begin
++    end else if (reset_sync_n && state == DONE) begin
        load_active <= 1'b0;
 -    end else begin
 -      load_active <= state != IDLE;
@@ -255,27 +255,36 @@
  endmodule
 --- a/rtl/top/rir_sum.sv
 +++ b/rtl/top/rir_sum.sv
-@@ -127,18 +127,19 @@ module rir_sum #(
-   // SATURATED. The clamp ends the add above, so each lane's clamp in a valid lane group is
+@@ -10,6 +10,7 @@ module rir_sum #(
+ ) (
+   input  logic                        clk,
+   input  logic                        reset,
++  input  logic                        reset_sync_n,
+   input  logic                        test_enable,
+ 
+   input  logic                        result_valid,
+@@ -128,17 +129,22 @@ module rir_sum #(
    // registered beside it and sets SATURATED one cycle later. CLEAR comes from the far side of
    // the die and is registered on its way, so it acts one cycle after it does on the other
--  // status bits, and the core reset takes the same register. A clamp in the cycle that CLEAR
+   // status bits, and the core reset takes the same register. A clamp in the cycle that CLEAR
 -  // acts counts as after it.
-+  // status bits. A clamp in the cycle that CLEAR acts counts as after it. The core reset acts
-+  // on both registers at once, since the lane group that it drops from stage 3 must not set
-+  // the bit.
++  // acts counts as after it. The lane groups that the core reset drops from stages 2 and 3
++  // have their flags at the reset's first edge or the next one, so saturated_enable, which
++  // is low over both because the synchronized rst_n leads the core reset by one edge, holds
++  // the bit at 0.
    logic [LANES-1:0] clamp_flag;
    logic             clear_delayed;
++  logic             saturated_enable;
  
    always_ff @(posedge clk) begin
--    clamp_flag <= {LANES{valid_2}} & clamped;
-+    clamp_flag <= {LANES{valid_2 && !reset}} & clamped;
+     clamp_flag <= {LANES{valid_2}} & clamped;
      clear_delayed <= clear || reset;
++    saturated_enable <= !reset && reset_sync_n;
    end
  
    always_ff @(posedge clk) begin
 -    saturated <= (|clamp_flag) || (saturated && !clear_delayed);
-+    saturated <= !reset && ((|clamp_flag) || (saturated && !clear_delayed));
++    saturated <= saturated_enable && ((|clamp_flag) || (saturated && !clear_delayed));
    end
  
    // The first lane group of a word is even, so odd_3 starts at one.
@@ -309,3 +318,11 @@
      .pclk           (pclk),
      .presetn        (presetn),
      .test_enable    (test_enable),
+@@ -387,6 +390,7 @@ module rir_top (
+   ) u_sum (
+     .clk          (clk),
+     .reset        (reset),
++    .reset_sync_n (reset_sync_n),
+     .test_enable  (test_enable),
+     .result_valid (result_valid),
+     .result_data  (result_data),

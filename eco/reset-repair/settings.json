@@ -3,10 +3,21 @@
   "kind": "metal-only",
   "base": "saturated",
   "term_near_um": 60,
+  "path_margin_ps": 60,
+  "path_margin_reason": "the synchronized rst_n reaches the load record over 150 um from the reset block; the estimate, with its 1.3 detour, leaves 82 ps, and the routed report and sign-off judge the path",
   "registers": {
     "u_control.u_load.u_slave_reset_n_sync.*": {
       "near": "u_control.u_load.u_load_request_sync.*"
+    },
+    "u_sum.saturated_enable*": {
+      "near": "u_sum.saturated*"
     }
+  },
+  "avoid": {
+    "names": [
+      "spare_g11_nand2_1"
+    ],
+    "reason": "the router could not reach its B and Y pins apart around the held wires and left one M2 short between them"
   },
   "untapped": {
     "names": [

@@ -1,6 +1,6 @@
 --- a/design.json
 +++ b/design.json
-@@ -97,7 +97,13 @@
+@@ -98,7 +98,13 @@
        "+test=idle_load +seed=7",
        "+test=saturated +seed=8",
        "+test=amplitude +seed=9",
@@ -17,7 +17,7 @@
    },
 --- a/tb/top/rir_top_tb.sv
 +++ b/tb/top/rir_top_tb.sv
-@@ -1550,6 +1550,733 @@
+@@ -1550,6 +1550,734 @@ module rir_top_tb;
      wait_drained(2 * TILE_CYCLES, "clear race");
    endtask
  
@@ -310,10 +310,11 @@
 +          @(negedge pclk);
 +          presetn = 1'b1;
 +        end
-+      join_any
-+      wait (presetn === 1'b1);
-+      watch_restarted_load(set, what);
-+      wait fork;
++        begin
++          wait (presetn === 1'b1);
++          watch_restarted_load(set, what);
++        end
++      join
 +      check_flat_start(set, what);
 +    end
 +  endtask
@@ -751,7 +752,7 @@
    // ---------------------------------------------------------------- main
  
    initial begin
-@@ -1579,6 +2306,12 @@
+@@ -1579,6 +2307,12 @@ module rir_top_tb;
        "saturated": run_saturated();
        "amplitude": run_amplitude();
        "clear_race": run_clear_race();

@@ -25,12 +25,15 @@ BASE_DEFS         = $(BUILD_ROOT)/rir_tile/rir_tile.def $(BUILD_ROOT)/rir_top/ri
 check-base:
 	python3 scripts/layout_fingerprint.py --check $(BASE_FINGERPRINT) $(BASE_DEFS)
 
-# Released change: the top of release 1.2 is release 1.1's top with the change applied, so
-# the rebuilt change must give the final DEF of the release run (release-4), item for item.
-# It fails on a layout of an earlier attempt of the change, whose clamp flags hang on other
-# clock leaves (runs/eco/change_check.txt).
-CHANGE_FINGERPRINT ?= eco/release-1.2.fingerprint.json
-CHANGE_NAME        ?= saturated
+# Released changes: the top of release 1.2 is release 1.1's top with saturated applied, and
+# release 1.5's is release 1.2's with reset-repair applied, so each rebuilt change must give
+# the final DEF of its release run, item for item. Release 1.2's fingerprint fails on a layout
+# of an earlier attempt of its change, whose clamp flags hang on other clock leaves
+# (runs/eco/change_check.txt).
+CHANGE_NAME                   ?= reset-repair
+CHANGE_FINGERPRINT_saturated    = eco/release-1.2.fingerprint.json
+CHANGE_FINGERPRINT_reset-repair = eco/release-1.5.fingerprint.json
+CHANGE_FINGERPRINT            ?= $(CHANGE_FINGERPRINT_$(CHANGE_NAME))
 CHANGE_DEFS         = $(BUILD_ROOT)/rir_top/eco/$(CHANGE_NAME)/rir_top.def
 
 check-change:
