@@ -1,4 +1,4 @@
-# Top testbench of the SATURATED change, built by poppy's Verilator front end with the
+# Top testbench of the released change of rir_top, built by poppy's Verilator front end with the
 # flags that the sign-off gives Verilator (a tenth of Verilator's own compile time)
 #
 #   make race-run PERIOD=0.625 [RACE_BUILD=build/race/rir_top]
@@ -11,7 +11,7 @@ BENCH_FLAGS      = --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -W
                    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1"
 
 RACE_BUILD ?= build/race/rir_top
-RACE_ECO   ?= saturated
+RACE_ECO   ?= reset-repair
 RACE_DIR    = $(RACE_BUILD)/eco/$(RACE_ECO)
 RACE_LOG    = $(RACE_BUILD)/clear_race_$(PERIOD).log
 
