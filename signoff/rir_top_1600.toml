@@ -75,6 +75,16 @@ from = ["u_control.u_apb.presetn_register*"]
 to = ["u_control.u_load.u_slave_reset_n_sync.stage1*"]
 reason = "the APB slave's reset level, which the load engine reads while the core is in reset"
 
+# pclk to clk: in a core reset the LOAD request's synchronizer gives the load record at its
+# second stage in place of the request. The record is a clk register, still while the core is
+# in reset, and the first stage is held at 0 then, so no sampled value passes the gate.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_control.u_apb.load_request*"]
+to = ["u_control.u_load.u_load_request_sync.stage1*"]
+gated_by = ["u_control.u_load.load_active*"]
+reason = "level request of the four-phase LOAD channel, and the load record in a core reset (release 1.5)"
+
 # Drop-in: the same outline and pins as release 1.1's top, which the release run builds
 # first and holds to its fingerprint (make check-base); make check-dropin adds the macro
 # places and the reserved bands.

@@ -2,8 +2,10 @@ Top testbench for the reset repair
 ==================================
 
 The change's top testbench is the bench of ``saturated`` with ``tests.patch`` applied to a copy
-of the sources that carries that change (``patch -p1`` from its root). The patch adds six runs
-to ``tb/top/rir_top_tb.sv`` and their plusargs to ``design.json``. It adds no vectors, because
+of the sources that carries that change (``patch -p1`` from its root). The patch adds six parts
+to ``tb/top/rir_top_tb.sv``, each selectable alone, and two runs that hold them to
+``design.json``, since the sign-off takes at most twelve bench runs: ``+test=load_resets
++seed=11`` runs the four load parts in turn and ``+test=reset_status +seed=15`` the other two. It adds no vectors, because
 each run writes its own kernel set, sends one or two fixed trapezoids and computes the words it
 expects. The released runs and their expectations do not change.
 
@@ -124,102 +126,60 @@ the other outputs fall.
 Runs
 ----
 
-Every run below was built and run with the simulator from the two copies of the sources,
-one without the repair (before) and one with it (after), with the same patched bench. The
-cycle counts are those of the repaired RTL.
+Every run below was built and run with the simulator from two copies of the sources, one
+without the repair (before, release 1.2's RTL) and one with it (after), with the same patched
+bench. Simulated times are those of the repaired RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 10 8 58
+   :widths: 24 12 8 56
 
    * - run
-     - cycles
+     - simulated
      - after
      - before, first failing line
-   * - held_load_resets
-     - 47,108
+   * - load_resets (the four load parts)
+     - 152,975 ns
      - pass
      - fail: "presetn 3, rst_n 20 after for 10: LOAD_PENDING read 0 66 clk cycles after rst_n
-       rose, too soon for a copy (STATUS 00000000)", then a kernel write taken 110 cycles
-       after rst_n rose and "word 60: got 17fb17fb17fb17fb last 0, expected 1d2f1d2f1d2f1d2f"
-   * - load_reset_overlap
-     - 51,636
-     - pass
-     - fail: "presetn 150 into the copy, rst_n for 60, presetn up 5 after: kernel write taken
-       109 clk cycles after rst_n rose, while the load was owed", then LOAD_PENDING 0 after 153
-       cycles and "word 8: got 1de61de61de61de6 last 0, expected 17fb17fb17fb17fb" (the first
-       pulse, 20 cycles into the copy, passes)
-   * - load_apb_in_core_reset
-     - 47,550
-     - pass
-     - fail: "rst_n 20 into the copy, presetn 3 inside, rst_n up 5 later: LOAD_PENDING read 0
-       90 clk cycles after rst_n rose, too soon for a copy (STATUS 00000008)", then "word 0:
-       got 177c177c177c177c last 0, expected 1d2f1d2f1d2f1d2f"
-   * - load_reset_at_end
-     - 78,312
-     - pass
-     - fail: "LOAD setup 0.125 cycles after a clk edge, rst_n 239.88 cycles after the LOAD for
-       5: LOAD_PENDING rose again without a new LOAD (read 2)", and the same at 240.88, 238.63,
-       240.63 and 239.38 cycles, where the run stops after five errors. The falls at 238.88
-       cycles for 4 and 239.63 cycles for 8 pass
-   * - first_access
-     - 17,845
+       rose, too soon for a copy (STATUS 00000000)", then "kernel write taken 110 clk cycles
+       after rst_n rose, while the load was owed"; stops after five errors
+   * - reset_status (first_access, saturated_reset)
+     - 47,186 ns
      - pass
      - fail: "first read after presetn (low 3 edges, setup at edge 1) of 008 gave 0000001c
        pslverr 0, expected 0000001e", and OVERFLOW_TILE read 00000000 for 00000001
-   * - saturated_reset
-     - 52,149
+   * - held_load_resets alone
+     - 31,939 ns
+     - pass
+     - fail, as the first line of load_resets, and the next tile read the old set ("word 60:
+       got 17fb17fb17fb17fb last 0, expected 1d2f1d2f1d2f1d2f")
+   * - load_reset_overlap alone
+     - 35,009 ns
+     - pass
+     - fail: "presetn 150 into the copy, rst_n for 60, presetn up 5 after: kernel write taken
+       109 clk cycles after rst_n rose, while the load was owed"
+   * - load_apb_in_core_reset alone
+     - 32,239 ns
+     - pass
+     - fail: "rst_n 20 into the copy, presetn 3 inside, rst_n up 5 later: LOAD_PENDING read 0
+       90 clk cycles after rst_n rose, too soon for a copy (STATUS 00000008)"
+   * - load_reset_at_end alone
+     - 54,595 ns
+     - pass
+     - fail: "LOAD setup 0.125 cycles after a clk edge, rst_n 239.88 cycles after the LOAD for
+       5: LOAD_PENDING rose again without a new LOAD (read 2)", at five of the ten falls
+   * - first_access alone
+     - 12,099 ns
+     - pass
+     - fail, as the first line of reset_status
+   * - saturated_reset alone
+     - 35,357 ns
      - pass
      - fail: "rst_n after T-6, 24 edges: STATUS 00000010 sampled 250 ps after T-1, expected
-       SATURATED 0", then after the one-edge reset at T-6 "STATUS after the reset: read
-       00000018 from 008, expected 00000008"
+       SATURATED 0", and after the one-edge reset at T-6 STATUS read 00000018
 
-Every released run passes on the repaired RTL with the patched bench:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - run
-     - cycles
-     - after
-   * - test=workload
-     - 92,565
-     - pass
-   * - test=bins,seed=2
-     - 115,899
-     - pass
-   * - test=stalls,seed=3
-     - 113,288
-     - pass
-   * - test=core_reset,seed=4
-     - 65,264
-     - pass
-   * - test=apb_reset,seed=5
-     - 77,845
-     - pass
-   * - test=registers,seed=6
-     - 4,055
-     - pass
-   * - test=idle_load,seed=7
-     - 9,929
-     - pass
-   * - test=saturated,seed=8
-     - 47,772
-     - pass
-   * - test=amplitude,seed=9
-     - 27,344
-     - pass
-   * - test=clear_race,seed=10
-     - 29,170
-     - pass
-
-The released runs pass on the RTL without the repair as well, and there each one ends 191 or
-192 clk cycles earlier. Both resets are low together at power-up, so the repaired core copies
-the kernel SRAM once it leaves reset, and STATUS reads 0x09 for four polls before the bench's
-start sees LOAD_PENDING 0.
-
-The six new runs took 1.2 to 3.5 s each, one at a time, on a machine with other work running.
-They also passed on the repaired RTL at ``+period_ns=0.625`` and ``+period_ns=0.7`` and with
-two other seeds for the simulator's initial register values. They were not run on the netlist
-or under the sign-off, and no mutant was run against them.
+Every released run passes on the repaired RTL with the patched bench: workload (62,759 ns),
+bins (78,579), stalls (76,809), core_reset (44,249), apb_reset (52,779), registers (2,749),
+idle_load (6,731), saturated (32,389), amplitude (18,539) and clear_race (19,777). The runs on
+the netlists, coverage and mutants are the sign-off's (runs/eco/reset-repair.rst).

@@ -1,17 +1,13 @@
 --- a/design.json
 +++ b/design.json
-@@ -98,7 +98,13 @@
+@@ -98,7 +98,9 @@
        "+test=idle_load +seed=7",
        "+test=saturated +seed=8",
        "+test=amplitude +seed=9",
 -      "+test=clear_race +seed=10"
 +      "+test=clear_race +seed=10",
-+      "+test=held_load_resets +seed=11",
-+      "+test=load_reset_overlap +seed=12",
-+      "+test=load_apb_in_core_reset +seed=13",
-+      "+test=load_reset_at_end +seed=14",
-+      "+test=first_access +seed=15",
-+      "+test=saturated_reset +seed=16"
++      "+test=load_resets +seed=11",
++      "+test=reset_status +seed=15"
      ],
      "timescale": "1ns/1ps"
    },
@@ -752,7 +748,7 @@
    // ---------------------------------------------------------------- main
  
    initial begin
-@@ -1579,6 +2307,12 @@ module rir_top_tb;
+@@ -1579,6 +2307,22 @@ module rir_top_tb;
        "saturated": run_saturated();
        "amplitude": run_amplitude();
        "clear_race": run_clear_race();
@@ -762,6 +758,16 @@
 +      "load_reset_at_end": run_load_reset_at_end();
 +      "first_access": run_first_access();
 +      "saturated_reset": run_saturated_reset();
++      "load_resets": begin
++        run_held_load_resets();
++        run_load_reset_overlap();
++        run_load_apb_in_core_reset();
++        run_load_reset_at_end();
++      end
++      "reset_status": begin
++        run_first_access();
++        run_saturated_reset();
++      end
        default: fail({"unknown test ", test_name});
      endcase
  
