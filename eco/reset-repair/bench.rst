@@ -3,9 +3,11 @@ Top testbench for the reset repair
 
 The change's top testbench is the bench of ``saturated`` with ``tests.patch`` applied to a copy
 of the sources that carries that change (``patch -p1`` from its root). The patch adds six parts
-to ``tb/top/rir_top_tb.sv``, each selectable alone, and two runs that hold them to
-``design.json``, since the sign-off takes at most twelve bench runs: ``+test=load_resets
-+seed=11`` runs the four load parts in turn and ``+test=reset_status +seed=15`` the other two. It adds no vectors, because
+to ``tb/top/rir_top_tb.sv`` and two runs that hold them to ``design.json``, since the sign-off
+takes at most twelve bench runs: ``+test=load_resets +seed=11`` runs the four load parts in turn
+and ``+test=reset_status +seed=15`` the other two. ``+part=NAME`` runs one part alone. Each part
+is called from one place, because the sign-off's Verilator emits a task's static lambdas twice
+when the task is called from two, and no part uses ``wait fork``, which it miscompiles. It adds no vectors, because
 each run writes its own kernel set, sends one or two fixed trapezoids and computes the words it
 expects. The released runs and their expectations do not change.
 
@@ -149,31 +151,31 @@ bench. Simulated times are those of the repaired RTL.
      - pass
      - fail: "first read after presetn (low 3 edges, setup at edge 1) of 008 gave 0000001c
        pslverr 0, expected 0000001e", and OVERFLOW_TILE read 00000000 for 00000001
-   * - held_load_resets alone
+   * - part held_load_resets
      - 31,939 ns
      - pass
      - fail, as the first line of load_resets, and the next tile read the old set ("word 60:
        got 17fb17fb17fb17fb last 0, expected 1d2f1d2f1d2f1d2f")
-   * - load_reset_overlap alone
+   * - part load_reset_overlap
      - 35,009 ns
      - pass
      - fail: "presetn 150 into the copy, rst_n for 60, presetn up 5 after: kernel write taken
        109 clk cycles after rst_n rose, while the load was owed"
-   * - load_apb_in_core_reset alone
+   * - part load_apb_in_core_reset
      - 32,239 ns
      - pass
      - fail: "rst_n 20 into the copy, presetn 3 inside, rst_n up 5 later: LOAD_PENDING read 0
        90 clk cycles after rst_n rose, too soon for a copy (STATUS 00000008)"
-   * - load_reset_at_end alone
+   * - part load_reset_at_end
      - 54,595 ns
      - pass
      - fail: "LOAD setup 0.125 cycles after a clk edge, rst_n 239.88 cycles after the LOAD for
        5: LOAD_PENDING rose again without a new LOAD (read 2)", at five of the ten falls
-   * - first_access alone
+   * - part first_access
      - 12,099 ns
      - pass
      - fail, as the first line of reset_status
-   * - saturated_reset alone
+   * - part saturated_reset
      - 35,357 ns
      - pass
      - fail: "rst_n after T-6, 24 edges: STATUS 00000010 sampled 250 ps after T-1, expected

@@ -13,7 +13,7 @@
    },
 --- a/tb/top/rir_top_tb.sv
 +++ b/tb/top/rir_top_tb.sv
-@@ -1550,6 +1550,734 @@ module rir_top_tb;
+@@ -1550,6 +1550,757 @@ module rir_top_tb;
      wait_drained(2 * TILE_CYCLES, "clear race");
    endtask
  
@@ -745,29 +745,38 @@
 +    end
 +  endtask
 +
++  // The four load parts, and the two parts of status at the resets, each set in one bench run.
++  // +part=NAME runs one part alone. Each part is called from one place only, since the
++  // sign-off's Verilator emits a task's static lambdas twice when it is called from two.
++  function automatic bit part_selected(string name);
++    string part;
++    if (!$value$plusargs("part=%s", part)) begin
++      return 1'b1;
++    end
++    return part == name;
++  endfunction
++
++  task automatic run_load_resets();
++    if (part_selected("held_load_resets")) run_held_load_resets();
++    if (part_selected("load_reset_overlap")) run_load_reset_overlap();
++    if (part_selected("load_apb_in_core_reset")) run_load_apb_in_core_reset();
++    if (part_selected("load_reset_at_end")) run_load_reset_at_end();
++  endtask
++
++  task automatic run_reset_status();
++    if (part_selected("first_access")) run_first_access();
++    if (part_selected("saturated_reset")) run_saturated_reset();
++  endtask
++
    // ---------------------------------------------------------------- main
  
    initial begin
-@@ -1579,6 +2307,22 @@ module rir_top_tb;
+@@ -1579,6 +2330,8 @@ module rir_top_tb;
        "saturated": run_saturated();
        "amplitude": run_amplitude();
        "clear_race": run_clear_race();
-+      "held_load_resets": run_held_load_resets();
-+      "load_reset_overlap": run_load_reset_overlap();
-+      "load_apb_in_core_reset": run_load_apb_in_core_reset();
-+      "load_reset_at_end": run_load_reset_at_end();
-+      "first_access": run_first_access();
-+      "saturated_reset": run_saturated_reset();
-+      "load_resets": begin
-+        run_held_load_resets();
-+        run_load_reset_overlap();
-+        run_load_apb_in_core_reset();
-+        run_load_reset_at_end();
-+      end
-+      "reset_status": begin
-+        run_first_access();
-+        run_saturated_reset();
-+      end
++      "load_resets": run_load_resets();
++      "reset_status": run_reset_status();
        default: fail({"unknown test ", test_name});
      endcase
  
