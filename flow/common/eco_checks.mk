@@ -14,8 +14,9 @@ CHECK_DEF     = $(ECO_FINAL_DIR)/$(DESIGN).def
 CHECK_CHAINS  = $(ECO_FINAL_DIR)/scan_chains.txt
 RESET_NETLIST = $(ECO_FINAL_DIR)/synth/$(DESIGN).v
 DESIGN_JSON  := $(ECO_FINAL_DIR)/design.json
-# The change's design JSON lists its sources in the copy, a file that it adds included.
-RTL_FILES    := $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON)),$(addprefix $(ECO_FINAL_DIR)/src/,$(RTL_FILES)))
+# The change's list of the level's sources in the copy, as its synthesis read them: the
+# level's own list, without the macros' RTL, and any file that the change adds.
+RTL_FILES    := $(if $(wildcard $(ECO_FINAL_DIR)/change.rtl),$(shell cat $(ECO_FINAL_DIR)/change.rtl),$(addprefix $(ECO_FINAL_DIR)/src/,$(RTL_FILES)))
 
 SPARE_DEF    = $(ECO_FINAL_DIR)/$(DESIGN).def
 SPARE_CHAINS = $(ECO_FINAL_DIR)/scan_chains.txt

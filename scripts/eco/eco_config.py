@@ -144,12 +144,28 @@ def read_change(folder, level, rtl_files, design_json, copy):
     for path in rtl_files:
         if not os.path.isfile(os.path.join(copy, path)):
             raise ConfigError(f'the copy lost the level\'s RTL file {path}')
+    with open(design_json) as handle:
+        released_files = set(json.load(handle)['files'])
+    with open(os.path.join(copy, design_json)) as handle:
+        patched_files = json.load(handle)['files']
     design = copied_design(copy, design_json)
-    # The patched design JSON gives the list, since a change may add a source file.
     return {'level': level, 'kind': settings['kind'], 'base': settings.get('base'),
             'registers': settings.get('registers', {}),
             'patches': patches, 'changed': changed, 'copy': copy,
-            'rtl_files': design['files']}, design
+            'rtl_files': level_sources(rtl_files, released_files, patched_files, copy)}, design
+
+
+def level_sources(rtl_files, released_files, patched_files, copy):
+    """The sources that the level synthesizes, in the copy: the level's own list, which leaves
+    out what the level takes as a macro (the top's tiles), and each file that the patched design
+    JSON adds, in the patched JSON's order. A file that the patches drop from the JSON is dropped."""
+    level = set(rtl_files)
+    unknown = level - released_files
+    if unknown:
+        raise ConfigError('the level\'s RTL list names files that its design JSON does not: '
+                          + ' '.join(sorted(unknown)))
+    kept = [path for path in patched_files if path in level or path not in released_files]
+    return [os.path.join(copy, path) for path in kept]
 
 
 def main(argv=None):

@@ -184,7 +184,9 @@ class Changes(unittest.TestCase):
         result = self.config('tests/cases/eco_good')
         self.assertEqual(result.returncode, 0, result.stderr)
         with open(os.path.join(WORK, 'change.rtl')) as handle:
-            self.assertIn(os.path.join(WORK, 'src', 'rtl/tile/rir_tile_csa.sv'), handle.read())
+            listed = handle.read().split()
+        # The level's own list, not every file of its design JSON
+        self.assertEqual(sorted(listed), sorted(os.path.join(WORK, 'src', path) for path in self.RTL))
         with open(os.path.join(WORK, 'change.json')) as handle:
             self.assertEqual(json.load(handle)['changed'], ['rtl/tile/rir_tile_csa.sv'])
         with open(os.path.join(WORK, 'design.json')) as handle:
