@@ -12,7 +12,7 @@ import subprocess
 import sys
 
 KINDS = ('metal-only', 'all-layer')
-SETTINGS = {'level', 'kind', 'base', 'registers', 'avoid', 'untapped', 'term_near_um', 'path_margin_ps',
+SETTINGS = {'level', 'kind', 'base', 'registers', 'avoid', 'untapped', 'absorb', 'term_near_um', 'path_margin_ps',
             'path_margin_reason'}
 
 # What a change may patch: the level's sources, benches, vectors, model and constraints

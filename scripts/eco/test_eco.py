@@ -172,6 +172,34 @@ class Resubstitution(unittest.TestCase):
         self.assertIs(simulate.exactly_equal(cones[0], cones[2], limit=24), True)
 
 
+class Absorb(unittest.TestCase):
+    CASE = os.path.join(CASES, 'eco_absorb')
+
+    def run_case(self, *extra):
+        out = os.path.join(WORK, 'absorb')
+        result = run('eco_patch.py', '--final', os.path.join(self.CASE, 'layout.v'),
+                     '--new', os.path.join(self.CASE, 'new.v'), '--lib', *LIBS, '--lib-cache', CACHE,
+                     '--kind', 'metal-only', '--tag', 't', '--def', os.path.join(self.CASE, 'layout.def'),
+                     '--hold', 'scan_en=0', '--json', out + '.json', '--tcl', out + '.tcl', *extra)
+        found = None
+        if result.returncode == 0:
+            with open(out + '.json') as handle:
+                found = json.load(handle)
+        return result, found
+
+    def test_term_joins_the_aoi21(self):
+        result, found = self.run_case('--settings', os.path.join(self.CASE, 'absorb.json'))
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertIn('taken into g1/B as the OR of c with !e', result.stdout)
+        self.assertEqual([(item['instance'], item['pin']) for item in found['reconnect']], [('g1', 'B')])
+        self.assertEqual(found['reconnect'][0]['hold_at'], ['r1$_DFF_P_', 'D'])
+
+    def test_without_the_setting_the_endpoint_moves(self):
+        result, found = self.run_case()
+        self.assertEqual(result.returncode, 0, result.stderr)
+        self.assertEqual([(item['instance'], item['pin']) for item in found['reconnect']], [('r1$_DFF_P_', 'D')])
+
+
 class Changes(unittest.TestCase):
     RTL = ['rtl/tile/rir_tile.sv', 'rtl/tile/rir_tile_csa.sv']
 
