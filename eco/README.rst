@@ -91,6 +91,14 @@ another net of the same value::
 
     "untapped": {"names": ["_08480_"], "reason": "an INVx1 copy of a clamp on four critical bits"}
 
+An endpoint named under ``absorb`` whose old net is the output of an AOI21 that drives it
+alone takes an AND term into that gate rather than behind it. The AOI21 stays, and its B
+input is rewired to the OR of its old B net with the term's complement, so the term's gates
+sit on the B side and a critical path through the A inputs keeps its depth. The endpoint's
+D pin stays on its net, and the hold check reads it::
+
+    "absorb": {"names": ["reg:u_sum.saturated"], "reason": "the clamp flags reach the A side at 10 ps of slack"}
+
 In the layout, the patch is wired in, only the touched nets are routed again, and the
 final stage of the flow writes the DEF, netlist, SPEF and GDS. An all-layer patch also gets
 a hold repair that may buffer only the patch's own nets. The routed netlist is then
