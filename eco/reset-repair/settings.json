@@ -24,5 +24,11 @@
       "_08480_"
     ],
     "reason": "an INVx1 copy of lane 0's clamp that drives four intensity bits with 44 ps of setup slack; a 45 um tap on it cost them 46 ps"
+  },
+  "absorb": {
+    "names": [
+      "reg:u_sum.saturated"
+    ],
+    "reason": "SATURATED's D is the AOI21 of release 1.2's change, whose A side carries the clamp flags over 150 um at 10 ps of setup slack; the enable joins its B side, which holds the bit"
   }
 }
