@@ -587,7 +587,10 @@ therefore run first. The top then reports the mean of its own registers minus th
 tiles' registers, and the skew over both sets together, which is what the top-to-tile paths see.
 
 Bounds are kept with each level in ``flow/<design>/clock_bounds.json``. Each bound names a corner,
-a clock, a figure and a minimum or maximum, and gives its reason. The check exits with 1 when a
+a clock, a figure and a minimum or maximum, and gives its reason. A change whose wiring moves a
+figure keeps the level's bounds with that one re-based in ``eco/<name>/clock_bounds.json``, which
+the check then reads: release 1.5's change takes the slow pclk register skew from 40 to 43 ps,
+since one of its rerouted nets runs beside a gated pclk branch. The check exits with 1 when a
 figure is out of bounds, when a clock has no bounds, when a bound names a clock or figure that was
 not measured, or when a clock reaches a pin of no known kind. It exits with 2 when it cannot run: a
 missing, empty or unreadable report or bounds file, a clock without sinks, a sink that the clock

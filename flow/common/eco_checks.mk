@@ -30,6 +30,9 @@ CLOCK_OUT  = $(ECO_FINAL_DIR)/clock
 CLOCK_ODB  = $(ECO_FINAL_DIR)/$(DESIGN).odb
 CLOCK_SPEF = $(ECO_FINAL_DIR)/$(DESIGN).spef
 CLOCK_SDC  = $(ECO_FINAL_DIR)/src/$(DESIGN_DIR)/func.sdc
+# A change whose wiring moves a clock figure brings the level's bounds with that one re-based
+# and its reason.
+CLOCK_BOUNDS = $(firstword $(wildcard eco/$(ECO)/clock_bounds.json) $(DESIGN_DIR)/clock_bounds.json)
 
 VT_REPORT_OUT = $(CHECK_BUILD)/vt_report.txt
 endif
