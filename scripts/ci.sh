@@ -130,11 +130,7 @@ layout_eco() {
   step layout top-eco-signoff make eco-signoff DESIGN=rir_top ECO="$eco" THREADS="$CHECK_JOBS" &
   step layout change-fingerprint make check-change CHANGE_NAME="$eco"
   step layout top-eco-floorplan make check DESIGN=rir_top ECO="$eco" THREADS="$LAYOUT_THREADS"
-  # The run on release 1.5's final netlist ends inconclusive (listed in the README), so CI proves
-  # the change's synthesized netlist against its RTL, and the change's sign-off above proves the
-  # final netlist equal to that one.
-  step layout top-eco-equivalence make equivalence DESIGN=rir_top ECO="$eco" \
-    NETLIST="build/rir_top/eco/$eco/synth/rir_top.v" EQUIV_WORK="build/rir_top/eco/$eco/equivalence/synth"
+  step layout top-eco-equivalence make equivalence DESIGN=rir_top ECO="$eco"
   step layout top-eco-scan make check-scan DESIGN=rir_top ECO="$eco"
   step layout top-eco-record make record DESIGN=rir_top ECO="$eco" THREADS="$LAYOUT_THREADS"
   wait

@@ -91,11 +91,6 @@ for design in rir_tile rir_top; do
   run "$design-reset" make check-reset DESIGN="$design" "${extra[@]}"
   run "$design-vt" make check-vt DESIGN="$design" "${extra[@]}"
   run "$design-equivalence" make equivalence DESIGN="$design" "${extra[@]}"
-  if [ "$design" = rir_top ] && [ -n "$TOP_ECO" ]; then
-    # The change's synthesized netlist against its RTL, which sign-off's equiv joins to the final one
-    run "$design-synth-equivalence" make equivalence DESIGN="$design" "${extra[@]}" \
-      NETLIST="build/rir_top/eco/$TOP_ECO/synth/rir_top.v" EQUIV_WORK="build/rir_top/eco/$TOP_ECO/equivalence/synth"
-  fi
   run "$design-clock" make check-clock DESIGN="$design" "${extra[@]}"
 done
 run flat-timing make check-flat DESIGN=rir_top

@@ -23,7 +23,10 @@ SPARE_CHAINS = $(ECO_FINAL_DIR)/scan_chains.txt
 SPARE_USED   = eco/$(ECO)/spares_used.txt
 
 NETLIST      = $(ECO_FINAL_DIR)/$(DESIGN).v
-EQUIV_STAGES = $(ECO_FINAL_DIR)/synth/stages
+# The final netlist is the level's layout netlist with the patch, not the change's synthesis,
+# so that synthesis's stages are no ladder to it. Given as hints they left release 1.5's run
+# inconclusive after 441 s; without them it proves in 9 s.
+EQUIV_STAGES =
 EQUIV_WORK   = $(ECO_FINAL_DIR)/equivalence/$(DESIGN)
 
 CLOCK_OUT  = $(ECO_FINAL_DIR)/clock
