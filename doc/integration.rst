@@ -597,11 +597,28 @@ A flop shifts through its inverting output, and a metal-only change cannot add t
 that the stitching put at the end of a chain, so a chain that gained one flop now inverts. The
 hand-off's chain list gives each flop's position and polarity.
 
+Release 1.5
+-----------
+
+Release 1.5 is the metal-only change ``reset-repair`` on release 1.2's top: the LOAD handshake
+across resets, the first transfer after presetn and SATURATED against a core reset, as the
+interface specification gives them. The ID stays 0x5249_5202, and the tile and its views do not
+change. Compared with release 1.2's top layer by layer, M2 to M7 and V1 to V6 changed and no
+base layer did. No cell was added, removed or moved, and three spare flops took the new
+registers' names.
+
+The change took 32 more spares, 67 in all: three SDFHx1 (``u_control.u_load.u_slave_reset_n_sync.stage1``
+and ``stage2`` and ``u_sum.saturated_enable``), eight INVx2, five BUFx4, six NAND2x1, five NOR2x1,
+two AOI21x1 and three OAI21x1. ``eco/reset-repair/spares_used.txt`` lists every spare that the
+two changes use. The synchronizer's stages joined chain 1, which now has 4541 flops and still
+inverts, and ``u_sum.saturated_enable`` joined chain 6, which now has 4538 flops and no longer
+inverts.
+
 The 1.6 GHz grade
 =================
 
-The 1.6 GHz grade (release 1.3) is revision 0x02, the function of release 1.2, closed at
-625 ps (specification, The 1.6 GHz grade). It drops into release 1.1's slot: the same outline,
+The 1.6 GHz grade (release 1.3) is revision 0x02, from release 1.5 on with release 1.5's
+repair of the resets, closed at 625 ps (specification, The 1.6 GHz grade). It drops into release 1.1's slot: the same outline,
 pins, tile and SRAM places, channels and reserved M7 bands at the top, and the same outline and
 pins in the tile (``make check-dropin`` and the sign-off's frozen check against release 1.1's
 layouts). Its hand-off comes from ``make grade-run GRADE=1600 GRADE_TARGETS="handoff RUN=<name>"``

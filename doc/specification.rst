@@ -716,13 +716,28 @@ were. The mode constraints are resolved for each corner from the hand-off's own 
 in the timer that sign-off runs, so each names the register that sign-off counts the port budgets
 from at that corner.
 
+
+Release 1.5
+-----------
+
+Release 1.5 keeps revision 0x02 and repairs its behaviour at the two resets (Kernel store and
+load, Resets, and the interface specification). It is a second metal-only ECO, ``reset-repair``,
+made on release 1.2's layout, since the base layers stay those of release 1.1. Each changed
+register keeps its old logic and gains one term, so that the spare gates sit behind the old
+nets: the request's synchronizer takes the load record as its reset value, and a new register,
+``saturated_enable``, holds SATURATED at 0 around a core reset, which leaves the clamp flags and
+the clamp's path in stage 3 as they were. The change takes three spare flops (the slave reset's
+synchronizer and ``saturated_enable``) and 29 spare gates and repeaters.
+
 The 1.6 GHz grade
 =================
 
 The 1.6 GHz grade is revision 0x02 closed at 625 ps at SS, in the same slot as release 1.1: the
 same outlines, pins, macro places, channels and reserved M7 bands, and the same 14-cycle tile
-latency. It is built from a copy of the project that carries the change ``saturated`` in its
-sources (``grades/1600``), so the 1.475 GHz levels and release 1.2 stay as they are. pclk (10 ns),
+latency. It is built from a copy of the project that carries the changes ``saturated`` and
+``reset-repair`` in its sources (``grades/1600``), so the 1.475 GHz levels and releases 1.2 and
+1.5 stay as they are. Its top is laid out again by its flow for each change, since it has no
+made base layers to keep. pclk (10 ns),
 the scan shift clock, the uncertainties and the port budgets do not change, so the core logic and
 the internal crossings lose 53 ps a cycle, while the polygon, intensity and APB budgets keep their
 absolute values. Every crossing and reset path is bounded by the new period, 625 ps.

@@ -1,5 +1,5 @@
 # rir_top in the 1.6 GHz grade (specification, The 1.6 GHz grade): revision 0x02 (release
-# 1.2's function) at 625 ps on the grade's tile, built from the grade's copy of the project
+# 1.5's function) at 625 ps on the grade's tile, built from the grade's copy of the project
 # (make grade GRADE=1600 DESIGN=rir_top)
 include = ["signoff/rir_top_1600.limits.toml", "signoff/rir_top.shared.toml"]
 design = "build/grade-1600/designs/rir_top.json"

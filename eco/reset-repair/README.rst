@@ -42,7 +42,10 @@ asserted, registered. The synchronized rst_n leads the core reset by one edge, s
 ``saturated_enable`` is low from the fourth rising clk edge after rst_n falls until one edge
 after the core reset ends, over both edges at which a dropped lane group's flag reaches the
 bit, and it holds the bit at 0. The clamp flags stay as ``saturated`` made them, so the
-clamp's path, the slowest of stage 3, is untouched.
+clamp's path, the slowest of stage 3, is untouched. In the layout the enable enters
+SATURATED's D at the B input of the AOI21 that ``saturated`` put there, beside the bit's hold
+term (``absorb`` in the settings), so the clamp flags still reach the bit through release
+1.2's gates alone.
 
 We wrote the change so that each changed register keeps its old logic and gains one term
 (the ECO flow's resubstitution), which is why the record enters through the synchronizer's
@@ -72,7 +75,11 @@ The patches and settings
        the flow looks for resubstitution terms (60 um, since ``load_active`` lies 47 um from
        the engine's state), the margin of 60 ps that long patch paths must keep to the period
        in the flow's estimate (the routed report and sign-off judge them), one spare left out
-       (its pins could not be routed apart), and ``saturated``'s untapped net
+       (its pins could not be routed apart), ``saturated``'s untapped net, and SATURATED's D
+       as an endpoint whose term joins its AOI21
+   * - ``clock_bounds.json``
+     - the top's clock bounds with the slow pclk register skew at 43 ps, since a rerouted net
+       runs beside a gated pclk branch (Project checks)
    * - ``spares_used.txt``
      - the spares that release 1.5's top uses, this change's and ``saturated``'s, written by
        the ECO flow and held by the spare check
