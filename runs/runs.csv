@@ -89,3 +89,15 @@ handoff-002,all,486f0ab,signoff,10.7,0.0,11.2,,,,"on release-9's build: make rec
 ci-014a,all,6816f6b,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, alone; stopped after 34 min: the record steps ran with the checks' thread count, which the synthesis stage's hash holds, so the tile's record rebuilt the tile and the top's rebuilt the top (fixed in 18342c4); every step that had ended had passed"
 ci-014,all,18342c4,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, with nothing else running: 62 steps passed in 35.8 min (aim 30); the change's chain set the time (tile flow 312 s, top flow 485 s, base fingerprint 64 s, the change 748 s, its sign-off 536 s), with each level's checks and record beside it; the floorplan checks took 3 and 24 s (209 and 360 s in ci-014a)"
 release-10,all,53a2c6b,signoff,12.2,0.0,7.6,,0,,"release 1.4.1: make signoff SIGNOFF_FLAGS=--release THREADS=8 RUN=release-10 from a fresh clone, 205.4 min: all 58 steps passed, both fingerprints, SIGNOFF PASS at rir_tile (+12.379/+10.124 ps), rir_top-saturated on the tile's views of record (+10.673/+11.212 ps; release-9 +10.344), rir_tile_1600 (+10.435/+10.507) and rir_top_1600 (+12.194/+7.554); SPEF of record equal to sign-off's on the tile and the changed top; Liberty check with four listed pins; both hand-offs timed against sign-off, every group 0.000 ps"
+reset-repair-1,rir_top,d1ce2c6,ECO,,,,,,,"trial, patches uncommitted: saturated and the reset repair in one patch on release 1.1's layout, the load sequence without its DONE state and LOAD_PENDING from three terms; stopped at the patch: 74 spare gates, four OAI21 and one AOI21 short"
+reset-repair-2,rir_top,d1ce2c6,ECO,,,,,,,"trial, patches uncommitted: the sequence kept and started on the load record, state[0] rebuilt from the sequence's leaves; stopped at the patch: a NAND2 at group g00 needs read_address[7] over 202 um with no repeater chain"
+reset-repair-3,rir_top,d1ce2c6,ECO,,,,,,,"trial, patches uncommitted: the record entering the sequence's reset branch, resubstitution terms within 60 um; stopped at the patch: 38 gates, a clamp flag's driver fanned out to AOI21 spares across 486 um"
+reset-repair-4,rir_top,d1ce2c6,route,-3.5,-3.5,,,,,"trial, patches uncommitted: made on release 1.2's layout (base saturated), the core reset on the clamp flags and SATURATED: 27 spares; setup -3.5 ps at u_sum.clamp_flag[0] (two gates behind the clamp)"
+reset-repair-5,rir_top,d1ce2c6,route,-82.0,,,,,,"trial, patches uncommitted: the clamp flags rebuilt with their inverters in front; the new NAND2 tapped lane 0's clamp net: setup -82.0 ps at load_active, -26.5 ps at intensity[0][6]"
+reset-repair-6,rir_top,60fa361,route,-88.9,,,,,,"trial, patches uncommitted: the clamp flags as saturated made them, one register holding SATURATED, the record through the request's synchronizer; the AND into SATURATED went to group g02: setup -88.9 ps at u_sum.saturated"
+top-eco-003,rir_top,ff74c84,ECO,4.4,0.0,10.8,0,0,,"reset-repair as committed (saturated_enable beside u_sum.saturated): 32 spares, 65 nets rerouted; setup +4.4 ps at u_sum.saturated; its synthesis read the tiles' RTL too; release 1.5's first fingerprint, on a machine since replaced"
+top-eco-004,rir_top,0360d9a,ECO,4.4,0.0,10.8,0,0,,"the same change with the level's own RTL list in its synthesis, after release 1.2's change had failed to rebuild on the whole list: the same spares and figures, two patch nets routed otherwise; sign-off stopped after its drop check with every step that it reached passed, setup +4.4 ps against the change's 5 ps target"
+top-eco-005,rir_top,4d73544,signoff,10.7,0.0,11.1,0,0,,"the enable taken into release 1.2's AOI21 at u_sum.saturated's D (absorb): 32 spares, 65 nets rerouted, 400 s; flow +10.3/+10.8 ps (u_tile_6/seg_data[7] as in release 1.2), patched pins' hold at FF 23.1 ps or more; sign-off alone, recorded: SIGNOFF PASS, +10.666/+11.140 ps, 1.41% drop, 227.59 mW, all nine goals; the final netlist equivalent to the RTL in 10 s; every own check passed with the change's clock bounds; release 1.5's fingerprint"
+top1600-014,rir_top_1600,4be0a44,signoff,11.5,0.0,11.7,,0,,"release 1.5's grade top: the grade's flow on the saturated and reset-repair patches, spare radius 52 um (22 groups, 330 spares); final report +11.5/+11.7 ps; sign-off alone, recorded: SIGNOFF PASS, +11.506/+11.749 ps, 1.53% drop, 246.72 mW; renderer registers 389.6 to 439.2 ps at SS, skew over both levels 49.7/31.1 ps; every own check of the grade passed, flat +10.50/+10.51 ps"
+tile-signoff-1.5,rir_tile,69d7164,signoff,12.4,0.0,10.1,,0,,"rir_tile signed off again on the rebuilt build beside release 1.5's tops (the tile does not change): SIGNOFF PASS, +12.379/+10.124 ps, figures equal to the record"
+tile1600-signoff-1.5,rir_tile_1600,69d7164,signoff,10.4,0.0,10.5,,0,,"rir_tile_1600 signed off again on the rebuilt build (the tile does not change): SIGNOFF PASS, figures equal to the record"

@@ -41,6 +41,22 @@ rir_top,setup_slack_ns,0.011054
 rir_top,synth_cells,15796
 rir_top,timed_endpoints,25494
 rir_top,wire_length_um,404593
+rir_top-reset-repair,bench_lanes,2
+rir_top-reset-repair,bench_tile_cycles,18432
+rir_top-reset-repair,cell_area_um2,4742.98
+rir_top-reset-repair,core_area_um2,82012.5
+rir_top-reset-repair,cycles_per_pixel_lane,9
+rir_top-reset-repair,die_area_um2,82012.5
+rir_top-reset-repair,excepted_endpoints,408
+rir_top-reset-repair,exceptions,16
+rir_top-reset-repair,hold_slack_ns,0.01114
+rir_top-reset-repair,max_delays_ns,0.678
+rir_top-reset-repair,period_ns,0.678
+rir_top-reset-repair,power_mw,227.588
+rir_top-reset-repair,setup_slack_ns,0.010666
+rir_top-reset-repair,synth_cells,15773
+rir_top-reset-repair,timed_endpoints,25530
+rir_top-reset-repair,wire_length_um,407730
 rir_top-saturated,bench_lanes,2
 rir_top-saturated,bench_tile_cycles,18432
 rir_top-saturated,cell_area_um2,4742.98
@@ -59,17 +75,17 @@ rir_top-saturated,timed_endpoints,25518
 rir_top-saturated,wire_length_um,405955
 rir_top_1600,bench_lanes,2
 rir_top_1600,bench_tile_cycles,18432
-rir_top_1600,cell_area_um2,4830.6
+rir_top_1600,cell_area_um2,4875.04
 rir_top_1600,core_area_um2,82012.5
 rir_top_1600,cycles_per_pixel_lane,9
 rir_top_1600,die_area_um2,82012.5
-rir_top_1600,excepted_endpoints,404
+rir_top_1600,excepted_endpoints,408
 rir_top_1600,exceptions,16
-rir_top_1600,hold_slack_ns,0.007554
+rir_top_1600,hold_slack_ns,0.011749
 rir_top_1600,max_delays_ns,0.625
 rir_top_1600,period_ns,0.625
-rir_top_1600,power_mw,246.738
-rir_top_1600,setup_slack_ns,0.012194
-rir_top_1600,synth_cells,15885
-rir_top_1600,timed_endpoints,25518
-rir_top_1600,wire_length_um,401438
+rir_top_1600,power_mw,246.716
+rir_top_1600,setup_slack_ns,0.011506
+rir_top_1600,synth_cells,15945
+rir_top_1600,timed_endpoints,25530
+rir_top_1600,wire_length_um,417348
