@@ -295,7 +295,10 @@ synthesis and again on the last netlist of the flow. ``make equivalence`` takes 
 
 Without ``NETLIST`` the routed netlist that the flow writes at its end is checked. The placed
 netlist is written from the placed DEF when it is named. The reference is elaborated from the
-level's RTL file list, and the intermediate stages that synthesis writes guide the search. The
+level's RTL file list, and the intermediate stages that synthesis writes guide the search. A
+change's final netlist (``ECO=<name>``) is the level's layout netlist with the patch, which the
+change's own synthesis did not write, so it is checked against the change's RTL without those
+stages; with them, release 1.5's run found no relation between the registers in 441 s. The
 check runs on four threads with a wall budget of 30 minutes (``EQUIV_WALL``). Only a proof
 passes. A difference, a point left undecided, a run past the budget, a cell that the checker
 would have to guess at and a missing netlist, RTL file, library or stage folder all stop make
