@@ -101,3 +101,5 @@ top-eco-005,rir_top,4d73544,signoff,10.7,0.0,11.1,0,0,,"the enable taken into re
 top1600-014,rir_top_1600,4be0a44,signoff,11.5,0.0,11.7,,0,,"release 1.5's grade top: the grade's flow on the saturated and reset-repair patches, spare radius 52 um (22 groups, 330 spares); final report +11.5/+11.7 ps; sign-off alone, recorded: SIGNOFF PASS, +11.506/+11.749 ps, 1.53% drop, 246.72 mW; renderer registers 389.6 to 439.2 ps at SS, skew over both levels 49.7/31.1 ps; every own check of the grade passed, flat +10.50/+10.51 ps"
 tile-signoff-1.5,rir_tile,69d7164,signoff,12.4,0.0,10.1,,0,,"rir_tile signed off again on the rebuilt build beside release 1.5's tops (the tile does not change): SIGNOFF PASS, +12.379/+10.124 ps, figures equal to the record"
 tile1600-signoff-1.5,rir_tile_1600,69d7164,signoff,10.4,0.0,10.5,,0,,"rir_tile_1600 signed off again on the rebuilt build (the tile does not change): SIGNOFF PASS, figures equal to the record"
+ci-015,all,69d7164,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside the last 18 minutes of release 1.5's top sign-off and the hand-offs: 64 steps passed in 32.6 min; release 1.2's change rebuilt on 5 threads and matched its fingerprint, release 1.5's change (523 s) matched its fingerprint, and its final netlist proved equivalent in 11 s"
+handoff-003,all,eae37db,signoff,,,,,,,"release 1.5's hand-offs written from this build (make handoff and the grade's, run release-1.5-levels, README uncommitted in the tree) and timed from their own files in OpenSTA against the four sign-off runs: every group of rir_tile and rir_top agrees at SS and FF (0.000 ps) at both grades"
