@@ -131,6 +131,9 @@ top1600-014). Its sign-off passed with setup +11.506 ps at SS, hold +11.749 ps a
 against release 1.1's layouts and the port paths against sign-off among them (largest
 difference 0.01 ps). Both tiles signed off again on this build with release-10's figures.
 
-Not run for release 1.5: the whole ``make signoff SIGNOFF_FLAGS=--release`` from a clean
-checkout, so neither the release bars nor the hand-offs and their timing against sign-off.
+Both hand-offs were written from this build and timed from their own files against the
+four sign-off runs, every group equal at SS and FF (run handoff-003), and each level then
+passed the release bars alone (run release-1.5-bars). Not run for release 1.5: the whole
+``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout, which runs all of this as one
+command.
 

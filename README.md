@@ -34,12 +34,14 @@ layout, and each level was then signed off alone: SIGNOFF PASS at rir_tile, rele
 (rir_top-reset-repair), rir_tile_1600 and rir_top_1600, with every project check of both grades
 passing. Both hand-offs were then written from this build (run release-1.5-levels) and timed
 from their own files in OpenSTA, and every group of paths of both levels equals sign-off at SS
-and FF (0.000 ps), at both grades. The whole `make signoff SIGNOFF_FLAGS=--release` from a clean
-checkout was not run for release 1.5, so its release bars are open.
+and FF (0.000 ps), at both grades. Each level then passed the release bars alone on the same
+build (`signoff run --release`, run release-1.5-bars: SIGNOFF PASS at all four). The whole
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which runs all of this as one
+command, was not run for release 1.5 (open).
 Release 1.4.1 remains at commit 53a2c6b, release 1.4 at ef55568, release 1.3.1 at d089279,
 release 1.3 at 0081586, release 1.2 at 151a7d6, release 1.1 at 7a44639 and release 1.0 at
 37859ba. The first table gives release-10's figures (release 1.4.1), and the section Release
-1.5 those of the two levels that release 1.5 changes. Later commits change only documents and
+1.5 those of the two levels that release 1.5 changes. Later commits change only documents, comments and
 run records.
 
 ## Targets and results
@@ -104,7 +106,7 @@ again on this build with release-10's figures (+12.38/+10.12 ps and +10.44/+10.5
 | Vt mix by cells, whole renderer | SLVT at most 32%, RVT at least 35% | 53.6% RVT, 0 SLVT | 73.6% RVT, 2.7% SLVT |
 | the change in the layout | metal-only at 1.475 GHz | 32 spares (3 flops, 29 gates and repeaters), 65 nets rerouted, M2 to M7 and V1 to V6 changed, no base layer; 67 of 285 spares used | laid out again by the grade's flow, 330 spares |
 | equivalence of the final netlist with the RTL | proved | equivalent in 10 s | equivalent |
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, with the release bars | SIGNOFF PASS, with the release bars |
 
 ## The 1.6 GHz grade
 
@@ -166,6 +168,9 @@ minutes).
 
 Open, and noticed:
 
+- Release 1.5 was not built and signed off by one `make signoff SIGNOFF_FLAGS=--release` from a
+  clean checkout. Its levels were rebuilt on this machine, signed off with and without the
+  release bars one at a time, checked and handed off, and CI passed on a clean clone.
 - The tile's registers lie 194.8 to 218.7 ps from its pin at SS against the release 1.4 target of
   190 ps. Four trees were tried (RVT with larger leaves, split clock gates, an upper tree by hand,
   LVT); the tree builder keeps five to seven stages, and the stage 7 registers lie 14.6 ps after
