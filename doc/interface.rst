@@ -216,15 +216,15 @@ Unused register bits read 0. A write of 1 to both LOAD and CLEAR does both.
 A refused transfer completes like a plain one.
 
 LOAD_PENDING rises with the LOAD write and reads 1 until the load has finished and its handshake has
-closed. It falls no earlier than 233 clk cycles plus 2 pclk cycles after the LOAD write completes,
-and later when the load waits for the end of a tile. On an idle core at 1.475 GHz and a 10 ns pclk
-it falls 18 or 19 pclk cycles after the write completes. The core keeps a record of every LOAD that
-it has taken until the load's handshake has closed, and neither reset clears it. Such a load is done
-with the set written before it whatever resets follow, and LOAD_PENDING reads 1 until it has
+closed. It falls no earlier than 224 clk cycles after the edge that registers the LOAD write's setup
+phase, and later when the load waits for the end of a tile. On an idle core at 1.475 GHz and a 10 ns
+pclk it falls 18 or 19 pclk cycles after the write completes. The core keeps a record of every LOAD
+that it has taken until the load's handshake has closed, and neither reset clears it. Such a load is
+done with the set written before it whatever resets follow, and LOAD_PENDING reads 1 until it has
 finished, also after presetn. A core reset just as the copy ends can run the copy a second time, of
-the same set, and LOAD_PENDING stays 1 through it. CORE_READY is 0
-while the core is in reset and for 32 clk cycles after, as seen through a two-flop synchronizer. A
-core reset clears POOL_OVERFLOW, BAD_WORD, OVERFLOW_TILE and SATURATED.
+the same set, and LOAD_PENDING stays 1 through it. CORE_READY is 0 while the core is in reset and
+for 32 clk cycles after, as seen through a two-flop synchronizer. A core reset clears POOL_OVERFLOW,
+BAD_WORD, OVERFLOW_TILE and SATURATED.
 
 A read returns the status as the APB slave has sampled it. CORE_READY, BAD_WORD, SATURATED and the
 core's load activity, which LOAD_PENDING includes, are taken at the pclk rising edge one period
