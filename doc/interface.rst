@@ -348,13 +348,23 @@ Resets
        cycles near the end of the core reset can make LOAD_PENDING read 0 and then 1 while
        CORE_READY reads 0.
    * - first APB access after presetn rises
-     - the slave decodes its first transfer at the seventh rising pclk edge after presetn rises at
-       the earliest, once every synchronizer holds a sampled value. A transfer whose setup phase is registered at
-       the sixth edge or earlier is handled as if registered at the sixth. A plain transfer then
-       completes at the eighth edge, with up to six wait states, and at the rated clocks a
-       high-half write or CLEAR at the eleventh, with up to nine. A read so held samples
-       CORE_READY, BAD_WORD, SATURATED and the load activity at the fifth edge and POOL_OVERFLOW
-       and OVERFLOW_TILE at the fourth, so it returns valid values.
+     - after a presetn that is low at two or more rising pclk edges, the slave decodes its first
+       transfer at the seventh rising pclk edge after presetn rises at the earliest, once every
+       synchronizer holds a sampled value. A transfer whose setup phase
+       is registered at the sixth edge or earlier is handled as if registered at the sixth. A
+       plain transfer then completes at the eighth edge, with up to six wait states, and at the
+       rated clocks a high-half write or CLEAR at the eleventh, with up to nine. A read so held
+       samples CORE_READY, BAD_WORD, SATURATED and the load activity at the fifth edge and
+       POOL_OVERFLOW and OVERFLOW_TILE at the fourth, so it returns valid values. After a presetn
+       that is low at one rising pclk edge only, the slave's reset acts at the third edge after
+       presetn rises, and a transfer whose setup phase is registered at the first edge is
+       decoded before it. A plain transfer then completes at the third edge, and a high-half
+       write or CLEAR is cut by the reset and completes as the first transfer. A transfer
+       registered at the second edge or later is handled as after a longer presetn. A LOAD
+       decoded before the reset is taken if the core samples its request in the one pclk cycle
+       before the reset clears it. At the rated clocks that cycle holds at least 14 clk edges.
+       With pclk as fast as clk it holds one, and if that sample resolves to 0 the load is lost
+       although the write completed without pslverr.
 
 rir_tile ports
 ==============
