@@ -4,8 +4,8 @@ Boatbill-RIR is the reference image renderer of a die-to-database mask inspectio
 fractured trapezoids into 8-bit area coverage, convolves the raster with eight coherent 9x9
 complex kernels and streams the weighted sum of their squared magnitudes as 16-bit intensity. It is
 built in ASAP7 as a top level (rir_top) with thirteen 256x64 SRAMs and eight copies of one
-hardened convolution tile (rir_tile), at 1.475 GHz (release 1.2) and, in the same slot, as a
-1.6 GHz grade (release 1.4).
+hardened convolution tile (rir_tile), at 1.475 GHz and, in the same slot, as a 1.6 GHz grade,
+both of release 1.5.
 
 ![rir_top of release 1.5, run top-eco-005](runs/release-1.5/rir_top.png)
 
