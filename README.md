@@ -192,6 +192,13 @@ Open, and noticed:
   LOAD_PENDING read 0 and then 1 while CORE_READY reads 0, and a core reset between load_done
   and the end of the handshake copies the same set a second time (interface specification,
   Resets). At power-up the core copies whatever the kernel SRAM holds once both resets end.
+- After a presetn that is low at one pclk edge only, a LOAD set up at the first edge completes
+  without pslverr, and the slave's reset clears its request one pclk cycle later. With pclk as
+  fast as clk only one clk edge samples the request, so a sample that resolves to 0 would lose
+  the load (interface specification, Resets). The top testbench holds neither this case nor
+  LOAD_PENDING's earliest fall (224 clk cycles after the LOAD's setup edge): both statements of
+  the interface specification were checked in scratch runs of the bench that were not kept
+  (the commits that changed them give the figures).
 - The tile's drop rose from 0.54% to 0.74% of its 1.0% share, at the first buffer behind
   g_stage_gate[1], which drives the largest gated branch (482 registers).
 - The top's stage margin stays at 12.5 ps, 1.5 ps more than its correlation tables now ask
