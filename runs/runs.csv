@@ -104,3 +104,5 @@ tile1600-signoff-1.5,rir_tile_1600,69d7164,signoff,10.4,0.0,10.5,,0,,"rir_tile_1
 ci-015,all,69d7164,GDS,,,,,0,,"make ci from a clean clone with an empty HOME, at low priority beside the last 18 minutes of release 1.5's top sign-off and the hand-offs: 64 steps passed in 32.6 min; release 1.2's change rebuilt on 5 threads and matched its fingerprint, release 1.5's change (523 s) matched its fingerprint, and its final netlist proved equivalent in 11 s"
 handoff-003,all,eae37db,signoff,,,,,,,"release 1.5's hand-offs written from this build (make handoff and the grade's, run release-1.5-levels, README uncommitted in the tree) and timed from their own files in OpenSTA against the four sign-off runs: every group of rir_tile and rir_top agrees at SS and FF (0.000 ps) at both grades"
 release-1.5-bars,all,18c94f5,signoff,10.7,0.0,11.1,,0,,"signoff run --release -j 8 on this build, one level at a time after the hand-offs: SIGNOFF PASS at rir_tile (5 min), rir_top-reset-repair (31 min, 31 steps, record included), rir_tile_1600 (4 min) and rir_top_1600 (31 min); not the whole make signoff from a clean checkout"
+release-11a,all,749963c,signoff,10.7,0.0,11.1,,0,,"release 1.5: make signoff SIGNOFF_FLAGS=--release THREADS=8 RUN=release-11 from a fresh clone with an empty build, 115 min, all 60 steps passed with the same figures as release-11; superseded because the clone did not lie beside the locked limits, so every sign-off reported lock not applicable and the lock was not compared"
+release-11,all,da8efb0,signoff,10.7,0.0,11.1,,0,,"release 1.5: make signoff SIGNOFF_FLAGS=--release THREADS=8 RUN=release-11 from a fresh clone with an empty build, 129 min: all 60 steps passed; fingerprints of releases 1.1, 1.2 and 1.5; SIGNOFF PASS with lock compared at rir_tile (+12.379/+10.124 ps), rir_top-reset-repair (+10.666/+11.140 ps), rir_tile_1600 (+10.435/+10.507) and rir_top_1600 (+11.506/+11.749); both hand-offs timed against sign-off, every group agrees"
