@@ -21,28 +21,26 @@ release-9, unchanged since) after the threshold stage, cells coloured by flavour
 amber LVT, red SLVT. The clock trees of release 1.4's levels are drawn in runs/release-9
 (rir_top_1600_clock.png, rir_tile_1600_clock.png).*
 
-**Status: release 1.5, signed off level by level on commit 69d7164.** Release 1.5 repairs three
+**Status: release 1.5 is commit da8efb0, run release-11.** Release 1.5 repairs three
 faults of revision 0x02 at the two resets: a LOAD lost or served twice when a reset of the other
 domain met it, the first STATUS read after presetn losing POOL_OVERFLOW and OVERFLOW_TILE, and
 SATURATED set by a lane group that a core reset dropped (interface specification, Resets; change
 folder [eco/reset-repair](eco/reset-repair/README.rst); run record runs/eco/reset-repair.rst).
 The 1.475 GHz top is a second metal-only ECO on release 1.2's layout (32 more spares, no cell
 added or moved, no base layer changed), and the 1.6 GHz grade's top was laid out again by its
-flow with the same patches. The tiles do not change. On this commit the build rebuilt releases
-1.1 and 1.2 exactly (both fingerprints passed), made release 1.5's top from release 1.2's
-layout, and each level was then signed off alone: SIGNOFF PASS at rir_tile, release 1.5's top
-(rir_top-reset-repair), rir_tile_1600 and rir_top_1600, with every project check of both grades
-passing. Both hand-offs were then written from this build (run release-1.5-levels) and timed
-from their own files in OpenSTA, and every group of paths of both levels equals sign-off at SS
-and FF (0.000 ps), at both grades. Each level then passed the release bars alone on the same
-build (`signoff run --release`, run release-1.5-bars: SIGNOFF PASS at all four). The whole
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout, which runs all of this as one
-command, was not run for release 1.5 (open).
+flow with the same patches. The tiles do not change. Run release-11 is one
+`make signoff SIGNOFF_FLAGS=--release THREADS=8` from a fresh clone of da8efb0 with an empty build
+folder (129 minutes, all 60 steps passed, runs/release-11/record.rst): it rebuilt releases 1.1
+and 1.2 exactly and made release 1.5's top from release 1.2's layout (all three fingerprints
+passed), gave SIGNOFF PASS with the release bars at rir_tile, release 1.5's top
+(rir_top-reset-repair), rir_tile_1600 and rir_top_1600, passed every project check of both
+grades, and wrote both hand-offs, whose every group of paths agrees with sign-off at SS and FF.
+Its figures equal those of the levels signed off one at a time on commit 69d7164.
 Release 1.4.1 remains at commit 53a2c6b, release 1.4 at ef55568, release 1.3.1 at d089279,
 release 1.3 at 0081586, release 1.2 at 151a7d6, release 1.1 at 7a44639 and release 1.0 at
 37859ba. The first table gives release-10's figures (release 1.4.1), and the section Release
-1.5 those of the two levels that release 1.5 changes. Later commits change only documents, comments and
-run records.
+1.5 those of the two levels that release 1.5 changes (run release-11). Later commits change only
+documents and run records.
 
 ## Targets and results
 
@@ -88,9 +86,10 @@ runs/release-8 release 1.3.1's, runs/release-5 release 1.3's).
 
 ## Release 1.5
 
-The two levels that release 1.5 changes, each signed off alone on commit 69d7164 with its
-figures recorded (runs/signoff.csv). rir_tile and rir_tile_1600 do not change and signed off
-again on this build with release-10's figures (+12.38/+10.12 ps and +10.44/+10.51 ps).
+The two levels that release 1.5 changes, as run release-11 signed them off on commit da8efb0
+(the same figures as each level signed off alone on commit 69d7164, runs/signoff.csv). rir_tile
+and rir_tile_1600 do not change and signed off in release-11 with release-10's figures
+(+12.38/+10.12 ps and +10.44/+10.51 ps).
 
 | target | specification | rir_top (release 1.5, run top-eco-005) | rir_top_1600 (release 1.5, run top1600-014) |
 |---|---|---|---|
@@ -152,7 +151,7 @@ the metal-only changes of release 1.2 and release 1.5; release 1.5's repairs of 
 handshake across resets, the first read after presetn and SATURATED against a core reset, each
 with a top testbench run that fails on release 1.2's RTL, as a metal-only ECO on release 1.2's
 layout at 1.475 GHz and in the grade's new top layout, both signed off with every project check
-passing; both levels through routing, fill and GDS at 1.475 GHz with
+passing, by one `make signoff SIGNOFF_FLAGS=--release` from a clean checkout (run release-11); both levels through routing, fill and GDS at 1.475 GHz with
 release 1.2's change, held to the fingerprints of releases 1.1 and 1.2; the 1.6 GHz grade of both
 levels through routing, the threshold stage and GDS in release 1.1's slot, with every own check
 on the grade (floorplan and bands, spares, scan, reset, Vt, equivalence, clock trees, flat timing,
@@ -168,9 +167,6 @@ minutes).
 
 Open, and noticed:
 
-- Release 1.5 was not built and signed off by one `make signoff SIGNOFF_FLAGS=--release` from a
-  clean checkout. Its levels were rebuilt on this machine, signed off with and without the
-  release bars one at a time, checked and handed off, and CI passed on a clean clone.
 - The tile's registers lie 194.8 to 218.7 ps from its pin at SS against the release 1.4 target of
   190 ps. Four trees were tried (RVT with larger leaves, split clock gates, an upper tree by hand,
   LVT); the tree builder keeps five to seven stages, and the stage 7 registers lie 14.6 ps after
